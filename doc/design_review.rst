@@ -1,0 +1,240 @@
+=========================
+Ascoli-RNNT design review
+=========================
+
+Before design work, the plan was reviewed by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only the faults
+they could show with a failing case (D1 to D19). After the plan was fixed, a
+second review of the plan added R1 to R5. The fixes are part of *Ascoli-RNNT
+specification* and *Ascoli-RNNT interface*.
+
+Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
+``core_reset``, ``fabric_reset``, ``row_reset``, ``dry``, ``ahb``, ``reload``,
+``limit``, ``saturation``, ``stop``). The state of each row is updated as the
+runs and checks are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - D1
+     - A stall begins while a weight row is in flight. The macro output turns
+       unknown at the first edge with its enable low. The frozen gather
+       stage takes an unknown row after the stall and all accumulators go
+       unknown. On the frame buffer an encoder write during the stall also
+       replaces the output.
+     - serious
+     - Each macro port reads its last engine address again in the stall's
+       last cycle, with encoder writes held off in that cycle. A stall lasts
+       at least two cycles.
+     - ``stalls`` (seeds 1 and 2), on RTL and netlist
+     - open
+   * - D2
+     - During a blank frame the joint operand is built from the frame-buffer
+       output while the NPU writes the next frame into the single-port macro.
+       The frame changes under the pass with no stall.
+     - serious
+     - The current frame is held in a 1,024-bit register loaded by four
+       reads. Engine reads go before encoder writes, and the skid absorbs the
+       delay.
+     - ``stalls`` (seeds 1 and 2), beats arriving during scoring
+     - open
+   * - D3
+     - After a blank decision the next frame's read is issued at once, while
+       the dry-buffer stall freezes only two or three cycles later. The read
+       returns the slot's old frame (k-15). With an NPU slower than the
+       engine this happens at almost every frame.
+     - serious
+     - The controller waits at a frame advance until the slot's registered
+       complete flag is set, and the stall is raised from that wait.
+     - ``dry``
+     - open
+   * - D4
+     - Each utterance starts with a predictor step on blank from the zero
+       state, about 1,817 cycles against the 560-cycle blank bound.
+     - serious
+     - The step runs once at START. Its h, c and pred are kept and loaded in
+       one cycle at each utterance start.
+     - ``workload`` (blank figure counts each first frame)
+     - open
+   * - D5
+     - ``rst_n`` falls shortly after an edge at which ``enc_valid`` and
+       ``enc_ready`` are high. With a synchronous reset on ``enc_ready`` the
+       NPU retires a beat at the next edge while that edge clears the skid.
+       The DMA sees the same through ``sym_valid``.
+     - serious
+     - Replaced by the fix of R1. ``enc_ready`` and ``sym_valid`` are forced
+       low from the synchronized reset, and no handshake completes at the
+       edge where the reset clears the core.
+     - ``core_reset``
+     - open
+   * - D6
+     - ``rst_n`` pulses between beats 1 and 2 of a frame while the NPU goes
+       on sending. The cleared pointers take beat 2 as beat 0 of a new frame,
+       and every later frame of the utterance is two beats off.
+     - serious
+     - New port ``enc_first``. After a core reset the ingress drops beats
+       until a beat with ``enc_first``, and the cut utterance ends without
+       an end-of-utterance word.
+     - ``core_reset``
+     - open
+   * - D7
+     - An utterance ends with ``sym_ready`` low and the FIFO full, which sets
+       the stall. The stall gates the weight store, a host row write is never
+       done, and ``ahb_hreadyout`` stays low for good.
+     - serious
+     - The stall counts only inside an utterance. Weight accesses use their
+       own macro enables outside the stall. Clearing ENABLE is always
+       allowed, and the start state is computed again at START.
+     - ``reload``
+     - open
+   * - D8
+     - The AHB write that completes a row lands in the ``hclk`` cycle in
+       which ``rst_n`` falls. The fabric sees the core reset two or three
+       edges later, answers OKAY, and the row is never written.
+     - serious
+     - The row-completing write is not posted. It ends in ERROR if the core
+       enters reset first, and the window after release is stated in the
+       interface.
+     - ``row_reset``
+     - open
+   * - D9
+     - Channels of 12 um leave 8 um rows between mirrored macros and a
+       10.5 um strip between the keep-out and the wall. These rows get no
+       taps, the nearest tap is over 30 um away, and their rails are cut off
+       from the grid.
+     - serious
+     - Channels of at least 14 um with taps placed by script, a VDD and VSS
+       strap pair over each channel, and a placement blockage on any strip
+       under 14 um.
+     - ``signoff run --early`` on the placed DEF, ``scripts/check_floorplan``
+     - open
+   * - D10
+     - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
+       meets a slave still held by an internal synchronizer and gets OKAY
+       with no effect.
+     - minor
+     - ``hresetn`` is released on an ``hclk`` edge by the system, used
+       directly as a synchronous reset and timed as an ``hclk`` input.
+     - ``fabric_reset``
+     - open
+   * - D11
+     - The 32-bit accumulator can never saturate, because 128 products of at
+       most 2^14 stay within 2^21. Its saturation branches are unreachable.
+     - minor
+     - None needed. The requirements ask for saturating accumulators. The
+       specification derives the bound, and coverage excludes the branches
+       with that reason.
+     - ``saturation`` for the reachable saturations
+     - open
+   * - D12
+     - Synthesis merges registers that are equal from reset, and the stall
+       copies and the operand copies become one flop each.
+     - minor
+     - The synthesis script keeps them by name.
+     - Synthesis cell and register count
+     - open
+   * - D13
+     - ``rst_n`` has no bound in functional mode, and timing is not clean.
+     - minor
+     - Bounded as an asynchronous input by a maximum delay and excluded from
+       hold checks, with a written reason.
+     - ``signoff run --early`` on the placed DEF
+     - open
+   * - D14
+     - A slot-release pulse from the frozen controller repeats in every
+       stalled cycle, and the running ingress counts several releases.
+     - minor
+     - Every pulse from the engine to the ingress or egress is qualified
+       with the stall.
+     - ``stalls`` (a stall starting in a release cycle)
+     - open
+   * - D15
+     - When the last frame reaches the symbols-per-frame limit, the
+       end-of-utterance word can leave before the last symbol's word, whose
+       log-softmax takes about 130 cycles.
+     - minor
+     - Words leave in decision order, and the end-of-utterance word waits.
+     - ``limit``
+     - open
+   * - D16
+     - The requirement freezes every SRAM enable, but a frozen frame-buffer
+       write port would deadlock a dry-buffer stall.
+     - minor
+     - The encoder write side and the symbol read side are interface logic
+       and keep running. The specification states this reading and its
+       reason.
+     - ``dry``, ``stalls``
+     - open
+   * - D17
+     - Scan flops, buffers and the clock tree push the placed utilization
+       past 54%.
+     - minor
+     - 54% applies at the floorplan with the synthesized netlist. The placed
+       figure is reported.
+     - ``scripts/check_floorplan``
+     - open
+   * - D18
+     - Each macro input needs about 50 ps of hold at every corner, and about
+       700 hold buffers crowd the frame buffer's write pins.
+     - minor
+     - The driving registers are set back from the pins, and room is kept
+       for the buffers.
+     - FF hold report after the clock tree (open until the tree is built)
+     - open
+   * - D19
+     - The predictor output register that the joint operand needs is missing
+       from the unit list and the flop count.
+     - minor
+     - Added to the operand unit and to the estimate.
+     - ``workload``
+     - open
+   * - R1
+     - The core reset is asserted asynchronously into the NPU and the DMA
+       through ``enc_ready`` and ``sym_valid``, so a neighbour can see them
+       change at any point of its cycle.
+     - serious
+     - The assertion is synchronized as well as the release, and both ports
+       are forced low from the synchronizer output.
+     - ``core_reset``
+     - open
+   * - R2
+     - A frame-buffer read repeated after a stall returns a newer frame's beat
+       when the slot was released as the read was issued and the NPU wrote
+       into it during the stall.
+     - serious
+     - A slot is released only after its fourth beat has been captured.
+     - ``stalls`` (seeds 1 and 2), ``dry``
+     - open
+   * - R3
+     - ENABLE is cleared while the controller is stalled waiting for the
+       first frame of the next utterance. The stalled controller never sees
+       the command, and the engine never stops.
+     - serious
+     - Waiting for an utterance to start is not a stall.
+     - ``stop``
+     - open
+   * - R4
+     - The replayed read in a stall's last cycle meets an AHB weight write on
+       the same macro.
+     - serious
+     - Weight accesses are accepted only while the engine is idle, and a
+       stall counts as busy.
+     - ``ahb``, ``reload``
+     - open
+   * - R5
+     - A fabric reset clears the enable bit while decoding is said to go on,
+       which leaves the engine's enable undefined.
+     - minor
+     - The core keeps its own enable and configuration copy. CTRL reads 0
+       while STATUS.ENABLED reads 1. After a core reset the engine stays
+       disabled until ENABLE is written again.
+     - ``fabric_reset``, ``core_reset``
+     - open

@@ -1,0 +1,655 @@
+=======================
+Ascoli-RNNT interface
+=======================
+
+Ascoli-RNNT takes encoder frames from the NPU on a 256-bit stream and sends
+decoded symbols to the chip's DMA on a 32-bit stream, both on the core clock
+``clk``. Software configures the engine and loads its weights through an
+AHB-Lite slave on the fabric clock ``hclk``. Every output leaves from a flop
+(``scan_out`` aside), and every input enters a flop after at most a few
+gates. The engine itself is described in *Ascoli-RNNT specification*.
+
+Ports
+=====
+
+The budget of a port is the input or output delay taken by the logic outside
+the block, counted from the clock edge at the port. The block has the rest of
+the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 7 9 11 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 909 ps (1.1 GHz), 10 ns in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - bounded
+     - Core reset, active low, asynchronous
+   * - ``hclk``
+     - in
+     - 1
+     -
+     -
+     - Fabric clock, 2.5 ns (400 MHz), 10 ns in shift mode
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - 1,250 ps
+     - Fabric reset, active low, released on an ``hclk`` edge
+   * - ``enc_valid``
+     - in
+     - 1
+     - ``clk``
+     - 365 ps
+     - Encoder beat valid
+   * - ``enc_ready``
+     - out
+     - 1
+     - ``clk``
+     - 365 ps
+     - Block can take a beat
+   * - ``enc_data``
+     - in
+     - 256
+     - ``clk``
+     - 365 ps
+     - 32 INT8 elements of a frame
+   * - ``enc_first``
+     - in
+     - 1
+     - ``clk``
+     - 365 ps
+     - Beat 0 of an utterance's first frame
+   * - ``enc_last``
+     - in
+     - 1
+     - ``clk``
+     - 365 ps
+     - Beat 3 of an utterance's last frame
+   * - ``sym_valid``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps
+     - Symbol word valid
+   * - ``sym_ready``
+     - in
+     - 1
+     - ``clk``
+     - 500 ps
+     - DMA can take a word
+   * - ``sym_data``
+     - out
+     - 32
+     - ``clk``
+     - 500 ps
+     - Symbol word
+   * - ``sym_last``
+     - out
+     - 1
+     - ``clk``
+     - 500 ps
+     - End-of-utterance word
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - 1,250 ps
+     - Slave select
+   * - ``ahb_haddr``
+     - in
+     - 17
+     - ``hclk``
+     - 1,250 ps
+     - Byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - 1,250 ps
+     - Transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - 1,250 ps
+     - Write when 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - 1,250 ps
+     - Transfer size, word (2) only
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``hclk``
+     - 1,250 ps
+     - Ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``hclk``
+     - 1,250 ps
+     - Ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - 1,250 ps
+     - Write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - 1,250 ps
+     - Previous transfer on the bus has completed
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - 1,250 ps
+     - Transfer done, low for wait states
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - 1,250 ps
+     - Read data
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 1,250 ps
+     - ERROR when 1
+   * - ``scan_en``
+     - in
+     - 1
+     - none
+     - shift only
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - none
+     - shift only
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - none
+     - shift only
+     - Chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``hclk``
+   * - ``scan_out``
+     - out
+     - 8
+     - none
+     - shift only
+     - Chain outputs, tied to 0 in the RTL and connected in layout
+
+``rst_n`` is bounded in the constraints as an asynchronous input and must be
+low for at least 3 ``clk`` edges.
+
+Encoder stream
+==============
+
+A beat is transferred at a rising ``clk`` edge at which ``enc_valid`` and
+``enc_ready`` are both 1. A frame is four beats, beat 0 first.
+
+.. list-table:: Frame layout
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Beat
+     - ``enc_data``
+   * - b = 0 to 3
+     - Elements 32b to 32b+31, element 32b+k in bits 8k+7:8k
+   * - Element
+     - INT8 in Q2.5, the format of the projected encoder output
+
+``enc_first`` is set on beat 0 of an utterance's first frame and ``enc_last``
+on beat 3 of its last frame. A one-frame utterance carries both. The block
+reads ``enc_first`` on every beat and ``enc_last`` on beat 3 only.
+
+The block holds up to 16 frames in its frame buffer and two beats in the
+input skid. ``enc_ready`` falls when the skid is full. This happens when all
+16 frame slots hold frames that the engine has not yet loaded, and for a few
+cycles while the engine loads a frame, because engine reads take priority over
+writes. Frames are accepted while the engine is disabled and are decoded
+after the next START, the first of them opening an utterance.
+
+A beat with ``enc_first`` always becomes beat 0 of the frame slot being
+written. A partial frame in that slot is overwritten. A frame marked first
+while an utterance is still being decoded cuts that utterance, as described in
+*Ascoli-RNNT specification*, section Decoding.
+
+Symbol stream
+=============
+
+A word is transferred at a rising ``clk`` edge at which ``sym_valid`` and
+``sym_ready`` are both 1. Once ``sym_valid`` is 1, it stays 1 and
+``sym_data`` and ``sym_last`` stay unchanged until the word is taken, unless a
+core reset takes effect first.
+
+.. list-table:: Symbol word
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 31:23
+     - Frame index within the utterance, modulo 512, starting at 0
+   * - 22:16
+     - Symbol, 1 to 127
+   * - 15:0
+     - Log-probability of the symbol, signed Q5.10, -4,970 to 0
+
+After the last frame of an utterance the block sends one end-of-utterance word
+with ``sym_last`` = 1, the last frame's index, symbol 0 and log-probability 0.
+Words leave in decision order, and the end-of-utterance word follows the last
+symbol word of its utterance. A cut utterance has no end-of-utterance word.
+
+The block buffers four words. When ``sym_ready`` stays low, the engine stalls
+inside an utterance and resumes when words are taken, with no word lost or
+repeated.
+
+AHB-Lite slave
+==============
+
+The slave follows AHB-Lite. A transfer starts at an ``hclk`` edge at which
+``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans`` is NONSEQ or SEQ.
+IDLE and BUSY transfers get OKAY with no effect, and ``ahb_hburst`` and
+``ahb_hprot`` are ignored. Only word transfers (``ahb_hsize`` = 2) are
+accepted. A transfer can take wait states (``ahb_hreadyout`` low). ERROR takes
+two cycles, the first with ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, the
+second with both 1.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 10 48
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x00000 to 0x0FFFF
+     - weight window
+     - RW
+     - Weight rows, see Weight window
+   * - 0x10000
+     - CTRL
+     - RW
+     - Engine enable
+   * - 0x10004
+     - STATUS
+     - RO
+     - Core state
+   * - 0x10008
+     - LIMIT
+     - RW
+     - Symbols-per-frame limit
+   * - 0x10010
+     - SCALE_I
+     - RW
+     - Scale and shift of gate i
+   * - 0x10014
+     - SCALE_F
+     - RW
+     - Scale and shift of gate f
+   * - 0x10018
+     - SCALE_G
+     - RW
+     - Scale and shift of gate g
+   * - 0x1001C
+     - SCALE_O
+     - RW
+     - Scale and shift of gate o
+   * - 0x10020
+     - SCALE_P
+     - RW
+     - Scale and shift of the projection
+   * - 0x10024
+     - SCALE_V
+     - RW
+     - Scale and shift of the vocabulary
+   * - 0x10030
+     - PERF_SYMBOL
+     - RO
+     - Longest symbol interval
+   * - 0x10034
+     - PERF_BLANK
+     - RO
+     - Longest blank-frame interval
+   * - 0x10038
+     - COUNT_SYMBOLS
+     - RO
+     - Symbols emitted
+   * - 0x1003C
+     - COUNT_FRAMES
+     - RO
+     - Frames decoded
+
+Every other address is unmapped (0x1000C, 0x10028, 0x1002C and 0x10040 to
+0x1FFFF).
+
+Registers
+---------
+
+Unused bits read 0 and are ignored on writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 14 56
+
+   * - Register
+     - Bits
+     - Reset
+     - Meaning
+   * - CTRL
+     - [0] ENABLE
+     - 0
+     - Last value written. Writing 1 starts or keeps the engine enabled,
+       writing 0 stops it (see Engine control).
+   * - STATUS
+     - [0] ENABLED
+     - 0
+     - Engine enabled, as the core sees it
+   * -
+     - [1] BUSY
+     - 0
+     - Engine not idle (computing the start state, decoding, waiting for a
+       frame or an utterance, or stalled)
+   * -
+     - [2] CORE_RESET
+     - live
+     - Core in reset, through a synchronizer
+   * - LIMIT
+     - [3:0]
+     - 4
+     - Symbols-per-frame limit, 1 to 15, and 0 acts as 1
+   * - SCALE_I to SCALE_V
+     - [15:0]
+     - 1
+     - Scale S, unsigned
+   * -
+     - [20:16]
+     - 0
+     - Shift H, 0 to 31
+   * - PERF_SYMBOL
+     - [15:0]
+     - 0
+     - Longest interval from an emitted symbol's decision to the next
+       decision
+   * - PERF_BLANK
+     - [15:0]
+     - 0
+     - Longest interval before a frame's first decision when it is blank,
+       counted from the previous decision or the utterance start
+   * - COUNT_SYMBOLS
+     - [15:0]
+     - 0
+     - Symbols emitted since START, wrapping
+   * - COUNT_FRAMES
+     - [15:0]
+     - 0
+     - Frames decoded since START, wrapping
+
+PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS and COUNT_FRAMES count engine cycles
+and events only. Cycles spent waiting for a frame or an utterance, and stall
+cycles, are not counted. All four clear at START. STATUS and these four
+registers are copies of the core's values that are refreshed continuously
+through a handshake, and they lag the core by a few ``hclk`` cycles.
+
+Weight window
+-------------
+
+.. list-table:: Weight window address
+   :header-rows: 1
+   :widths: 22 78
+
+   * - ``ahb_haddr`` bits
+     - Meaning
+   * - 15:13
+     - Macro m, 0 to 7
+   * - 12:5
+     - Row, 0 to 255
+   * - 4:2
+     - Word w, bits 32w+31:32w of the row (bytes 4w to 4w+3)
+
+The matrix layout in each macro is given in *Ascoli-RNNT specification*,
+section Memories and matrix layout.
+
+A write of words 0 to 6 is stored in a 256-bit staging buffer and completes at
+once. The write of word 7 commits the staged words and word 7 together to the
+macro and row of its own address. This write is not posted.
+``ahb_hreadyout`` stays low until the core has written the row (OKAY) or has
+refused it (ERROR). The staged words are not tied to an address and keep
+their values after a commit. You must write all eight words of each row.
+
+A read of word w returns it from a 256-bit read buffer when the buffer holds
+that macro and row. Otherwise ``ahb_hreadyout`` stays low while the core reads
+the row into the buffer. Any row write and any core reset invalidate the read
+buffer.
+
+Weight accesses are served only while the engine is idle, with STATUS reading
+ENABLED = 0, BUSY = 0 and CORE_RESET = 0. To load weights you write CTRL = 0,
+wait until STATUS reads ENABLED = 0 and BUSY = 0, write the rows, write LIMIT
+and SCALE_*, and write CTRL = 1.
+
+Engine control
+--------------
+
+Writing ENABLE = 1 while the engine is idle starts it (START). The core copies
+LIMIT and SCALE_*, clears the performance registers, computes the start state
+and then waits for an utterance. Writing ENABLE = 1 while the engine is
+enabled cancels a pending stop and has no other effect.
+
+Writing ENABLE = 0 stops the engine at the next utterance boundary, after the
+end-of-utterance word or at a cut. When the engine is waiting for an
+utterance, it stops at once, and when it is computing the start state, it
+stops as soon as that is done. Frames in the buffer stay there and are
+decoded after the next START. Words in the output FIFO leave normally.
+
+The engine does not stop while it waits inside an utterance for a frame that
+does not come. In that case only a core reset ends the wait.
+
+Error responses
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Transfer
+     - Outcome
+   * - ``ahb_hsize`` other than word
+     - ERROR, no effect
+   * - Unmapped address
+     - ERROR, no effect
+   * - Weight window write or read while STATUS shows ENABLED, BUSY or
+       CORE_RESET
+     - ERROR, no effect
+   * - LIMIT or SCALE_* write while STATUS shows ENABLED, BUSY or
+       CORE_RESET
+     - ERROR, no effect
+   * - CTRL write while the core is in reset
+     - ERROR, no effect
+   * - Word 7 write or read miss that the core refuses because the engine is
+       not idle, or that meets a core reset before the core answers
+     - ERROR, row not written, staged words kept
+   * - Write to a read-only register
+     - OKAY, no effect
+
+Resets
+======
+
+The core reset ``rst_n`` and the fabric reset ``hresetn`` can be asserted
+independently. Either one alone leaves the other domain running.
+
+.. list-table:: Outputs in and after reset
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Output
+     - Core reset
+     - Fabric reset
+   * - ``enc_ready``
+     - 0 while the core reset register is set
+     - Unaffected
+   * - ``sym_valid``
+     - 0 while the core reset register is set, and 0 after it until a word
+       is pushed
+     - Unaffected
+   * - ``sym_data``, ``sym_last``
+     - No meaning while ``sym_valid`` is 0
+     - Unaffected
+   * - ``ahb_hreadyout``
+     - Unaffected, except that a pending word 7 write or read miss ends
+       in ERROR
+     - 1
+   * - ``ahb_hresp``
+     - Unaffected, except as above
+     - 0 (OKAY)
+   * - ``ahb_hrdata``
+     - Unaffected
+     - No meaning outside a read data phase
+   * - ``scan_out``
+     - 0
+     - 0
+
+Core reset
+----------
+
+``rst_n`` passes through a two-flop synchronizer into the core's reset
+register, which is set at the third or fourth ``clk`` edge after ``rst_n``
+falls. ``enc_ready`` and ``sym_valid`` go low at that same edge, and the core
+state is cleared at the next one, at which no handshake completes. Beats taken
+up to that point are discarded with the frame buffer, and words taken by the
+DMA are delivered. After ``rst_n`` rises, the reset register clears at the
+third or fourth ``clk`` edge. ``enc_ready`` can rise at that edge, and a beat
+can be taken at the next one.
+
+A core reset alone does the following at the ports.
+
+- The engine is disabled, with its configuration copy cleared, and stays
+  disabled until you write ENABLE = 1 again. CTRL still reads the last value
+  written.
+- The frame buffer and the output FIFO are emptied.
+- After the reset, beats are accepted and dropped until a beat with
+  ``enc_first`` arrives. That beat starts a frame.
+- STATUS.CORE_RESET reads 1 while the core is in reset, as seen by the
+  fabric through its synchronizer. Weight accesses and CTRL writes get
+  ERROR in that time, and a word 7 write or read miss in flight ends in
+  ERROR. The read buffer is invalidated.
+- The fabric registers keep their values.
+
+Fabric reset
+------------
+
+``hresetn`` must be low for at least one rising ``hclk`` edge and is released
+on an ``hclk`` edge. A transfer can start at the first ``hclk`` edge after
+``hresetn`` rises.
+
+A fabric reset alone does the following at the ports.
+
+- CTRL, LIMIT and SCALE_* return to their reset values. The core keeps
+  decoding with its own enable and configuration copy, so CTRL can read 0
+  while STATUS.ENABLED reads 1.
+- STATUS and the performance registers read 0 until the core's next status
+  copy arrives.
+- The read buffer is invalidated, and the staged words are lost.
+- A handshake whose other side enters reset is abandoned on both sides.
+
+.. admonition:: Open item
+
+   The crossing rules that follow from the handshake design are still to be
+   stated here: the number of ``hclk`` cycles after a core reset release
+   during which weight accesses and CTRL writes still get ERROR, the worst
+   lag of STATUS and the performance registers, and whether a row whose
+   handshake is cut by a fabric reset is written. A row is never written in
+   part.
+
+Meeting requests
+================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Engine read and encoder write on the frame buffer in one cycle
+     - The engine read goes first. The beat waits in the skid, and
+       ``enc_ready`` may drop for a few cycles. No beat is lost.
+   * - Replayed frame-buffer read in a stall's last cycle and an encoder
+       write
+     - The write is held off for that cycle.
+   * - Encoder write into a slot whose frame is being read
+     - Cannot happen. A slot is released only after its fourth beat has
+       been captured, so a replayed read always returns the frame it was
+       issued for.
+   * - AHB weight access and the engine on the weight macros
+     - The access is served only while the engine is idle, and a stall
+       counts as busy. Otherwise it gets ERROR. A host access and an
+       engine read, or a replayed read, never meet on a macro.
+   * - ENABLE = 0 and a running utterance
+     - The engine stops at the next utterance boundary. While it waits for
+       an utterance to start, it stops at once.
+   * - ENABLE = 1 written while a stop is pending and the engine reaches the
+       utterance boundary before the write arrives
+     - The engine ends enabled. If it had already gone idle, the write
+       starts it again with a full START.
+   * - LIMIT or SCALE_* write just after an ENABLE = 1 write
+     - START uses the values written before the CTRL write. A later write
+       never reaches the running engine. It gets ERROR once STATUS shows
+       the engine enabled, and otherwise OKAY with the value kept for the
+       next START.
+   * - CTRL write and a STATUS read
+     - STATUS shows the core's state with its lag, and a read just after
+       the write can still show the old state. Poll STATUS to see the
+       change.
+   * - Two writes of the same row back to back
+     - The word 7 writes are not posted. The rows are written in order
+       and the second one stays.
+   * - Row write and a read of the same row
+     - The write invalidates the read buffer, and the read returns the new
+       row.
+   * - Core reset and a word 7 write or read miss in flight
+     - The transfer ends in ERROR, the row may or may not be written, and
+       the read buffer is invalidated.
+   * - Core reset and a stream handshake
+     - No handshake completes at or after the edge where the reset takes
+       effect. Beats taken earlier are discarded with the frame buffer, and
+       words taken earlier are delivered.
+   * - Fabric reset and a handshake in flight
+     - The handshake is abandoned on both sides (see the open item under
+       Resets).
+   * - Frame marked first while an utterance is being decoded
+     - The running utterance is cut with no end-of-utterance word, and the
+       new one starts from the start state with frame index 0.
+   * - Push of a symbol word and a full output FIFO
+     - Cannot happen. The engine stalls when the FIFO holds 3 words.
+   * - Arrival of beats and readiness of the DMA against decoding
+     - The order is free. The words and their order depend only on the
+       frames, the weights and the configuration, not on when beats arrive
+       or when ``sym_ready`` is high.

@@ -1,0 +1,853 @@
+==========================
+Ascoli-RNNT specification
+==========================
+
+Design
+======
+
+Ascoli-RNNT is the RNN-T prediction and joint network engine of the speech
+recognition chip. The neighbouring NPU runs the acoustic encoder and streams
+projected frames into the block, and the engine decodes them greedily. For each
+frame the engine adds the encoder and predictor projections, applies tanh,
+multiplies by the vocabulary matrix (127 symbols plus blank) and takes the
+argmax. A blank moves decoding to the next frame. Any other symbol is sent to
+the chip's DMA with its log-probability, drives one step of the 64-wide LSTM
+predictor, and the same frame is scored again.
+
+The block is one flat ASAP7 hard macro, ``ascoli_rnnt``, with a 1.1 GHz core
+clock (``clk``) and a 400 MHz AHB-Lite fabric clock (``hclk``). All arithmetic
+runs on one array of 32 INT8 multiply-accumulate lanes. Eight 256x256 SRAM
+macros hold the weights and one 64x256 macro buffers 16 encoder frames.
+
+The Python model in ``model/`` is the bit-exact reference of the engine. It
+defines the sigmoid, tanh, exp and log tables, and the RTL tables in ``rtl/``
+are generated from it. Where this document and the model disagree on a value,
+the model is right and this document is corrected.
+
+Ports, stream formats and registers are specified in *Ascoli-RNNT interface*.
+
+Data flow and units
+===================
+
+The engine works in matrix passes. A pass streams one 256-bit weight row per
+cycle from one macro while one 8-bit input element is broadcast to all 32
+lanes. Lane k takes byte k of the row, multiplies it by the element and adds
+the product to its 32-bit accumulator. After the last row of a pass each lane
+holds one output of the matrix, which is captured, requantized and passed on
+to the unit that needs it.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``seq_ctrl``
+     - control region
+     - Sequences utterances, frames and passes, issues row reads, applies
+       the symbols-per-frame limit, keeps the performance counters
+   * - ``weight_store``
+     - gather region
+     - Eight weight macros behind ``sram_weight``, per-macro pin registers,
+       the two-stage gather and the host's row reads and writes
+   * - ``operand_unit``
+     - operand region
+     - Current frame (1,024 bits), embedding (512 bits), h in two buffers,
+       pred (128 x 8 bits), the start state, and four registered copies of
+       the broadcast element
+   * - ``mac_array``, ``mac_lane``
+     - lane groups 0 to 3
+     - 32 lanes with weight, operand, product, accumulator and capture
+       registers
+   * - ``requant``
+     - cell region
+     - Four ``requant_unit`` instances that drain the 32 captured values in
+       8 cycles
+   * - ``lstm_cell``
+     - cell region
+     - Gate activations, cell state c (64 x Q4.11), the h update
+   * - ``logit_unit``
+     - cell region
+     - Logits (128 x Q5.10), running argmax, log-softmax of an emitted
+       symbol
+   * - ``enc_ingress``
+     - ``clk``, ungated
+     - Two-entry skid on the encoder stream, frame buffer writes and slot
+       state, utterance framing
+   * - ``sym_egress``
+     - ``clk``, ungated
+     - Four-entry output FIFO and the symbol stream
+   * - ``stall_gen``
+     - ``clk``, ungated
+     - Stall register and its copies
+   * - ``host_port``
+     - ``clk``, ungated
+     - Core end of the crossings, configuration copy, engine commands
+   * - ``ahb_slave``
+     - ``hclk``
+     - AHB-Lite protocol, fabric registers, weight row staging and read
+       buffer
+   * - ``cdc_*``, ``sync_2ff``, ``reset_sync``
+     - both
+     - Handshakes, two-flop synchronizers, core reset synchronizer
+   * - ``clock_gate``, ``sram_weight``, ``sram_frame``
+     - both
+     - Wrappers around the kit's clock gate cell and the SRAM macros
+   * - ``table_sigmoid``, ``table_tanh``, ``table_exp``, ``table_log``
+     - none
+     - Constant tables generated from the model by ``model/gen_tables.py``
+
+Gate passes run in the order i, f, g, o for outputs 0 to 31, then again for
+outputs 32 to 63. The cell update of the first half therefore runs while the
+second half's passes stream. h is held in two buffers because the second
+half's gate passes still read the old h while the first half's new h is
+written. The projection starts with h[0..31] while h[32..63] are still being
+produced.
+
+The joint operand z[n] = tanh(enc[n] + pred[n]) is formed in the operand path
+as each element is broadcast, and no z vector is stored. The log-softmax of an
+emitted symbol (128 exp lookups and one log) runs in ``logit_unit`` beside the
+next predictor step and costs no cycles in the decoding loop.
+
+Memories and matrix layout
+==========================
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - Macro
+     - Kit cell
+     - Contents
+     - Rows used
+   * - 0 to 3
+     - fakeram7_256x256
+     - LSTM gates i, f, g, o, each 64 outputs x 128 inputs
+     - 256 (2 groups x 128)
+   * - 4
+     - fakeram7_256x256
+     - Embedding, 128 symbols x 64
+     - 256 (2 per symbol)
+   * - 5
+     - fakeram7_256x256
+     - Projection, 128 outputs x 64 inputs
+     - 256 (4 groups x 64)
+   * - 6, 7
+     - fakeram7_256x256
+     - Vocabulary, 128 outputs x 128 inputs
+     - 512 (4 groups x 128)
+   * - frame buffer
+     - fakeram7_64x256
+     - 16 frame slots of 4 beats
+     - 64
+
+A matrix W with O outputs and N inputs is stored in O/32 groups of N rows.
+Row r = g*N + n holds W[32g+k][n] in byte k (bits 8k+7:8k), for k = 0 to 31.
+The inputs of a gate matrix are the embedding e[0..63] followed by h[0..63].
+The vocabulary matrix uses global rows 0 to 511, where row r is in macro 6 if
+r < 256 and in macro 7 at row r - 256 otherwise. The embedding of symbol s is
+in macro 4 at row 2s (e[0..31], byte k = e[k]) and row 2s+1 (e[32..63]).
+The network has no bias terms because the weight macros are full.
+
+Frame slot s of the frame buffer uses rows 4s to 4s+3, one per beat.
+
+The project's models of both macros (``tb/macros/``) behave as follows, and
+the RTL relies on nothing else.
+
+- On a rising ``clk`` edge with ``ce_in`` = 1 and ``we_in`` = 1 the word is
+  written as it is (a plain write).
+- On each rising edge with ``ce_in`` = 1, ``rd_out`` takes the old word at
+  the address, also on a write.
+- After an edge with ``ce_in`` = 0, ``rd_out`` is unknown.
+- An unknown ``we_in`` or address while ``ce_in`` = 1 corrupts the array.
+
+``rd_out`` is therefore valid only in the cycle right after an enabled access.
+The macro clock pins get the ungated ``clk``.
+
+Decoding
+========
+
+The engine keeps the predictor state (h, c) and the predictor output pred.
+One predictor step for symbol s looks up the embedding e = EMB[s], runs the
+four gate matrices on x = [e, h], updates c and h, and projects the new h to
+pred.
+
+The state at the start of an utterance is the result of one predictor step on
+blank (symbol 0) from h = 0 and c = 0. Because it depends only on the weights,
+it is computed once when the engine is started (START, about 1,300 cycles),
+kept as h_start, c_start and pred_start, and loaded in one cycle at each
+utterance start. An utterance's first frame then costs the same as any other
+frame.
+
+Each frame t of an utterance is decoded as follows.
+
+1. The vocabulary passes compute the 128 logits from the frame and pred, and
+   the argmax k is taken, with ties going to the lower index.
+2. If k is 0 (blank), decoding moves to frame t + 1.
+3. Otherwise the word (t mod 512, k, log-probability) is sent, one predictor
+   step runs for k, and the frame is scored again from step 1.
+4. When LIMIT symbols have been emitted for the frame, the predictor step for
+   the last one still runs, and the frame is then left as if it were blank.
+
+LIMIT is the 4-bit symbols-per-frame limit register (1 to 15, and 0 acts
+as 1). After the frame marked last, the engine sends one end-of-utterance word.
+Words leave in decision order, and the end-of-utterance word waits until the
+last symbol's log-softmax word has been pushed.
+
+An utterance starts with the first frame after START, with the frame that
+follows a frame marked last, and with any frame marked first. A frame marked
+first while an utterance is running cuts that utterance. No end-of-utterance
+word is sent for the cut utterance, the start state is loaded and the frame
+index restarts at 0.
+
+Pipeline timing
+===============
+
+Cycle t is the cycle in which the issue registers of ``seq_ctrl`` hold a row
+operation. The weight row path has these stages.
+
+.. list-table:: Weight row path
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - t
+     - Issue registers hold the macro, row, kind, operand index, first and
+       last flags, matrix and group
+   * - t+1
+     - Pin registers of ``weight_store`` drive the macro, which reads at the
+       end of the cycle
+   * - t+2
+     - ``rd_out`` valid, gather stage 1 (one register per macro pair)
+       captures it
+   * - t+3
+     - Gather stage 2 (OR of the four pair registers) captures
+   * - t+4
+     - ``row_data`` and the operand copies are valid, and the lanes capture
+       weight and operand
+   * - t+5
+     - Product register captures
+   * - t+6
+     - Accumulator captures
+   * - t+7
+     - Capture register takes the accumulator on a pass's last row
+   * - t+8
+     - ``cap_valid``, with the matrix and group of the capture
+   * - t+12+j
+     - ``requant`` outputs elements 32g+4j to 32g+4j+3, for j = 0 to 7
+
+The operand path selects the element at t+1, adds enc and pred at t+2 (for
+vocabulary passes only), looks up tanh at t+3 and presents four registered
+copies, one per lane group of 8 lanes, at t+4. Gate and projection operands
+take the same latency without the adder and table. Embedding rows are
+captured into the embedding register from ``row_data`` at t+4.
+
+A frame-buffer read is issued at t and performed at the end of t. Its data is
+valid at t+1 and captured into the frame register at the end of t+1. A slot
+is released only after its fourth beat has been captured, not when its read
+is issued.
+
+Passes follow each other with no gap. The projection must not read h[n]
+before the cell has written it. The second group's o pass ends 1,024 rows
+after the first gate row, its requantized values start 12 cycles later, and
+the projection reaches element 32 only 32 rows after it starts, so a cell
+pipeline of up to about 20 cycles from requantization to the h write costs
+nothing. Either a fixed schedule or a per-element valid mask that holds the
+issue must guarantee the order, and an assertion checks it.
+
+Cycle budget
+------------
+
+The throughput bounds are 1,900 cycles from an emitted symbol's decision to
+the next decision and 560 cycles for a blank frame. The tables count clk
+cycles from a decision in cycle D, with one cycle from the decision to the
+next issue and the 2-cycle argmax latency of ``logit_unit``.
+
+.. list-table:: Symbol to next decision
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycle
+   * - Decision (``dec_valid``)
+     - D
+   * - First embedding row issued
+     - D+1
+   * - First gate row issued (embedding captured at t+4, selected at t+1)
+     - D+5
+   * - First projection row (8 passes of 128 rows later)
+     - D+1,029
+   * - First vocabulary row (4 passes of 64 rows later)
+     - D+1,285
+   * - Last vocabulary row (4 passes of 128 rows)
+     - D+1,796
+   * - ``cap_valid`` of the last group
+     - D+1,804
+   * - Last requantized logits
+     - D+1,815
+   * - Next decision
+     - D+1,817
+
+.. list-table:: Blank frame
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Cycle
+   * - Decision
+     - D
+   * - First frame-buffer read (next frame already complete)
+     - D+1
+   * - First vocabulary row (beat 0 captured at t+1)
+     - D+2
+   * - Last vocabulary row
+     - D+513
+   * - ``cap_valid`` of the last group
+     - D+521
+   * - Last requantized logits
+     - D+532
+   * - Next decision
+     - D+534
+
+With a few cycles of control on top, the plan is about 1,820 cycles per symbol
+and 535 per blank frame. Waiting for a frame and stall cycles are not counted.
+The registers PERF_SYMBOL and PERF_BLANK record the longest intervals, as
+defined in *Ascoli-RNNT interface*, section Registers.
+
+Stall
+=====
+
+The engine stalls as a whole when the output FIFO backs up or when it waits
+for a frame that is not yet complete.
+
+.. code-block:: text
+
+   stall_next = run & (fifo_almost_full_q | (wait_frame_q & ~frame_ready_q))
+
+``run`` is set while ``seq_ctrl`` is inside an utterance. It is clear while the
+engine is idle, while it computes the start state and while it waits for an
+utterance to start. A stop or a host access is therefore not blocked by a
+stall. ``fifo_almost_full_q`` is set when the FIFO holds 3 or more words. All
+inputs are registered. ``stall_gen`` stretches each stall to at least two
+cycles.
+
+``stall_q`` and one copy for each region (lane groups 0 to 3, gather, operand,
+cell units, control) are loaded from the same ``stall_next``. No copy is
+loaded from another copy, or the lanes would fall out of step. The copies have
+their own names so that synthesis keeps them apart. Each copy drives its
+region's clock gate (``clock_gate``, enable = not stall). The datapath
+registers are thereby frozen from the cycle after the stall condition was
+registered.
+
+Reading of the requirement
+--------------------------
+
+The requirement freezes every datapath flop and SRAM enable during a stall.
+The encoder write side (``enc_ingress`` and the frame buffer's write access)
+and the symbol read side (``sym_egress``) are interface logic and keep running.
+A frozen write side would keep a dry buffer from ever filling, and a frozen
+read side would keep a full FIFO from ever draining. Pulses from the frozen
+engine to these units (slot release, word push) are qualified with
+``stall_q`` so that none is repeated.
+
+Replay of reads in flight
+-------------------------
+
+A read in flight when a stall begins would be lost, because ``rd_out`` turns
+unknown after the first edge with ``ce_in`` low, and an encoder write to the
+frame buffer also replaces it. Each macro port (8 weight macros and the frame
+buffer) therefore keeps the address of its last engine read, that is the last
+read issued in a cycle without stall, and reads it again in the stall's last
+cycle (``stall_release`` = ``stall_q`` and not ``stall_next``). The frame
+buffer holds encoder writes off in that cycle. In the other stall cycles all
+engine macro enables are 0. Because a stall lasts at least two cycles, the
+enables are still frozen in the first cycle after the condition, and after
+the stall ``rd_out`` holds the same word as before it.
+
+Frame register and frame-complete wait
+--------------------------------------
+
+The frame being scored is held in the 1,024-bit frame register of
+``operand_unit``, loaded by four reads when the frame starts. Encoder writes
+during scoring therefore cannot change the operand. Engine reads take priority
+over encoder writes, and the two-entry skid absorbs a write that is held off.
+
+``seq_ctrl`` never reads an incomplete frame. At a frame advance it waits until
+the registered complete flag of the read slot is set, and the stall condition
+is raised from that wait.
+
+Clocks, resets and crossings
+============================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Logic
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - Engine, streams, ``host_port``, core reset
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - ``ahb_slave``
+
+The two clocks are asynchronous. Timing is met at the SS corner (0.63 V,
+100 C) with 5% OCV, and hold also at the FF corner. The setup uncertainty is
+3% of each period in functional mode (27.3 ps and 75 ps) and 300 ps in shift
+mode, and the hold uncertainty is 8 ps.
+
+Configuration and the enable command, weight rows, the core's answers and the
+status cross by request and acknowledge handshakes with two-flop
+synchronizers (``sync_2ff``). The sender holds the data stable, and the
+receiver takes it only when the synchronized request is seen. The core's
+reset state reaches the fabric through a ``sync_2ff`` of a core flag. The
+constraints bound each crossing with a maximum delay and exclude it from hold
+checks, with the reason written beside them.
+
+Core reset
+----------
+
+``rst_n`` is synchronized for both assertion and release by two flops in
+``reset_sync`` and then loaded into a reset register, which may be cloned and
+is the synchronous reset of the core registers that need one. No register
+anywhere has an asynchronous reset, because the kit has no scan flop with a
+reset and all flops must be scan flops. ``enc_ready`` and ``sym_valid`` are
+flops whose next value is forced to 0 from the synchronizer output. They are
+therefore low in every cycle in which the reset register is set, and no
+handshake completes at the edge where the reset takes effect. ``rst_n`` must
+stay low for at least 3 ``clk`` edges. In ``test_mode`` the reset register is
+loaded from the port directly, bypassing the synchronizer, so that the reset
+can be controlled in scan test.
+
+A core reset alone does the following.
+
+- The engine is disabled, and its configuration copy is cleared. It stays
+  disabled until software writes ENABLE = 1 again.
+- All frame slots are emptied and the output FIFO is cleared.
+- After the reset, ``enc_ingress`` drops beats until a beat with ``enc_first``
+  arrives. The cut utterance ends without an end-of-utterance word.
+- While the core is in reset, weight accesses and CTRL writes get ERROR and
+  STATUS.CORE_RESET reads 1. The fabric registers keep their values.
+
+Fabric reset
+------------
+
+``hresetn`` is released on an ``hclk`` edge by the system, as AHB-Lite
+requires. It is used directly as a synchronous reset and timed as an
+``hclk`` input. A fabric reset alone resets the fabric registers and the
+fabric ends of the handshakes. The core keeps decoding with its enable and
+configuration copy. CTRL can then read 0 while STATUS.ENABLED reads 1. A
+handshake whose other side enters reset is abandoned on both sides. The rules
+at the AHB port are given in *Ascoli-RNNT interface*, section Resets.
+
+Test
+====
+
+The block has full scan in eight chains. Chains 0 to 6 are on ``clk`` and
+chain 7 on ``hclk``. The chains are stitched by location after global
+placement, and ``scan_out`` is tied to 0 in the RTL.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Behaviour
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation at 909 ps and 2.5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - Both clocks at 100 MHz, clock gates open through their test enable
+       (``scan_en``), reset synchronizer bypassed
+
+Floorplan
+=========
+
+The die is a rectangle 1.6 times as wide as it is high, sized for 54%
+utilization of cells and macros over the core area at the floorplan, before
+scan flops, buffers and the clock tree. Placement adds to that figure, and the
+placed utilization is reported rather than held to 54%. The outline is fixed
+from the synthesized area at RTL freeze. The sizes below use the plan's
+estimate of 7,000 um2 of cells and are estimates until then.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Weight macro (33.25 x 84.0 um)
+     - 2,793 um2, 8 instances = 22,344 um2
+   * - Frame buffer (33.25 x 46.8 um)
+     - 1,556 um2
+   * - Macros together
+     - 23,900 um2
+   * - Cells, estimate
+     - 7,000 um2
+   * - Core area at 54%
+     - (7,000 + 23,900) / 0.54 = 57,222 um2
+   * - Core width, sqrt(1.6 x area)
+     - 302.6 um
+   * - Core height
+     - 189.1 um
+
+Macros
+------
+
+The eight weight macros form a wall on the east side in two rows of four. Each
+row holds two mirrored pairs (MY on the west, R0 on the east) whose pins face
+a shared channel. The kit places all signal pins of these macros on the west
+edge on M4, and only R0 and MY are allowed. With channels of 14 um the wall is
+4 x 33.25 + 2 x 14 = 161 um wide and 2 x 84 = 168 um high, which leaves 21 um
+of rows for the core height of 189 um.
+
+Channels must be at least 14 um wide. A narrower row beside a macro gets no
+tap cells from the standard tap insertion, its nearest tap is then over 30 um
+away, and its rails are cut off from the grid. Taps in the channels are
+placed by script, and each channel has a VDD and VSS strap pair.
+
+Each macro input needs about 50 ps of hold at each corner. The registers that
+drive the macro pins are set back from them, and room is kept for hold
+buffers.
+
+The frame buffer stands near the west edge in MY, with its pins facing east.
+It is placed away from the middle of the encoder pins, which leaves room for
+the skid and input registers next to the pins.
+
+Keep-out
+--------
+
+The die's process-monitor and thermal-sensor site needs a keep-out of 25 x 25
+um centred at 40% of the die width and 55% of its height. It has a placement
+blockage, routing blockages on M1 to M4 and no rails. For the estimated
+outline its centre is at (121.0, 104.0) um and it spans x = 108.5 to 133.5 um
+and y = 91.5 to 116.5 um. With the wall against the east edge, its west face
+is at 302.6 - 161 = 141.6 um. The 8.1 um strip between the keep-out and the
+wall is narrower than 14 um and gets a placement blockage.
+
+The lane array is a column between the frame buffer and the macro wall, with
+lane k in a horizontal slice, the weights entering from the east and the
+operand from the west. The keep-out falls inside this column. The lanes
+split around it, and the gather, operand and stall nets route around it or on
+M5 to M7. ``requant``, ``lstm_cell`` and ``logit_unit`` sit west of the array,
+and ``sym_egress`` and ``ahb_slave`` at the north edge.
+
+Pins
+----
+
+.. list-table:: Pin placement
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``enc_*``
+     - 260
+   * - North
+     - ``sym_*``, ``ahb_*``, ``hclk``, ``hresetn``
+     - 135
+   * - South
+     - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - 20
+   * - East
+     - none (macro wall)
+     - 0
+
+Power grid
+----------
+
+Signal routing uses M1 to M7. The power grid uses straps on M8 and M9 that
+reach the M1 and M2 rails through via stacks, and the supply pins are on M9.
+The static IR drop must stay within 3% of 0.63 V, which is 18.9 mV on each
+rail. The block is signed off flat, and the whole budget belongs to this
+level. The load counts each weight macro at 4 mW and the frame buffer at
+2 mW, 34 mW or 54 mA together, plus the logic's power from the workload's
+activity. The strap pitch is derived from this budget in the power grid
+script, and sign-off measures the drop. Figures that rest on the abstract SRAM
+models are estimates.
+
+LVT is the base threshold voltage. SLVT cells must stay at or below 28% of the
+cells.
+
+Quantization
+============
+
+The model in ``model/`` implements the rules of this section bit for bit and
+generates the tables from them.
+
+Formats are written Qm.n, with m integer and n fraction bits, plus a sign bit
+when the format is signed. Q4.11 is therefore 16 bits wide. Note that the
+thesis's table of formats (section 1.3) counts the sign bit among the integer
+bits. Its Q1.15 is Q0.15 here. Weights and the embedding are plain INT8,
+and the per-matrix scales place each result in its format.
+
+Notation
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Function
+     - Definition
+   * - ``rnd(v, s)``
+     - For s >= 1, sign(v) * ((\|v\| + 2^(s-1)) >> s). For s = 0, v.
+   * - ``satN(v)``
+     - v limited to the signed N-bit range
+   * - ``round_away(x)``
+     - Nearest integer to a real x, with ties away from zero (used by the
+       table generator)
+
+Section 1.4 of the thesis compares truncation, rounding by adding half a step
+and truncating, and convergent rounding, and shows that truncation adds a bias
+of half a step while rounding has zero mean error. Adding half a step in two's
+complement sends all ties upwards. ``rnd`` rounds the magnitude instead, so
+ties go away from zero and the rounding is symmetric about zero, with an
+error within half a step. The tables use the same rule, and the model and the
+RTL agree on ties. Each narrowing saturates rather than wraps, because
+an overflow error is far larger than a quantization error (section 1.3).
+
+Formats and ranges
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 10 46
+
+   * - Quantity
+     - Format
+     - Bits
+     - Integer range
+   * - Weight, embedding e
+     - INT8
+     - 8
+     - -128 to 127
+   * - Product w*x
+     - integer
+     - 16
+     - magnitude at most 2^14
+   * - Accumulator
+     - integer
+     - 32
+     - magnitude at most 2^21 in use
+   * - Requantization product acc*S
+     - integer
+     - 48
+     - magnitude below 2^47
+   * - Gate pre-activation qi, qf, qo
+     - Q3.4
+     - 8
+     - -128 to 127 (-8 to 7.94)
+   * - Gate pre-activation qg
+     - Q2.5
+     - 8
+     - -128 to 127 (-4 to 3.97)
+   * - i, f, o
+     - unsigned Q0.8
+     - 8
+     - 0 to 255
+   * - g, t, z
+     - Q0.7
+     - 8
+     - -127 to 127
+   * - Cell state c
+     - Q4.11
+     - 16
+     - -32,768 to 32,767 (-16 to 16)
+   * - Cell sum before rounding
+     - Q5.19
+     - 25
+     - magnitude at most 8,874,000
+   * - h
+     - Q0.7
+     - 8
+     - -127 to 127
+   * - enc, pred
+     - Q2.5
+     - 8
+     - -128 to 127
+   * - Logit l
+     - Q5.10
+     - 16
+     - -32,768 to 32,767 (-32 to 32)
+   * - EXP output
+     - unsigned Q1.15
+     - 16
+     - 0 to 32,768
+   * - Exp sum
+     - unsigned Q8.15
+     - 23
+     - 32,768 to 4,194,304
+   * - LOG output
+     - unsigned Q0.10
+     - 10
+     - 0 to 708
+   * - Log-probability
+     - Q5.10
+     - 16
+     - -4,970 to 0
+
+Accumulation
+------------
+
+A pass restarts the accumulator on its first row (acc = w*x) and then adds
+acc = sat32(acc + w*x). The largest product magnitude is 128 * 128 = 2^14,
+and a pass has at most 128 rows, so \|acc\| <= 2^21. The largest sum, 2^21,
+needs all weights and operands at -128, and the smallest is -128 * 127 * 128
+= -2,080,768. 23 bits hold any sum, which leaves 9 guard bits in the 32-bit
+accumulator. Section 5.2.2 of the thesis relies on such extension bits to
+absorb sums of partial results. Here the bound is exact and the guard bits are
+not reached. The saturation is unreachable. Its branches are kept because
+the requirements ask for saturating accumulators, and coverage excludes them
+for this reason.
+
+Requantization
+--------------
+
+Each matrix m has a 16-bit unsigned scale S_m and a 5-bit shift H_m (0 to 31),
+for the gates i, f, g, o, the projection and the vocabulary.
+
+.. code-block:: text
+
+   y = satB(rnd(acc * S_m, H_m))    B = 8, or 16 for logits
+
+The product of the 32-bit signed accumulator and the 16-bit unsigned scale is
+a 48-bit signed value. The gain S_m / 2^H_m brings each result into its
+format, in the way that section 5.1.1 of the thesis scales coefficients into
+range and makes up for the gain at the output. The scales are chosen with the
+weights such that gate pre-activations land in the table input formats, pred
+in the encoder's Q2.5 and logits in Q5.10.
+
+Tables
+------
+
+Each table takes an 8-bit index. SIGMOID and TANH take it signed, EXP and LOG
+unsigned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Table
+     - Value
+     - Input
+     - Output
+   * - SIGMOID[i]
+     - min(255, round_away(256 * sigmoid(i / 16)))
+     - Q3.4
+     - unsigned Q0.8
+   * - TANH[i]
+     - clamp(round_away(128 * tanh(i / 32)), -127, 127)
+     - Q2.5
+     - Q0.7
+   * - EXP[d]
+     - round_away(32768 * exp(-d / 16))
+     - step 1/16
+     - unsigned Q1.15
+   * - LOG[f]
+     - round_away(1024 * ln(1 + f / 256))
+     - 8-bit mantissa
+     - unsigned Q0.10
+
+Both input formats give the same resolution at the steepest point of their
+curve. Sigmoid has a slope of 1/4 and tanh of 1 there, and one input step moves
+the output by at most 4 output steps in both tables. With an 8-bit index the
+ranges are then +-8 for sigmoid and +-4 for tanh, and beyond them the outputs
+are already at their limits. SIGMOID reads 0 up to i = -100 (-6.25) and 255
+from i = 83 (5.19), and TANH reads 127 from i = 83 (2.59). The sigmoid output
+is capped at 255 because 1.0 does not fit unsigned Q0.8, and tanh is clamped
+to +-127 so that it stays odd.
+
+EXP covers arguments from 0 to 15.94 in steps of 1/16 and is 0 from d = 178
+(11.1) upwards. Clipping the index at 255 loses nothing. EXP[0] = 32768
+represents 1.0, which needs the 16th bit. LOG covers the mantissa range 1 to
+2 in 256 steps.
+
+Gates, cell and hidden state
+----------------------------
+
+The requantized gate pre-activations qi, qf, qg, qo (INT8) give
+i = SIGMOID[qi], f = SIGMOID[qf], g = TANH[qg] and o = SIGMOID[qo].
+
+.. code-block:: text
+
+   c' = sat16(rnd(f*c + ((i*g) << 4), 8))
+   t  = TANH[sat8(rnd(c', 6))]
+   h' = sat8(rnd(o*t, 8))
+
+f*c is Q4.19 and i*g is Q0.15. The shift by 4 aligns both at 19 fraction
+bits, and rounding by 8 returns to Q4.11. \|f*c\| <= 255 * 32,768 =
+8,355,840 and \|(i*g) << 4\| <= 255 * 127 * 16 = 518,160, and the sum needs
+25 bits. The sum can exceed the Q4.11 range because \|f*c\| / 256 + \|i*g\| /
+16 reaches 34,664, above 32,767. This happens when c is near its limit, f is
+near 1 and i*g has the sign of c, and the cell state then saturates.
+
+Rounding c' by 6 gives Q4.5, and saturating to 8 bits gives the tanh input
+format Q2.5. Any \|c'\| above 4 reads the end of the table, where tanh is
+already 127. o*t is Q0.15 with magnitude at most 255 * 127 = 32,385. h'
+therefore lies in -127 to 127, and its saturation does not act.
+
+Projection, joint and logits
+----------------------------
+
+.. code-block:: text
+
+   pred[j] = requant8(sum over n of Wp[j][n] * h'[n], S_p, H_p)    j = 0 to 127
+   z[n]    = TANH[sat8(enc[n] + pred[n])]                          n = 0 to 127
+   l[j]    = requant16(sum over n of Wv[j][n] * z[n], S_v, H_v)
+
+enc and pred are both Q2.5, so their 9-bit sum indexes the tanh table directly
+after saturation. The decision k is the argmax of l, ties going to the lower
+index, and k = 0 is blank.
+
+Log-softmax
+-----------
+
+The log-probability of an emitted symbol k is computed as follows. It is not
+computed for blank.
+
+.. code-block:: text
+
+   m      = l[k]
+   d_j    = m - l[j]                         0 to 65,535
+   idx_j  = min(255, (d_j + 32) >> 6)
+   sum    = sum over j of EXP[idx_j]        23 bits
+   p      = floor(log2(sum))                 15 to 22
+   f      = (sum >> (p - 8)) & 255
+   ln_sum = (p - 15) * 710 + LOG[f]
+   logp   = -ln_sum
+
+d_j is a Q5.10 difference, and (d_j + 32) >> 6 rounds it to the EXP step of
+1/16 (64 LSB). The winner contributes EXP[0] = 32,768, hence sum >= 2^15, and
+128 terms of at most 2^15 give sum <= 2^22, which needs 23 bits. The log is
+normalized by the position p of the leading one. The exponent contributes
+(p - 15) ln 2, with ln 2 = 710 in Q5.10, and the 8 bits below the leading one
+index LOG. The truncated mantissa costs under 4 LSB and the rounded ln 2 about
+1.5 LSB at p = 22. ln_sum lies between 0 and 4,970 (sum = 2^22), and logp lies
+in -4,970 to 0.
+
+References
+==========
+
+- Habilitation thesis on the optimization of digital signal processing
+  algorithms for the architecture of signal processors (in Czech). Section 1.3,
+  Přehled používaných formátů čísel (number formats). Section 1.4, Kvantování
+  v případě pevné řádové čárky (quantization in fixed point). Chapter 5, Vliv
+  omezené délky slova na číslicové zpracování (effects of finite word length),
+  with sections 5.1.1 and 5.2.2.
+- *Ascoli-RNNT interface*.
+- *Ascoli-RNNT design review*.

@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+# Reference model self-checks
+
+import random
+import sys
+from decimal import Decimal, ROUND_HALF_UP, getcontext
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import rnnt_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, condition, detail=""):
+    if condition:
+        results["passed"] += 1
+        print(f"pass  {name}")
+    else:
+        results["failed"] += 1
+        print(f"FAIL  {name} {detail}")
+
+
+# Tables against high-precision math
+
+getcontext().prec = 50
+
+
+def exact_round(value):
+    return int(value.quantize(Decimal(1), rounding=ROUND_HALF_UP))
+
+
+def exact_sigmoid(i):
+    return min(255, exact_round(Decimal(256) / (1 + (Decimal(-i) / 16).exp())))
+
+
+def exact_tanh(i):
+    twice = (Decimal(2 * i) / 32).exp()
+    return max(-127, min(127, exact_round(128 * (twice - 1) / (twice + 1))))
+
+
+def exact_exp(d):
+    return exact_round(32768 * (Decimal(-d) / 16).exp())
+
+
+def exact_log(f):
+    return exact_round(1024 * (1 + Decimal(f) / 256).ln())
+
+
+def test_tables():
+    print("tables against 50-digit arithmetic")
+    bad = [i for i in range(-128, 128) if model.SIGMOID[i] != exact_sigmoid(i)]
+    check("sigmoid table", not bad, bad[:4])
+    bad = [i for i in range(-128, 128) if model.TANH[i] != exact_tanh(i)]
+    check("tanh table", not bad, bad[:4])
+    bad = [d for d in range(256) if model.EXP[d] != exact_exp(d)]
+    check("exp table", not bad, bad[:4])
+    bad = [f for f in range(256) if model.LOG[f] != exact_log(f)]
+    check("log table", not bad, bad[:4])
+
+    spots = [
+        (model.SIGMOID[0], 128), (model.SIGMOID[127], 255), (model.SIGMOID[-128], 0),
+        (model.SIGMOID[16], 187), (model.TANH[0], 0), (model.TANH[32], 97),
+        (model.TANH[-128], -127), (model.EXP[0], 32768), (model.EXP[16], 12055),
+        (model.LOG[0], 0), (model.LOG[128], 415), (model.LOG[255], 708),
+    ]
+    check("table spot values", all(a == b for a, b in spots), spots)
+
+
+def test_generated_rtl():
+    print("generated table modules")
+    import gen_tables
+    rtl = Path(__file__).resolve().parent.parent / "rtl"
+    for name, title, width, entry in gen_tables.TABLES:
+        path = rtl / f"{name}.v"
+        current = path.read_text() if path.exists() else ""
+        check(f"{name}.v matches generator", current == gen_tables.module_text(name, title, width, entry))
+
+
+# Rounding and saturation
+
+def test_rounding():
+    print("rounding and requantization")
+    pairs = [
+        (model.rnd(3, 1), 2), (model.rnd(-3, 1), -2),
+        (model.rnd(6, 2), 2), (model.rnd(-6, 2), -2),
+        (model.rnd(5, 2), 1), (model.rnd(-5, 2), -1),
+        (model.rnd(7, 2), 2), (model.rnd(-7, 2), -2),
+        (model.rnd(-1, 1), -1), (model.rnd(1, 1), 1),
+        (model.rnd(-9, 0), -9), (model.rnd(2**40 + 2**9, 10), 2**30 + 1),
+    ]
+    check("rnd ties away from zero", all(a == b for a, b in pairs), pairs)
+
+    pairs = [
+        (model.requant(1000, 1, 0, 8), 127), (model.requant(-1000, 1, 0, 8), -128),
+        (model.requant(-129, 1, 0, 8), -128), (model.requant(127, 1, 0, 8), 127),
+        (model.requant(3, 3, 1, 8), 5), (model.requant(-3, 3, 1, 8), -5),
+        (model.requant(2**21, 65535, 0, 16), 32767), (model.requant(-2**21, 65535, 31, 16), -64),
+        (model.requant(-(2**31), 65535, 31, 16), -32768),
+        (model.requant(40000, 1, 0, 16), 32767), (model.requant(-40000, 1, 0, 16), -32768),
+    ]
+    check("requant rounding and saturation", all(a == b for a, b in pairs), pairs)
+
+
+# Log-softmax and decision
+
+def test_log_softmax():
+    print("log-softmax against hand results")
+    flat = [100] * 128
+    check("flat logits give -ln(128)", model.log_softmax(flat, 5) == -7 * 710)
+
+    alone = [-32768] * 128
+    alone[9] = 32767
+    check("single winner gives 0", model.log_softmax(alone, 9) == 0)
+
+    pair = [-32768] * 128
+    pair[3] = pair[4] = 2000
+    check("two equal winners give -710", model.log_softmax(pair, 3) == -710)
+
+    # sum 32768 + 30783 = 63551, p = 15, f = 240, LOG[240] = 677
+    near = [-32768] * 128
+    near[0] = -64
+    near[7] = 0
+    check("winner and one neighbor give -677", model.log_softmax(near, 7) == -677)
+
+    # d = 31 rounds down to EXP[0], d = 32 rounds up to EXP[1]
+    edge = [-32768] * 128
+    edge[1] = 500
+    edge[2] = 469
+    low = model.log_softmax(edge, 1)
+    edge[2] = 468
+    high = model.log_softmax(edge, 1)
+    check("distance rounding at 32", (low, high) == (-710, -677), (low, high))
+
+    check("argmax ties to lower index", model.decide([5, 7, 7, 3]) == 1)
+    check("all equal decides blank", model.decide([0] * 128) == 0)
+
+
+# Memory layout and words
+
+def test_layout():
+    print("memory layout and output words")
+    generator = random.Random(1)
+    weights = model.Weights()
+    for matrix in weights.gate + [weights.embedding, weights.projection, weights.vocabulary]:
+        for row in matrix:
+            for n in range(len(row)):
+                row[n] = generator.randint(-128, 127)
+    rows = model.Weights.to_rows(weights)
+    again = model.Weights.from_rows(rows).to_rows()
+    check("weight image round trip", rows == again and len(rows) == 2048)
+
+    # gate f, output 37 = 32 * 1 + 5, input 7: row 1 * 128 + 7, byte 5
+    byte = (rows[256 + 128 + 7] >> 40) & 0xFF
+    check("gate row placement", model.to_signed(byte, 8) == weights.gate[1][37][7])
+    byte = (rows[4 * 256 + 2 * 10 + 1] >> (8 * 3)) & 0xFF
+    check("embedding row placement", model.to_signed(byte, 8) == weights.embedding[10][35])
+    byte = (rows[7 * 256 + (3 * 128 + 9) - 256] >> (8 * 31)) & 0xFF
+    check("vocabulary row placement", model.to_signed(byte, 8) == weights.vocabulary[127][9])
+
+    word = model.symbol_word(513, 5, -677)
+    check("symbol word fields", word == model.Word(0, 1 << 23 | 5 << 16 | (-677 & 0xFFFF)))
+    check("end word fields", model.end_word(9) == model.Word(1, 9 << 23))
+
+    frames = [([generator.randint(-128, 127) for _ in range(128)], True, False),
+              ([generator.randint(-128, 127) for _ in range(128)], False, True)]
+    beats = model.beats_from_frames(frames)
+    check("beat flags", [b >> 256 for b in beats] == [2, 0, 0, 0, 0, 0, 0, 1])
+    check("frame beats round trip", model.frames_from_beats(beats) == frames)
+
+
+# Decoder boundaries with scripted decisions
+
+class ScriptedDecoder(model.Decoder):
+    def __init__(self, limit, script):
+        self.script = list(script)
+        weights = model.Weights()
+        super().__init__(weights, model.Config(limit=limit))
+
+    def frame(self, enc, first=False, last=False):
+        saved = model.logits, model.predictor_step
+        model.logits = lambda *arguments: self.next_logits()
+        model.predictor_step = lambda weights, config, symbol, state, stats=None: state
+        try:
+            super().frame(enc, first, last)
+        finally:
+            model.logits, model.predictor_step = saved
+
+    def next_logits(self):
+        values = [0] * 128
+        values[self.script.pop(0)] = 1
+        return values
+
+
+def test_decoder():
+    print("decoder utterance boundaries")
+    enc = [0] * 128
+
+    decoder = ScriptedDecoder(2, [0, 5, 0, 6, 7, 9, 0])
+    decoder.frame(enc, first=True)
+    decoder.frame(enc)
+    decoder.frame(enc, last=True)
+    decoder.frame(enc)
+    words = [(w.last, w.data >> 23, (w.data >> 16) & 0x7F) for w in decoder.words]
+    expected = [(0, 1, 5), (0, 2, 6), (0, 2, 7), (1, 2, 0), (0, 0, 9)]
+    check("limit, end word and restart after last", words == expected, words)
+    kinds = [d.kind for d in decoder.decisions]
+    check("decision kinds", kinds == ["blank", "symbol", "blank", "symbol", "limit", "symbol", "blank"], kinds)
+
+    decoder = ScriptedDecoder(0, [3, 4, 0, 8])
+    decoder.frame(enc, first=True)
+    decoder.frame(enc)
+    decoder.frame(enc, first=True)
+    decoder.frame(enc, first=True, last=True)
+    words = [(w.last, w.data >> 23, (w.data >> 16) & 0x7F) for w in decoder.words]
+    expected = [(0, 0, 3), (0, 1, 4), (0, 0, 8), (1, 0, 0)]
+    check("limit 0 acts as 1, cut without end word", words == expected, words)
+
+
+# Generated cases
+
+def test_cases():
+    print("generated cases decode to their expected words")
+    directories = sorted(p for p in CASES.iterdir() if p.is_dir()) if CASES.is_dir() else []
+    check("cases present", len(directories) > 0, str(CASES))
+    for directory in directories:
+        pairs = [("weights.hex", "expected.hex")]
+        if (directory / "weights2.hex").exists():
+            pairs.append(("weights2.hex", "expected2.hex"))
+        for weights_name, expected_name in pairs:
+            got, expected = model.run_case(directory, weights_name, expected_name)
+            check(f"case {directory.name} {expected_name}", got == expected and len(got) > 0,
+                  f"{len(got)} words against {len(expected)}")
+
+
+def main():
+    test_tables()
+    test_generated_rtl()
+    test_rounding()
+    test_log_softmax()
+    test_layout()
+    test_decoder()
+    test_cases()
+    print(f"{results['passed']} passed, {results['failed']} failed")
+    return 1 if results["failed"] else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -82,18 +82,23 @@ module ascoli_rnnt (
   );
 
   // Gate the region clocks
-  wire clk_lane0;
+  wire [3:0] clk_lane;
   wire clk_gather;
   wire clk_operand;
   wire clk_cell;
   wire clk_control;
 
-  clock_gate u_gate_lane0 (
-    .clk         (clk),
-    .enable      (~stall_lane_q[0]),
-    .scan_enable (scan_en),
-    .gated_clk   (clk_lane0)
-  );
+  genvar lane_group;
+  generate
+    for (lane_group = 0; lane_group < 4; lane_group = lane_group + 1) begin : lane_gate
+      clock_gate u_gate_lane (
+        .clk         (clk),
+        .enable      (~stall_lane_q[lane_group]),
+        .scan_enable (scan_en),
+        .gated_clk   (clk_lane[lane_group])
+      );
+    end
+  endgenerate
 
   clock_gate u_gate_gather (
     .clk         (clk),
@@ -438,7 +443,7 @@ module ascoli_rnnt (
   wire [1023:0] cap_acc;
 
   mac_array u_mac_array (
-    .clk        (clk_lane0),
+    .clk_group  (clk_lane),
     .rst        (rst),
     .row_data   (row_data),
     .op_data    (op_data),

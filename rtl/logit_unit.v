@@ -1,0 +1,246 @@
+// Logits, argmax and log-softmax
+
+module logit_unit (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        rq_valid,
+    input  wire [2:0]  rq_matrix,
+    input  wire [6:0]  rq_index,
+    input  wire [63:0] rq_data,
+    input  wire        lsm_start,
+    output reg         dec_valid,
+    output reg  [6:0]  dec_symbol,
+    output reg         lsm_valid,
+    output reg  [15:0] lsm_logp,
+    output reg         lsm_busy
+);
+
+    localparam [2:0]  MATRIX_V = 3'd5;
+    localparam [15:0] LN2_Q10 = 16'd710;
+
+    reg [15:0] logit [0:127];
+
+    wire logit_write = rq_valid & (rq_matrix == MATRIX_V);
+
+    integer u;
+
+    // store logits, four per cycle
+    always @(posedge clk) begin
+        if (logit_write) begin
+            for (u = 0; u < 4; u = u + 1)
+                logit[rq_index + u] <= rq_data[16*u +: 16];
+        end
+    end
+
+    // Logits must stay unchanged while the log-softmax reads them
+    sweep_during_lsm: assert property (@(posedge clk) disable iff (rst)
+        !(logit_write && lsm_busy));
+
+    // argmax stage 1: best of each pair of new logits, lower offset on a tie
+    wire signed [15:0] value_0 = rq_data[15:0];
+    wire signed [15:0] value_1 = rq_data[31:16];
+    wire signed [15:0] value_2 = rq_data[47:32];
+    wire signed [15:0] value_3 = rq_data[63:48];
+
+    reg                pair_valid;
+    reg                pair_first;
+    reg                pair_last;
+    reg [4:0]          pair_base;
+    reg signed [15:0]  low_value;
+    reg signed [15:0]  high_value;
+    reg                low_offset;
+    reg                high_offset;
+
+    always @(posedge clk) begin
+        if (rst)
+            pair_valid <= 1'b0;
+        else
+            pair_valid <= logit_write;
+    end
+
+    always @(posedge clk) begin
+        pair_first <= rq_index == 7'd0;
+        pair_last <= rq_index == 7'd124;
+        pair_base <= rq_index[6:2];
+        low_offset <= value_1 > value_0;
+        low_value <= (value_1 > value_0) ? value_1 : value_0;
+        high_offset <= value_3 > value_2;
+        high_value <= (value_3 > value_2) ? value_3 : value_2;
+    end
+
+    // argmax stage 2: best pair against the running maximum
+    // A later index wins only if strictly greater. The three compares run side by side.
+    reg signed [15:0] max_value;
+
+    wire take_high = high_value > low_value;
+    wire low_wins = low_value > max_value;
+    wire high_wins = high_value > max_value;
+    wire update = pair_first | (take_high ? high_wins : low_wins);
+
+    always @(posedge clk) begin
+        if (pair_valid && update) begin
+            max_value <= take_high ? high_value : low_value;
+            dec_symbol <= {pair_base, take_high, take_high ? high_offset : low_offset};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            dec_valid <= 1'b0;
+        else
+            dec_valid <= pair_valid & pair_last;
+    end
+
+    // log-softmax sequence, one logit per cycle
+    reg       reading;
+    reg [6:0] read_index;
+    reg [2:0] read_valid;
+    reg [3:0] read_last;
+    reg [1:0] finish;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            reading <= 1'b0;
+            read_index <= 7'd0;
+        end else if (lsm_start) begin
+            reading <= 1'b1;
+            read_index <= 7'd0;
+        end else if (reading) begin
+            reading <= read_index != 7'd127;
+            read_index <= read_index + 7'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_valid <= 3'd0;
+            read_last <= 4'd0;
+            finish <= 2'd0;
+            lsm_valid <= 1'b0;
+            lsm_busy <= 1'b0;
+        end else begin
+            read_valid <= {read_valid[1:0], reading};
+            read_last <= {read_last[2:0], reading & (read_index == 7'd127)};
+            finish <= {finish[0], read_last[3]};
+            lsm_valid <= finish[1];
+            if (lsm_start)
+                lsm_busy <= 1'b1;
+            else if (lsm_valid)
+                lsm_busy <= 1'b0;
+        end
+    end
+
+    lsm_overlap: assert property (@(posedge clk) disable iff (rst)
+        !(lsm_start && lsm_busy));
+
+    // read the logit
+    reg signed [15:0] read_value;
+
+    always @(posedge clk) begin
+        read_value <= logit[read_index];
+    end
+
+    // table index min(255, (m - l + 32) >> 6), with m + 32 ahead of time
+    reg  [17:0] top_rounded;
+    wire [17:0] distance_rounded = top_rounded - {{2{read_value[15]}}, read_value};
+    reg  [7:0]  exp_index;
+
+    always @(posedge clk) begin
+        top_rounded <= {{2{max_value[15]}}, max_value} + 18'd32;
+    end
+
+    always @(posedge clk) begin
+        if (|distance_rounded[17:14])
+            exp_index <= 8'hff;
+        else
+            exp_index <= distance_rounded[13:6];
+    end
+
+    // exponential
+    wire [15:0] exp_entry;
+    reg  [15:0] exp_value;
+
+    table_exp u_exp (
+        .index (exp_index),
+        .value (exp_entry)
+    );
+
+    always @(posedge clk) begin
+        exp_value <= exp_entry;
+    end
+
+    // sum of 128 terms, at least EXP[0] from the winner itself
+    reg [22:0] sum;
+
+    always @(posedge clk) begin
+        if (lsm_start)
+            sum <= 23'd0;
+        else if (read_valid[2])
+            sum <= sum + {7'd0, exp_value};
+    end
+
+    // leading one, p = 15..22, and the eight bits below it
+    reg [2:0] power;
+    reg [7:0] fraction;
+
+    always @(posedge clk) begin
+        casez (sum[22:15])
+            8'b1???????: begin
+                power <= 3'd7;
+                fraction <= sum[21:14];
+            end
+            8'b01??????: begin
+                power <= 3'd6;
+                fraction <= sum[20:13];
+            end
+            8'b001?????: begin
+                power <= 3'd5;
+                fraction <= sum[19:12];
+            end
+            8'b0001????: begin
+                power <= 3'd4;
+                fraction <= sum[18:11];
+            end
+            8'b00001???: begin
+                power <= 3'd3;
+                fraction <= sum[17:10];
+            end
+            8'b000001??: begin
+                power <= 3'd2;
+                fraction <= sum[16:9];
+            end
+            8'b0000001?: begin
+                power <= 3'd1;
+                fraction <= sum[15:8];
+            end
+            default: begin
+                power <= 3'd0;
+                fraction <= sum[14:7];
+            end
+        endcase
+    end
+
+    // logarithm of the fraction
+    wire [9:0] log_entry;
+    reg  [9:0] log_value;
+    reg  [2:0] log_power;
+
+    table_log u_log (
+        .index (fraction),
+        .value (log_entry)
+    );
+
+    always @(posedge clk) begin
+        log_value <= log_entry;
+        log_power <= power;
+    end
+
+    // logp = -((p - 15) * ln 2 + LOG[f]) in Q5.10
+    wire [15:0] ln_sum = log_power * LN2_Q10 + {6'd0, log_value};
+
+    always @(posedge clk) begin
+        if (finish[1])
+            lsm_logp <= -ln_sum;
+    end
+
+endmodule

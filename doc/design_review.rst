@@ -101,8 +101,9 @@ runs and checks are made.
        edges later, answers OKAY, and the row is never written.
      - serious
      - The row-completing write is not posted. It ends in ERROR if the core
-       enters reset first, and the window after release is stated in the
-       interface.
+       enters reset first, and the row is then written once or not at all,
+       so software writes it again. The windows around the reset are stated
+       in the interface.
      - ``row_reset``
      - open
    * - D9
@@ -161,7 +162,9 @@ runs and checks are made.
        end-of-utterance word can leave before the last symbol's word, whose
        log-softmax takes about 130 cycles.
      - minor
-     - Words leave in decision order, and the end-of-utterance word waits.
+     - Words leave in decision order, and the end-of-utterance word waits
+       for the log-softmax word. The predictor step after that symbol is
+       skipped, because its state is never used.
      - ``limit``
      - open
    * - D16

@@ -13,8 +13,8 @@ Ports
 =====
 
 The budget of a port is the input or output delay taken by the logic outside
-the block, counted from the clock edge at the port. The block has the rest of
-the period.
+the block. It is counted from the mean arrival of the port's clock at the
+block's registers on that port, and the block has the rest of the period.
 
 .. list-table::
    :header-rows: 1
@@ -201,8 +201,10 @@ the period.
      - shift only
      - Chain outputs, tied to 0 in the RTL and connected in layout
 
-``rst_n`` is bounded in the constraints as an asynchronous input and must be
-low for at least 3 ``clk`` edges.
+``rst_n`` is an asynchronous input. Its delay from the port to the reset
+synchronizer is bounded to one ``clk`` period, and it must be low for at least
+3 ``clk`` edges. ``ahb_hburst`` and ``ahb_hprot`` are not read, because an
+AHB-Lite slave may ignore burst and protection.
 
 Encoder stream
 ==============
@@ -272,11 +274,12 @@ AHB-Lite slave
 
 The slave follows AHB-Lite. A transfer starts at an ``hclk`` edge at which
 ``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans`` is NONSEQ or SEQ.
-IDLE and BUSY transfers get OKAY with no effect, and ``ahb_hburst`` and
-``ahb_hprot`` are ignored. Only word transfers (``ahb_hsize`` = 2) are
-accepted. A transfer can take wait states (``ahb_hreadyout`` low). ERROR takes
-two cycles, the first with ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, the
-second with both 1.
+IDLE and BUSY transfers get OKAY with no wait state and no effect. Only word
+transfers (``ahb_hsize`` = 2) to word-aligned addresses are accepted. Every
+transfer takes at least one wait state (``ahb_hreadyout`` is low in the first
+cycle of its data phase). A CTRL write, a word 7 write and a read miss take
+more while they wait for the core. ERROR takes two cycles, the first with
+``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, the second with both 1.
 
 Address map
 -----------
@@ -365,8 +368,8 @@ Unused bits read 0 and are ignored on writes.
    * - CTRL
      - [0] ENABLE
      - 0
-     - Last value written. Writing 1 starts or keeps the engine enabled,
-       writing 0 stops it (see Engine control).
+     - Last value written with OKAY. Writing 1 starts or keeps the engine
+       enabled, writing 0 stops it (see Engine control).
    * - STATUS
      - [0] ENABLED
      - 0
@@ -379,7 +382,7 @@ Unused bits read 0 and are ignored on writes.
    * -
      - [2] CORE_RESET
      - live
-     - Core in reset, through a synchronizer
+     - Core in reset, as the fabric sees it
    * - LIMIT
      - [3:0]
      - 4
@@ -396,12 +399,12 @@ Unused bits read 0 and are ignored on writes.
      - [15:0]
      - 0
      - Longest interval from an emitted symbol's decision to the next
-       decision
+       decision in the same utterance
    * - PERF_BLANK
      - [15:0]
      - 0
-     - Longest interval before a frame's first decision when it is blank,
-       counted from the previous decision or the utterance start
+     - Longest interval from the start of a frame's read to its first
+       decision, over the frames whose first decision is blank
    * - COUNT_SYMBOLS
      - [15:0]
      - 0
@@ -411,11 +414,24 @@ Unused bits read 0 and are ignored on writes.
      - 0
      - Frames decoded since START, wrapping
 
+The engine is idle exactly when it is disabled, so BUSY and ENABLED read
+alike. Both are set from START until the engine stops.
+
 PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS and COUNT_FRAMES count engine cycles
 and events only. Cycles spent waiting for a frame or an utterance, and stall
-cycles, are not counted. All four clear at START. STATUS and these four
-registers are copies of the core's values that are refreshed continuously
-through a handshake, and they lag the core by a few ``hclk`` cycles.
+cycles, are not counted. All four clear at START.
+
+The read of a complete frame starts in the cycle of the previous decision.
+After a frame that reached LIMIT, it starts one row before the last projection
+row of that symbol's predictor step, so that the vocabulary passes follow with
+no gap. A frame that is not yet complete is read as soon as it is, and the
+first frame of an utterance is read at the utterance start. COUNT_FRAMES
+counts a frame at its last decision, which is a blank or the symbol that
+reaches LIMIT.
+
+STATUS and these four registers are snapshots that the core sends every 7 to
+12 ``hclk`` cycles, and they lag the core by at most 16 ``hclk`` cycles (see
+Reset windows for how this was measured).
 
 Weight window
 -------------
@@ -436,12 +452,14 @@ Weight window
 The matrix layout in each macro is given in *Ascoli-RNNT specification*,
 section Memories and matrix layout.
 
-A write of words 0 to 6 is stored in a 256-bit staging buffer and completes at
-once. The write of word 7 commits the staged words and word 7 together to the
-macro and row of its own address. This write is not posted.
+A write of words 0 to 6 is stored in a 256-bit staging buffer and completes
+without a request to the core. The write of word 7 commits the staged words
+and word 7 together to the macro and row of its own address, so the addresses
+of the staged words select nothing. This write is not posted.
 ``ahb_hreadyout`` stays low until the core has written the row (OKAY) or has
-refused it (ERROR). The staged words are not tied to an address and keep
-their values after a commit. You must write all eight words of each row.
+refused it (ERROR). A row answered with OKAY is in the macro. The staged words
+keep their values after a commit and through either reset, but you must write
+all eight words of each row.
 
 A read of word w returns it from a 256-bit read buffer when the buffer holds
 that macro and row. Otherwise ``ahb_hreadyout`` stays low while the core reads
@@ -457,15 +475,25 @@ Engine control
 --------------
 
 Writing ENABLE = 1 while the engine is idle starts it (START). The core copies
-LIMIT and SCALE_*, clears the performance registers, computes the start state
-and then waits for an utterance. Writing ENABLE = 1 while the engine is
-enabled cancels a pending stop and has no other effect.
+the values of LIMIT and SCALE_* written before the CTRL write, clears the
+performance registers, computes the start state and then waits for an
+utterance. Writing ENABLE = 1 while the engine is enabled cancels a pending
+stop and has no other effect. If a stop is pending and the engine has already
+gone idle, the write starts it again with a full START.
 
 Writing ENABLE = 0 stops the engine at the next utterance boundary, after the
 end-of-utterance word or at a cut. When the engine is waiting for an
 utterance, it stops at once, and when it is computing the start state, it
 stops as soon as that is done. Frames in the buffer stay there and are
 decoded after the next START. Words in the output FIFO leave normally.
+
+The CTRL write is not posted. It completes when the core has taken the
+command, which is when START has been issued and the engine reads as enabled,
+or when the stop has been set. CTRL then reads the value written. The next
+access that needs the core waits for a fresh snapshot, so a STATUS read after
+the write shows the command's effect. After ENABLE = 1, STATUS reads
+ENABLED = 1. After ENABLE = 0, ENABLED clears only when the engine reaches the
+utterance boundary, and you poll STATUS for it.
 
 The engine does not stop while it waits inside an utterance for a frame that
 does not come. In that case only a core reset ends the wait.
@@ -479,9 +507,12 @@ Error responses
 
    * - Transfer
      - Outcome
-   * - ``ahb_hsize`` other than word
+   * - ``ahb_hsize`` other than word, or an address that is not word-aligned
      - ERROR, no effect
    * - Unmapped address
+     - ERROR, no effect
+   * - Write to STATUS, PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS or
+       COUNT_FRAMES
      - ERROR, no effect
    * - Weight window write or read while STATUS shows ENABLED, BUSY or
        CORE_RESET
@@ -489,13 +520,14 @@ Error responses
    * - LIMIT or SCALE_* write while STATUS shows ENABLED, BUSY or
        CORE_RESET
      - ERROR, no effect
-   * - CTRL write while the core is in reset
+   * - CTRL write while STATUS shows CORE_RESET
      - ERROR, no effect
    * - Word 7 write or read miss that the core refuses because the engine is
-       not idle, or that meets a core reset before the core answers
+       not idle
      - ERROR, row not written, staged words kept
-   * - Write to a read-only register
-     - OKAY, no effect
+   * - Word 7 write, read miss or CTRL write that meets a core reset before
+       the core answers
+     - ERROR, see Resets
 
 Resets
 ======
@@ -521,15 +553,14 @@ independently. Either one alone leaves the other domain running.
      - No meaning while ``sym_valid`` is 0
      - Unaffected
    * - ``ahb_hreadyout``
-     - Unaffected, except that a pending word 7 write or read miss ends
-       in ERROR
+     - Unaffected, except that a transfer waiting on the core ends in ERROR
      - 1
    * - ``ahb_hresp``
      - Unaffected, except as above
      - 0 (OKAY)
    * - ``ahb_hrdata``
      - Unaffected
-     - No meaning outside a read data phase
+     - 0
    * - ``scan_out``
      - 0
      - 0
@@ -546,45 +577,79 @@ DMA are delivered. After ``rst_n`` rises, the reset register clears at the
 third or fourth ``clk`` edge. ``enc_ready`` can rise at that edge, and a beat
 can be taken at the next one.
 
-A core reset alone does the following at the ports.
+The core raises a reset notice towards the fabric while it is in reset, and
+keeps it raised after the release until the fabric has acknowledged it.
+STATUS.CORE_RESET reads 1 while the fabric sees this notice. A core reset
+alone does the following at the ports.
 
 - The engine is disabled, with its configuration copy cleared, and stays
-  disabled until you write ENABLE = 1 again. CTRL still reads the last value
-  written.
+  disabled until you write ENABLE = 1 again. CTRL keeps its value.
 - The frame buffer and the output FIFO are emptied.
 - After the reset, beats are accepted and dropped until a beat with
   ``enc_first`` arrives. That beat starts a frame.
-- STATUS.CORE_RESET reads 1 while the core is in reset, as seen by the
-  fabric through its synchronizer. Weight accesses and CTRL writes get
-  ERROR in that time, and a word 7 write or read miss in flight ends in
-  ERROR. The read buffer is invalidated.
-- The fabric registers keep their values.
+- While STATUS.CORE_RESET reads 1, weight accesses, CTRL writes and LIMIT
+  and SCALE_* writes get ERROR. STATUS reads OKAY with only CORE_RESET set,
+  and the performance registers read 0. A word 7 write, read miss or CTRL
+  write that is waiting on the core ends in ERROR, and the read buffer is
+  invalidated.
+- When CORE_RESET clears, every access that needs the core waits, with
+  ``ahb_hreadyout`` low and no ERROR, until a snapshot taken after the reset
+  has arrived. Only the reads of CTRL, LIMIT and SCALE_* and the transfers
+  refused for their size, address or a read-only register do not need the
+  core.
+- A word 7 write that ended in ERROR because of the reset may or may not
+  have been written, but never in part and never twice. Write the row
+  again.
+- The fabric registers and the staged words keep their values.
+
+At power-up both resets apply. You must poll STATUS until CORE_RESET reads 0
+before the first weight access or CTRL write.
 
 Fabric reset
 ------------
 
 ``hresetn`` must be low for at least one rising ``hclk`` edge and is released
 on an ``hclk`` edge. A transfer can start at the first ``hclk`` edge after
-``hresetn`` rises.
+``hresetn`` rises. The fabric raises a reset notice towards the core, and the
+core acknowledges it only when it is not serving a request. The fabric sends
+no request until then.
 
 A fabric reset alone does the following at the ports.
 
 - CTRL, LIMIT and SCALE_* return to their reset values. The core keeps
   decoding with its own enable and configuration copy, so CTRL can read 0
   while STATUS.ENABLED reads 1.
-- STATUS and the performance registers read 0 until the core's next status
-  copy arrives.
-- The read buffer is invalidated, and the staged words are lost.
-- A handshake whose other side enters reset is abandoned on both sides.
+- The read buffer is invalidated. The staged words keep their values.
+- Reads of CTRL, LIMIT and SCALE_* are served with their one wait state.
+  Every other access that needs the core waits, with no ERROR, until the core has acknowledged
+  the notice and two fresh snapshots have arrived.
+- A request that the reset cuts is carried out whole or not at all. A row
+  write lands once or not at all, and ENABLE = 1 either starts the engine
+  with all of the configuration it carried or does not start it. The AHB
+  transfer itself ends with the reset, so you read STATUS or the row back to
+  find out which.
 
-.. admonition:: Open item
+Reset windows
+-------------
 
-   The crossing rules that follow from the handshake design are still to be
-   stated here: the number of ``hclk`` cycles after a core reset release
-   during which weight accesses and CTRL writes still get ERROR, the worst
-   lag of STATUS and the performance registers, and whether a row whose
-   handshake is cut by a fabric reset is written. A row is never written in
-   part.
+.. list-table:: Reset windows in ``hclk`` cycles
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Window
+   * - ``rst_n`` falls
+     - ERROR for the accesses listed under Core reset starts within 6
+   * - ``rst_n`` rises
+     - That ERROR ends within 11, and accesses that need the core are
+       served normally within 17
+   * - ``hresetn`` rises
+     - Accesses that need the core are served within 30
+
+These windows and the status lag given under Registers were measured in a
+simulation of the host interface alone, at 909 ps and 2.5 ns, with a random
+delay of up to one cycle in each synchronizer. They are not bounds derived for
+other clock periods.
 
 Meeting requests
 ================
@@ -615,19 +680,18 @@ resource.
    * - ENABLE = 0 and a running utterance
      - The engine stops at the next utterance boundary. While it waits for
        an utterance to start, it stops at once.
-   * - ENABLE = 1 written while a stop is pending and the engine reaches the
-       utterance boundary before the write arrives
-     - The engine ends enabled. If it had already gone idle, the write
-       starts it again with a full START.
+   * - ENABLE = 1 written while a stop is pending
+     - The engine ends enabled. If it has not reached the utterance
+       boundary, the stop is cancelled. If it has already gone idle, the
+       write starts it again with a full START.
    * - LIMIT or SCALE_* write just after an ENABLE = 1 write
-     - START uses the values written before the CTRL write. A later write
-       never reaches the running engine. It gets ERROR once STATUS shows
-       the engine enabled, and otherwise OKAY with the value kept for the
-       next START.
-   * - CTRL write and a STATUS read
-     - STATUS shows the core's state with its lag, and a read just after
-       the write can still show the old state. Poll STATUS to see the
-       change.
+     - START uses the values written before the CTRL write. The later write
+       waits for a fresh snapshot, which shows the engine enabled, and gets
+       ERROR. It never reaches the running engine.
+   * - CTRL write and a STATUS read after it
+     - The read waits for a snapshot taken after the command. It shows
+       ENABLED = 1 after ENABLE = 1. After ENABLE = 0 the stop waits for the
+       utterance boundary, and you poll STATUS until ENABLED reads 0.
    * - Two writes of the same row back to back
      - The word 7 writes are not posted. The rows are written in order
        and the second one stays.
@@ -635,15 +699,26 @@ resource.
      - The write invalidates the read buffer, and the read returns the new
        row.
    * - Core reset and a word 7 write or read miss in flight
-     - The transfer ends in ERROR, the row may or may not be written, and
-       the read buffer is invalidated.
+     - The transfer ends in ERROR and the read buffer is invalidated. The
+       row is written once or not at all, never in part.
+   * - Core reset and a CTRL write in flight
+     - The transfer ends in ERROR and CTRL keeps its value. The engine is
+       disabled by the reset in any case.
    * - Core reset and a stream handshake
      - No handshake completes at or after the edge where the reset takes
        effect. Beats taken earlier are discarded with the frame buffer, and
        words taken earlier are delivered.
-   * - Fabric reset and a handshake in flight
-     - The handshake is abandoned on both sides (see the open item under
-       Resets).
+   * - Fabric reset and a request in flight
+     - The AHB transfer ends with the reset. The request is carried out
+       whole or not at all, as described under Resets.
+   * - Access in the first ``hclk`` cycle after ``hresetn`` rises
+     - A read of CTRL, LIMIT or SCALE_* completes after its one wait state.
+       Other accesses that need the core wait, with no ERROR, as given
+       under Reset windows.
+   * - Access in the first ``hclk`` cycles after ``rst_n`` rises
+     - A weight access or a CTRL, LIMIT or SCALE_* write gets ERROR while
+       CORE_RESET reads 1. After that, accesses that need the core wait for
+       a fresh snapshot.
    * - Frame marked first while an utterance is being decoded
      - The running utterance is cut with no end-of-utterance word, and the
        new one starts from the start state with frame index 0.

@@ -189,6 +189,8 @@ Each frame t of an utterance is decoded as follows.
    step runs for k, and the frame is scored again from step 1.
 4. When LIMIT symbols have been emitted for the frame, the predictor step for
    the last one still runs, and the frame is then left as if it were blank.
+   On the frame marked last the step is skipped, because its state is never
+   used.
 
 LIMIT is the 4-bit symbols-per-frame limit register (1 to 15, and 0 acts
 as 1). After the frame marked last, the engine sends one end-of-utterance word.
@@ -254,8 +256,9 @@ before the cell has written it. The second group's o pass ends 1,024 rows
 after the first gate row, its requantized values start 12 cycles later, and
 the projection reaches element 32 only 32 rows after it starts, so a cell
 pipeline of up to about 20 cycles from requantization to the h write costs
-nothing. Either a fixed schedule or a per-element valid mask that holds the
-issue must guarantee the order, and an assertion checks it.
+nothing. The order follows from this fixed schedule, and an assertion in
+``operand_unit`` fails if a projection row selects an element of h that the
+cell has not yet written.
 
 Cycle budget
 ------------
@@ -311,10 +314,18 @@ next issue and the 2-cycle argmax latency of ``logit_unit``.
    * - Next decision
      - D+534
 
-With a few cycles of control on top, the plan is about 1,820 cycles per symbol
-and 535 per blank frame. Waiting for a frame and stall cycles are not counted.
-The registers PERF_SYMBOL and PERF_BLANK record the longest intervals, as
-defined in *Ascoli-RNNT interface*, section Registers.
+``seq_ctrl`` adds no control cycles to these, so the engine takes 1,817
+cycles per symbol and 534 per blank frame. Waiting for a frame and stall
+cycles are not counted.
+
+After the symbol that reaches LIMIT, the predictor step is followed by the
+next frame's vocabulary passes. When that frame is complete and not marked
+first, its read starts one row before the last projection row, and its first
+vocabulary row follows the last projection row with no gap. The blank
+interval is counted from the start of the frame's read, which gives 534
+cycles after a LIMIT frame as well. The registers PERF_SYMBOL and PERF_BLANK
+record the longest intervals, as defined in *Ascoli-RNNT interface*, section
+Registers.
 
 Stall
 =====
@@ -403,13 +414,52 @@ The two clocks are asynchronous. Timing is met at the SS corner (0.63 V,
 3% of each period in functional mode (27.3 ps and 75 ps) and 300 ps in shift
 mode, and the hold uncertainty is 8 ps.
 
-Configuration and the enable command, weight rows, the core's answers and the
-status cross by request and acknowledge handshakes with two-flop
-synchronizers (``sync_2ff``). The sender holds the data stable, and the
-receiver takes it only when the synchronized request is seen. The core's
-reset state reaches the fabric through a ``sync_2ff`` of a core flag. The
-constraints bound each crossing with a maximum delay and exclude it from hold
-checks, with the reason written beside them.
+Every crossing between ``ahb_slave`` and ``host_port`` is a four-phase
+request and acknowledge handshake, with each control bit entering a two-flop
+synchronizer (``sync_2ff``). The sender holds its data from raising the
+request until the acknowledge returns, and the receiver captures the data
+only with an enable that includes the synchronized request or acknowledge.
+There are four channels.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Channel
+     - Direction
+     - Content
+   * - Request
+     - fabric to core
+     - Row read, row write (macro, row, 256 bits), enable with the LIMIT and
+       SCALE_* images, or disable. The core answers with an acknowledge, an
+       error flag and, for a read, the row.
+   * - Status
+     - core to fabric
+     - ENABLED, BUSY and the four performance registers. A new snapshot is
+       sent as soon as the previous one is acknowledged.
+   * - Core reset notice
+     - core to fabric
+     - Raised during a core reset and held after it until the fabric
+       acknowledges. The core's end of the link is up only after the fabric
+       has dropped that acknowledge again.
+   * - Fabric reset notice
+     - fabric to core
+     - Raised during a fabric reset and held until the core acknowledges.
+       The fabric's end of the link is up only once this handshake has
+       completed.
+
+The fabric acknowledges the core's notice only once its own request has been
+withdrawn, and the core acknowledges the fabric's notice only when it is not
+serving a request. A request cut by a reset is therefore carried out whole or
+not at all. The request payload and the staging buffer have no reset, so that
+a fabric reset cannot change them while the core still reads them. After a
+CTRL write, and after either reset, the fabric waits for a snapshot taken
+after the event before it serves an access that needs the core. The rules
+that follow at the AHB port, with their windows, are given in *Ascoli-RNNT
+interface*, section Resets.
+
+The constraints bound each crossing with a maximum delay and exclude it from
+hold checks, with the reason written beside them.
 
 Core reset
 ----------
@@ -433,8 +483,9 @@ A core reset alone does the following.
 - All frame slots are emptied and the output FIFO is cleared.
 - After the reset, ``enc_ingress`` drops beats until a beat with ``enc_first``
   arrives. The cut utterance ends without an end-of-utterance word.
-- While the core is in reset, weight accesses and CTRL writes get ERROR and
-  STATUS.CORE_RESET reads 1. The fabric registers keep their values.
+- While the core is in reset, as the fabric sees it, weight accesses, CTRL
+  writes and LIMIT and SCALE_* writes get ERROR and STATUS.CORE_RESET reads
+  1. The fabric registers keep their values.
 
 Fabric reset
 ------------
@@ -444,8 +495,8 @@ requires. It is used directly as a synchronous reset and timed as an
 ``hclk`` input. A fabric reset alone resets the fabric registers and the
 fabric ends of the handshakes. The core keeps decoding with its enable and
 configuration copy. CTRL can then read 0 while STATUS.ENABLED reads 1. A
-handshake whose other side enters reset is abandoned on both sides. The rules
-at the AHB port are given in *Ascoli-RNNT interface*, section Resets.
+request in flight is carried out whole or not at all, as described above. The
+rules at the AHB port are given in *Ascoli-RNNT interface*, section Resets.
 
 Test
 ====
@@ -573,11 +624,13 @@ Power grid
 Signal routing uses M1 to M7. The power grid uses straps on M8 and M9 that
 reach the M1 and M2 rails through via stacks, and the supply pins are on M9.
 The static IR drop must stay within 3% of 0.63 V, which is 18.9 mV on each
-rail. The block is signed off flat, and the whole budget belongs to this
-level. The load counts each weight macro at 4 mW and the frame buffer at
-2 mW, 34 mW or 54 mA together, plus the logic's power from the workload's
-activity. The strap pitch is derived from this budget in the power grid
-script, and sign-off measures the drop. Figures that rest on the abstract SRAM
+rail. The block is signed off flat against this figure. In the chip its drop
+adds to that of the chip's grid, so it counts against the chip's own 3%
+budget (see *Ascoli-RNNT integration notes*, section Power). The load counts
+each weight macro at 4 mW and the frame buffer at 2 mW, 34 mW or 54 mA
+together, plus the logic's power from the workload's activity. The strap
+pitch is derived from this budget in the power grid script, and sign-off
+measures the drop. Figures that rest on the abstract SRAM
 models are estimates.
 
 LVT is the base threshold voltage. SLVT cells must stay at or below 28% of the
@@ -591,9 +644,11 @@ generates the tables from them.
 
 Formats are written Qm.n, with m integer and n fraction bits, plus a sign bit
 when the format is signed. Q4.11 is therefore 16 bits wide. Note that the
-thesis's table of formats (section 1.3) counts the sign bit among the integer
-bits. Its Q1.15 is Q0.15 here. Weights and the embedding are plain INT8,
-and the per-matrix scales place each result in its format.
+thesis (section 1.3) counts every bit left of the point in m, the sign bit
+included, so its signed Q1.15 is Q0.15 here. Unsigned formats are written the
+same way in both, and the unsigned Q1.15 of the EXP table has one integer bit.
+Weights and the embedding are plain INT8, and the per-matrix scales place each
+result in its format.
 
 Notation
 --------
@@ -850,4 +905,5 @@ References
   omezené délky slova na číslicové zpracování (effects of finite word length),
   with sections 5.1.1 and 5.2.2.
 - *Ascoli-RNNT interface*.
+- *Ascoli-RNNT integration notes*.
 - *Ascoli-RNNT design review*.

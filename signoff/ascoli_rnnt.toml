@@ -31,3 +31,32 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# Unused bus attributes
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot"]
+reason = "every transfer is one word and every access is allowed, so the burst and protection attributes carry nothing for this slave"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset is synchronized for assertion and release by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_request.req", "u_ahb_slave.u_fabric_notice.req", "u_ahb_slave.u_status.ack", "u_ahb_slave.u_core_notice.ack", "u_host_port.u_request.ack", "u_host_port.u_status.req", "u_host_port.u_core_notice.req", "u_host_port.u_fabric_notice.ack"]
+reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.link_*", "u_ahb_slave.stage_q", "u_ahb_slave.last_word_q", "u_host_port.link_error", "u_host_port.link_rdata", "u_host_port.link_status"]
+reason = "handshake payloads, held by the sender from request to acknowledge and captured under the synchronized request"
+
+# Coverage
+[[coverage.exclude]]
+module = "mac_lane"
+text = ["acc_q <= 32'h7fff_ffff", "acc_q <= 32'h8000_0000"]
+reason = "a pass has at most 128 products of at most 2^14, so the accumulator stays within 2^21 and never saturates"

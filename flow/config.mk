@@ -1,0 +1,50 @@
+# Layout settings for ascoli_rnnt
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export DESIGN_NAME = ascoli_rnnt
+export DESIGN_NICKNAME = ascoli_rnnt
+export PLATFORM = asap7
+
+# Libraries
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
+
+# Constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Floorplan
+# Utilization counts the synthesized cells and the macros over the core. The aspect ratio is height over width,
+# and the side margins are 1.6 times those at the top and bottom, so that the die keeps the core's 1.6:1.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2 2 3.2 3.2
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/taps.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# The cells fill about 40% of the room that the macros leave, so a target density of 0.62 keeps each unit
+# together near the wall and the frame buffer and still leaves room for the tree and hold buffers.
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,404 @@
+# Floorplan and scan check
+
+set failures 0
+proc result {name passed detail} {
+    global failures
+    if {$passed} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc covers {outer inner} {
+    lassign $outer ox0 oy0 ox1 oy1
+    lassign $inner ix0 iy0 ix1 iy1
+    return [expr {$ox0 <= $ix0 + 0.01 && $oy0 <= $iy0 + 0.01 && $ox1 >= $ix1 - 0.01 && $oy1 >= $iy1 - 0.01}]
+}
+
+proc microns {rect} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {$value / double($dbu)}}]
+}
+
+# Read the placed layout
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(DEF)
+puts "checking $::env(DEF)"
+set db [ord::get_db]
+set block [ord::get_db_block]
+set die [microns [$block getDieArea]]
+set core [microns [$block getCoreArea]]
+lassign $die die_left die_bottom die_right die_top
+lassign $core core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+# Utilization at the floorplan
+# Synthesized cells and macros over the core, before scan flops, taps and repair.
+set netlist [open $::env(NETLIST)]
+set synthesized_area 0.0
+set unknown {}
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s+([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_]\S*)\s+\($} $line -> cell]} {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            lappend unknown $cell
+            continue
+        }
+        set synthesized_area [expr {$synthesized_area + [master_area $master]}]
+    }
+}
+close $netlist
+set floorplan_utilization [expr {100.0 * $synthesized_area / $core_area}]
+result floorplan_utilization [expr {abs($floorplan_utilization - 54.0) <= 1.0 && $unknown eq {}}] \
+    [format "%.2f%% (%.0f um2 over a core of %.0f um2), target 54 +-1" $floorplan_utilization $synthesized_area $core_area]
+
+# Utilization as placed
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
+}
+result placed_utilization 1 [format "%.2f%% with scan flops, taps and repair buffers (reported only)" \
+    [expr {100.0 * $placed_area / $core_area}]]
+
+# Aspect ratio
+set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+result aspect_ratio [expr {abs($aspect - 1.6) <= 0.016}] [format "%.3f, target 1.6" $aspect]
+
+# Keep-out at 40% of the width and 55% of the height
+set size 25.0
+set keepout_left [expr {0.40 * $die_right - $size / 2}]
+set keepout_bottom [expr {0.55 * $die_top - $size / 2}]
+set keepout [list $keepout_left $keepout_bottom [expr {$keepout_left + $size}] [expr {$keepout_bottom + $size}]]
+set blocked 0
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [microns [$blockage getBBox]] $keepout]} {
+        set blocked 1
+    }
+}
+result keepout_placement_blockage $blocked [format "%.2f %.2f %.2f %.2f um" {*}$keepout]
+foreach layer {M1 M2 M3 M4} {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [covers [microns $box] $keepout]} {
+            set covered 1
+        }
+    }
+    result keepout_routing_blockage_$layer $covered "blockage over the keep-out"
+}
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[overlaps [microns [$inst getBBox]] $keepout]} {
+        lappend intruders [$inst getName]
+    }
+}
+result keepout_cells [expr {$intruders eq {}}] "[llength $intruders] instances inside [lrange $intruders 0 4]"
+set rows_inside 0
+foreach row [$block getRows] {
+    if {[overlaps [microns [$row getBBox]] $keepout]} {
+        incr rows_inside
+    }
+}
+result keepout_rows [expr {$rows_inside == 0}] "$rows_inside rows inside"
+set shapes_inside 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set layers [list [[[$wire getBlockVia] getTopLayer] getName] [[[$wire getBlockVia] getBottomLayer] getName]]
+            } else {
+                set layers [list [[$wire getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {$layer in {M1 M2 M3 M4} && [overlaps [microns $wire] $keepout]} {
+                    incr shapes_inside
+                }
+            }
+        }
+    }
+}
+result keepout_supply_shapes [expr {$shapes_inside == 0}] "$shapes_inside supply shapes below M5 inside"
+
+# Macros
+set weights {}
+set frames {}
+set bad_orientation {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend bad_orientation "[$inst getName] [$inst getOrient]"
+    }
+    switch $master {
+        fakeram7_256x256 { lappend weights $inst }
+        fakeram7_64x256 { lappend frames $inst }
+    }
+}
+result macro_orientation [expr {$bad_orientation eq {}}] "not R0 or MY: [join $bad_orientation {, }]"
+set wall_east 0
+set xs {}
+set ys {}
+set west_of_keepout {}
+foreach inst $weights {
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    set wall_east [expr {max($wall_east, $x1)}]
+    if {$x0 < [lindex $keepout 2]} {
+        lappend west_of_keepout [$inst getName]
+    }
+    lappend xs [format %.2f $x0]
+    lappend ys [format %.2f $y0]
+}
+set columns [llength [lsort -unique $xs]]
+set rows [llength [lsort -unique $ys]]
+result weight_wall [expr {[llength $weights] == 8 && abs($wall_east - $core_right) < 0.5 && $columns == 4 && $rows == 2
+    && $west_of_keepout eq {}}] "[llength $weights] macros in $rows rows of $columns, east edge [format %.2f $wall_east] um, core edge [format %.2f $core_right] um"
+set narrow {}
+foreach inst $weights {
+    if {[$inst getOrient] ne "MY"} {
+        continue
+    }
+    lassign [microns [$inst getBBox]] x0 y0 x1 y1
+    set gap 1e9
+    foreach other $weights {
+        lassign [microns [$other getBBox]] a0 b0 a1 b1
+        if {[$other getOrient] eq "R0" && abs($b0 - $y0) < 0.01 && $a0 > $x1} {
+            set gap [expr {min($gap, $a0 - $x1)}]
+        }
+    }
+    if {$gap < 14.0 || $gap > 1e8} {
+        lappend narrow "[$inst getName] [format %.2f $gap]"
+    }
+}
+result macro_channels [expr {$narrow eq {}}] "each MY macro faces an R0 macro across 14 um or more [join $narrow {, }]"
+set frame_ok 0
+if {[llength $frames] == 1} {
+    set frame [lindex $frames 0]
+    lassign [microns [$frame getBBox]] x0
+    set frame_ok [expr {[$frame getOrient] eq "MY" && $x0 - $core_left < 10.0}]
+}
+result frame_buffer $frame_ok "near the west edge with its pins facing east"
+
+# Pin sides
+set expected {enc_* west sym_* north ahb_* north hclk north hresetn north clk south rst_n south scan_* south test_mode south}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side unknown
+    foreach {pattern edge} $expected {
+        if {[string match $pattern $name]} {
+            set side $edge
+            break
+        }
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [microns $box] x0 y0 x1 y1
+            set actual inside
+            if {$x0 <= $die_left + 0.01} {
+                set actual west
+            } elseif {$x1 >= $die_right - 0.01} {
+                set actual east
+            } elseif {$y0 <= $die_bottom + 0.01} {
+                set actual south
+            } elseif {$y1 >= $die_top - 0.01} {
+                set actual north
+            }
+            if {$actual ne $side} {
+                lappend misplaced "$name $actual"
+            }
+        }
+    }
+    incr counted
+}
+result pin_sides [expr {$misplaced eq {} && $counted > 0}] "$counted ports; misplaced: [lrange $misplaced 0 9]"
+
+# Scan flops and chains
+proc clock_port {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            foreach pin {CLK A} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL"} {
+                    return [clock_port [$input getNet]]
+                }
+            }
+        }
+    }
+    return none
+}
+
+proc passes_through {master} {
+    set inputs 0
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            incr inputs
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            incr outputs
+        }
+    }
+    return [expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}]
+}
+
+# The scan input that this net reaches, through buffers and inverters only
+proc next_in_chain {net port} {
+    set visited {}
+    set nets [list $net]
+    while {$nets ne {}} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return port
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[passes_through [$inst getMaster]] && $inst ni $visited} {
+                lappend visited $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return none
+}
+
+set plain_flops {}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+        lappend plain_flops [$inst getName]
+    } elseif {[string match SDFH* $master]} {
+        incr scan_flops
+    }
+}
+result scan_flops [expr {$plain_flops eq {} && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
+
+set on_chain 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set port_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_out "scan_out\[$chain\]"
+    set length 0
+    set clocks {}
+    set last ""
+    set next [next_in_chain [$port_in getNet] $port_out]
+    while {$next ni {port none}} {
+        incr length
+        set last [$next getName]
+        lappend clocks [clock_port [[$next findITerm CLK] getNet]]
+        set next [next_in_chain [[$next findITerm QN] getNet] $port_out]
+        if {$length > $scan_flops} {
+            set next none
+        }
+    }
+    set clocks [lsort -unique $clocks]
+    set wanted [expr {$chain < 7 ? "clk" : "hclk"}]
+    set ends_on_first_stage [string match *meta_q* $last]
+    result chain_$chain [expr {$next eq "port" && $clocks eq $wanted && !$ends_on_first_stage}] \
+        "$length flops on [join $clocks {, }], ends on $last"
+    incr on_chain $length
+    if {$chain < 7} {
+        lappend lengths $length
+    }
+}
+result chains_cover_flops [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on the chains"
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result chains_balanced [expr {$longest - $shortest <= max(2, 0.01 * $longest)}] "core chains from $shortest to $longest flops"
+
+# Routing layers
+proc setting {file pattern} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line $pattern $text -> value]} {
+        return $value
+    }
+    return none
+}
+set top_layer [setting $::env(LIMITS) {^top_layer\s*=\s*"(\S+)"}]
+set top_supply_layer [setting $::env(LIMITS) {^top_supply_layer\s*=\s*"(\S+)"}]
+set max_layer [setting $::env(CONFIG) {^export MAX_ROUTING_LAYER\s*=\s*(\S+)}]
+result signal_layers [expr {$max_layer eq $top_layer}] "flow routes signals up to $max_layer, limit $top_layer"
+set high_wires 0
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+                incr high_wires
+            }
+        }
+    }
+}
+result signal_wires [expr {$high_wires == 0}] "$high_wires signal shapes above $top_layer"
+set pin_layers {}
+foreach name {VDD VSS} {
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend pin_layers [[$box getTechLayer] getName]
+        }
+    }
+}
+set pin_layers [lsort -unique $pin_layers]
+result supply_pins [expr {$pin_layers eq $top_supply_layer}] "VDD and VSS pins on [join $pin_layers {, }]"
+set strap_layers {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && min([$wire getDX], [$wire getDY]) >= 1000} {
+                lappend strap_layers [[$wire getTechLayer] getName]
+            }
+        }
+    }
+}
+set strap_layers [lsort -unique $strap_layers]
+result supply_straps [expr {$strap_layers eq {M8 M9}}] "straps 1 um or wider on [join $strap_layers {, }]"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"

@@ -269,10 +269,17 @@ module ahb_slave (
   endgenerate
 
   // Row staging
-  always @(posedge hclk) begin
-    if ((state_q == S_EVAL) & (result == R_OKAY) & write_q & weight)
-      stage_q[32 * word +: 32] <= ahb_hwdata;
-  end
+  // Word 7 is never staged, so each word has its own enable and no write
+  // index runs past the 224-bit buffer.
+  genvar staged;
+  generate
+    for (staged = 0; staged < 7; staged = staged + 1) begin : staging
+      always @(posedge hclk) begin
+        if ((state_q == S_EVAL) & (result == R_OKAY) & write_q & weight & (word == staged))
+          stage_q[32 * staged +: 32] <= ahb_hwdata;
+      end
+    end
+  endgenerate
 
   assign link_wdata = {last_word_q, stage_q};
 

@@ -193,6 +193,7 @@ module ascoli_rnnt (
   wire         eng_start;
   wire         eng_stop;
   wire         eng_idle;
+  wire         host_idle;
   wire         eng_enabled;
   wire [15:0]  perf_symbol;
   wire [15:0]  perf_blank;
@@ -205,6 +206,12 @@ module ascoli_rnnt (
   wire [255:0] wt_wdata;
   wire         wt_rvalid;
   wire [255:0] row_data;
+
+  // Hold host accesses off while a stall drains
+  // A stall raised in an utterance's last cycle can outlast it by two cycles.
+  // Its replay would then meet a host row access, and a start pulse would
+  // reach a frozen sequencer.
+  assign host_idle = eng_idle & ~stall_q;
 
   host_port u_host_port (
     .clk                   (clk),
@@ -240,7 +247,7 @@ module ascoli_rnnt (
     .cfg_limit             (cfg_limit),
     .eng_start             (eng_start),
     .eng_stop              (eng_stop),
-    .eng_idle              (eng_idle),
+    .eng_idle              (host_idle),
     .eng_enabled           (eng_enabled),
     .perf_symbol           (perf_symbol),
     .perf_blank            (perf_blank),
@@ -514,5 +521,11 @@ module ascoli_rnnt (
     .lsm_logp   (lsm_logp),
     .lsm_busy   (lsm_busy)
   );
+
+  // Check that no host row access meets a stall
+  host_access_in_stall: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    wt_req |-> !stall_q);
+  host_access_before_stall: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    wt_req |=> !stall_q);
 
 endmodule

@@ -152,22 +152,29 @@ module enc_ingress (
   end
 
   // Update the slot flags
-  always @(posedge clk) begin
-    if (rst) begin
-      complete_q <= 16'd0;
-      first_q    <= 16'd0;
-      last_q     <= 16'd0;
-    end else begin
-      if (release_slot)
-        complete_q[rd_slot_q] <= 1'b0;
-      if (write & (beat == 2'd0))
-        first_q[wr_slot_q] <= head_first;
-      if (write & beat_end)
-        complete_q[wr_slot_q] <= 1'b1;
-      if (write & beat_end)
-        last_q[wr_slot_q] <= head_last;
+  // Each slot decodes its own enables, so no write goes through a variable
+  // bit index.
+  genvar slot;
+  generate
+    for (slot = 0; slot < 16; slot = slot + 1) begin : slot_flags
+      always @(posedge clk) begin
+        if (rst) begin
+          complete_q[slot] <= 1'b0;
+          first_q[slot]    <= 1'b0;
+          last_q[slot]     <= 1'b0;
+        end else begin
+          if (release_slot & (rd_slot_q == slot))
+            complete_q[slot] <= 1'b0;
+          if (write & (beat == 2'd0) & (wr_slot_q == slot))
+            first_q[slot] <= head_first;
+          if (write & beat_end & (wr_slot_q == slot))
+            complete_q[slot] <= 1'b1;
+          if (write & beat_end & (wr_slot_q == slot))
+            last_q[slot] <= head_last;
+        end
+      end
     end
-  end
+  endgenerate
 
   // Advance the read slot
   always @(posedge clk) begin

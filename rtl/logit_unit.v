@@ -33,7 +33,7 @@ module logit_unit (
     end
 
     // Logits must stay unchanged while the log-softmax reads them
-    sweep_during_lsm: assert property (@(posedge clk) disable iff (rst)
+    sweep_during_lsm: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(logit_write && lsm_busy));
 
     // argmax stage 1: best of each pair of new logits, lower offset on a tie
@@ -130,7 +130,7 @@ module logit_unit (
         end
     end
 
-    lsm_overlap: assert property (@(posedge clk) disable iff (rst)
+    lsm_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(lsm_start && lsm_busy));
 
     // read the logit

@@ -113,11 +113,11 @@ module lstm_cell (
     end
 
     // hazards against the sweep
-    gate_overwrite: assert property (@(posedge clk) disable iff (rst)
+    gate_overwrite: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(rq_valid && (rq_matrix < MATRIX_O) && sweeping));
-    sweep_overlap: assert property (@(posedge clk) disable iff (rst)
+    sweep_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(sweep_start && cell_busy));
-    state_while_busy: assert property (@(posedge clk) disable iff (rst)
+    state_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !((zero_state || save_start || load_start) && cell_busy));
 
     // valid and element index along the pipeline

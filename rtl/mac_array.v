@@ -75,7 +75,7 @@ module mac_array #(
     end
 
     // A pass must end at least four rows after the previous one, or its tag is lost
-    pass_spacing: assert property (@(posedge clk) disable iff (rst)
+    pass_spacing: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(mac_valid && mac_last && (capture_a[0] || capture_b[0] || capture_c[0])));
 
     // capture strobe and tag

@@ -9,14 +9,11 @@ module mac_lane (
     output reg  [31:0] capture_acc
 );
 
-    reg signed [7:0]  weight_q;
-    reg signed [7:0]  operand_q;
-    reg signed [15:0] product_q;
-    reg signed [31:0] acc_q;
-
-    wire signed [32:0] sum = {acc_q[31], acc_q} + {{17{product_q[15]}}, product_q};
-    wire sum_above = ~sum[32] & sum[31];
-    wire sum_below = sum[32] & ~sum[31];
+    reg [7:0]  weight_q;
+    reg [7:0]  operand_q;
+    reg [15:0] sum_q;
+    reg [15:1] carry_q;
+    reg [31:0] acc_q;
 
     // input registers
     always @(posedge clk) begin
@@ -24,18 +21,68 @@ module mac_lane (
         operand_q <= operand;
     end
 
-    // product
+    // Baugh-Wooley partial products
+    // Row j holds weight * operand[j] shifted by j, with the sign terms inverted.
+    // The inversions and the 2^8 row leave the rows summing to w*x + 2^15.
+    wire [15:0] row [0:7];
+
+    genvar j;
+    generate
+        for (j = 0; j < 8; j = j + 1) begin : partial
+            wire [7:0] bits = {8{operand_q[j]}} & weight_q;
+            wire [7:0] flip = (j == 7) ? 8'h7f : 8'h80;
+            assign row[j] = {8'd0, bits ^ flip} << j;
+        end
+    endgenerate
+
+    // reduce the rows to a carry-save pair
+    wire [15:0] bias = 16'h0100;
+    wire [15:0] sum_a = row[0] ^ row[1] ^ row[2];
+    wire [15:0] carry_a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    wire [15:0] sum_b = row[3] ^ row[4] ^ row[5];
+    wire [15:0] carry_b = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    wire [15:0] sum_c = row[6] ^ row[7] ^ bias;
+    wire [15:0] carry_c = ((row[6] & row[7]) | (row[6] & bias) | (row[7] & bias)) << 1;
+
+    wire [15:0] sum_d = sum_a ^ carry_a ^ sum_b;
+    wire [15:0] carry_d = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+    wire [15:0] sum_e = carry_b ^ sum_c ^ carry_c;
+    wire [15:0] carry_e = ((carry_b & sum_c) | (carry_b & carry_c) | (sum_c & carry_c)) << 1;
+
+    wire [15:0] sum_f = sum_d ^ carry_d ^ sum_e;
+    wire [15:0] carry_f = ((sum_d & carry_d) | (sum_d & sum_e) | (carry_d & sum_e)) << 1;
+
+    wire [15:0] sum_g = sum_f ^ carry_f ^ carry_e;
+    wire [15:0] carry_g = ((sum_f & carry_f) | (sum_f & carry_e) | (carry_f & carry_e)) << 1;
+
+    // register the product as a carry-save pair
+    // The rows total w*x + 2^15, which fits in 16 bits, so no carry leaves bit 15.
+    // Inverting bit 15 takes off the 2^15: sum_q read as signed plus carry_q read
+    // as unsigned is then exactly w*x.
     always @(posedge clk) begin
-        product_q <= weight_q * operand_q;
+        sum_q <= sum_g ^ 16'h8000;
+        carry_q <= carry_g[15:1];
     end
 
-    // accumulate, restart on the first row of a pass
+    // add the pair to the accumulator, or to zero on the first row of a pass
+    // A 3:2 compressor merges the three terms ahead of the one carry chain.
+    wire [31:0] acc_term = acc_q & {32{~first}};
+    wire [32:0] add_a = {acc_term[31], acc_term};
+    wire [32:0] add_b = {{17{sum_q[15]}}, sum_q};
+    wire [32:0] add_c = {17'd0, carry_q, 1'b0};
+    wire [32:0] merge_sum = add_a ^ add_b ^ add_c;
+    wire [32:0] merge_carry = ((add_a & add_b) | (add_a & add_c) | (add_b & add_c)) << 1;
+
+    wire [32:0] sum = merge_sum + merge_carry;
+    wire sum_above = ~sum[32] & sum[31];
+    wire sum_below = sum[32] & ~sum[31];
+
+    // accumulate with saturation
     // The two saturating arms cannot be reached by a pass of 128 rows (at most 2^21),
-    // and stay to keep the accumulator a true 32-bit saturating one.
+    // and stay to keep the accumulator a true 32-bit saturating one. A first row
+    // never saturates, because its sum is the product alone.
     always @(posedge clk) begin
-        if (first)
-            acc_q <= {{16{product_q[15]}}, product_q};
-        else if (sum_above)
+        if (sum_above)
             acc_q <= 32'h7fff_ffff;
         else if (sum_below)
             acc_q <= 32'h8000_0000;

@@ -47,15 +47,27 @@ module operand_unit (
   reg  [1023:0] pred_start_q;
 
   // Capture the frame beats
-  always @(posedge clk) begin
-    if (frame_capture)
-      frame_q[256*frame_beat +: 256] <= fb_rd_data;
-  end
+  // Each beat, row and element has its own enable, so no write goes through
+  // a variable part-select.
+  genvar beat;
+  generate
+    for (beat = 0; beat < 4; beat = beat + 1) begin : frame_beats
+      always @(posedge clk) begin
+        if (frame_capture & (frame_beat == beat))
+          frame_q[256*beat +: 256] <= fb_rd_data;
+      end
+    end
+  endgenerate
 
   // Capture the embedding rows
   always @(posedge clk) begin
-    if (emb_capture)
-      emb_q[256*emb_half +: 256] <= row_data;
+    if (emb_capture & ~emb_half)
+      emb_q[255:0] <= row_data;
+  end
+
+  always @(posedge clk) begin
+    if (emb_capture & emb_half)
+      emb_q[511:256] <= row_data;
   end
 
   // Load h_cur
@@ -69,10 +81,15 @@ module operand_unit (
   end
 
   // Write h_new from the cell
-  always @(posedge clk) begin
-    if (h_wr_valid)
-      h_new_q[8*h_wr_index +: 8] <= h_wr_data;
-  end
+  genvar element;
+  generate
+    for (element = 0; element < 64; element = element + 1) begin : h_new_elements
+      always @(posedge clk) begin
+        if (h_wr_valid & (h_wr_index == element))
+          h_new_q[8*element +: 8] <= h_wr_data;
+      end
+    end
+  endgenerate
 
   // Write pred four elements at a time
   wire pred_write;
@@ -118,17 +135,58 @@ module operand_unit (
     select_group_q <= iss_group;
   end
 
-  wire [1023:0] gate_input;
-  wire [7:0]    gate_element;
-  wire [7:0]    proj_element;
-  wire [7:0]    enc_element;
-  wire [7:0]    pred_element;
+  // Decode the index as it is issued
+  // The select then runs on one-hot words from registers: a block of eight
+  // bytes from index[6:3], and a byte within the block from index[2:0], with the
+  // kind folded into the byte word of each source.
+  wire [15:0] index_block = 16'd1 << iss_index[6:3];
+  wire [7:0]  index_byte  = 8'd1 << iss_index[2:0];
+  wire        kind_gate   = iss_kind == KIND_GATE;
+  wire        kind_proj   = iss_kind == KIND_PROJ;
 
-  assign gate_input   = {h_cur_q, emb_q};
-  assign gate_element = gate_input[8*select_index_q +: 8];
-  assign proj_element = h_new_q[8*select_index_q[5:0] +: 8];
-  assign enc_element  = frame_q[8*select_index_q +: 8];
-  assign pred_element = pred_q[8*select_index_q +: 8];
+  reg [15:0] block_q;
+  reg [7:0]  gate_byte_q;
+  reg [7:0]  proj_byte_q;
+  reg [7:0]  enc_byte_q;
+  reg [7:0]  pred_byte_q;
+
+  always @(posedge clk) begin
+    block_q     <= index_block;
+    gate_byte_q <= index_byte & {8{kind_gate}};
+    proj_byte_q <= index_byte & {8{kind_proj}};
+    enc_byte_q  <= index_byte & {8{~kind_gate & ~kind_proj}};
+    pred_byte_q <= index_byte;
+  end
+
+  // Pick a byte in every block, then the block
+  // The projection reads h_new by index[5:0], so its eight blocks answer to
+  // both halves of the block word.
+  wire [1023:0] gate_input;
+  reg  [7:0]    element_next;
+  reg  [7:0]    pred_next;
+  reg  [7:0]    block_element;
+  reg  [7:0]    block_pred;
+  integer       block;
+  integer       byte_index;
+
+  assign gate_input = {h_cur_q, emb_q};
+
+  always @(*) begin
+    element_next = 8'd0;
+    pred_next = 8'd0;
+    for (block = 0; block < 16; block = block + 1) begin
+      block_element = 8'd0;
+      block_pred = 8'd0;
+      for (byte_index = 0; byte_index < 8; byte_index = byte_index + 1) begin
+        block_element = block_element | ({8{gate_byte_q[byte_index]}} & gate_input[64*block + 8*byte_index +: 8]);
+        block_element = block_element | ({8{proj_byte_q[byte_index]}} & h_new_q[64*(block % 8) + 8*byte_index +: 8]);
+        block_element = block_element | ({8{enc_byte_q[byte_index]}} & frame_q[64*block + 8*byte_index +: 8]);
+        block_pred = block_pred | ({8{pred_byte_q[byte_index]}} & pred_q[64*block + 8*byte_index +: 8]);
+      end
+      element_next = element_next | ({8{block_q[block]}} & block_element);
+      pred_next = pred_next | ({8{block_q[block]}} & block_pred);
+    end
+  end
 
   reg [7:0] element_q;
   reg [7:0] pred_element_q;
@@ -136,12 +194,8 @@ module operand_unit (
 
   always @(posedge clk) begin
     add_q          <= select_kind_q == KIND_VOCAB;
-    pred_element_q <= pred_element;
-    case (select_kind_q)
-      KIND_GATE:  element_q <= gate_element;
-      KIND_PROJ:  element_q <= proj_element;
-      default:    element_q <= enc_element;
-    endcase
+    pred_element_q <= pred_next;
+    element_q      <= element_next;
   end
 
   // Add the predictor output and saturate

@@ -113,7 +113,7 @@ module requant #(
 
     // A new capture must wait for the last output, because it replaces the values
     // being drained and the settings that the later stages still use.
-    drain_overlap: assert property (@(posedge clk) disable iff (rst)
+    drain_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(cap_valid && (draining || (|stage_valid))));
 
     always @(posedge clk) begin

@@ -62,10 +62,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=row_reset",
+      "+test=dry",
+      "+test=ahb",
+      "+test=reload",
+      "+test=limit",
+      "+test=saturation",
+      "+test=stop"
     ]
   },
   "spec": "doc/specification.rst",
@@ -76,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow/config.mk",
     "sdc": [
       "constraints/func.sdc"
     ]

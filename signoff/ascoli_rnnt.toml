@@ -32,6 +32,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# Drivers, loads and ports beyond the specification's budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Unused bus attributes
 [[allow]]
 what = "unread_input"
@@ -58,5 +81,5 @@ reason = "handshake payloads, held by the sender from request to acknowledge and
 # Coverage
 [[coverage.exclude]]
 module = "mac_lane"
-text = ["acc_q <= 32'h7fff_ffff", "acc_q <= 32'h8000_0000"]
+text = ["if (sum_above)", "else if (sum_below)"]
 reason = "a pass has at most 128 products of at most 2^14, so the accumulator stays within 2^21 and never saturates"

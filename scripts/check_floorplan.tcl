@@ -397,6 +397,23 @@ foreach name {VDD VSS} {
 set strap_layers [lsort -unique $strap_layers]
 result supply_straps [expr {$strap_layers eq {M8 M9}}] "straps 1 um or wider on [join $strap_layers {, }]"
 
+# Count the kept register copies
+set stall_copies 0
+set operand_copies 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach region {lane gather operand cell control} {
+        if {[string match "u_stall_gen.stall_${region}_q*" $name]} {
+            incr stall_copies
+        }
+    }
+    if {[string match {u_operand_unit.op_group?_q*} $name]} {
+        incr operand_copies
+    }
+}
+result stall_copies [expr {$stall_copies == 8}] "$stall_copies region copies of the stall register, 8 wanted"
+result operand_copies [expr {$operand_copies == 32}] "$operand_copies operand copy bits, 32 wanted"
+
 if {$failures} {
     puts "check_floorplan: $failures failed"
     exit 1

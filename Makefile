@@ -1,0 +1,44 @@
+# Ascoli-RNNT build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+CONFIG := signoff/ascoli_rnnt.toml
+BUILD := build
+
+.PHONY: all model tables cases model-test bench early layout-picture ci clean
+
+all: place
+
+# Reference model and generated files
+model: model-test
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+tables:
+	$(PYTHON) model/gen_tables.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Testbench and RTL checks of the sign-off command
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-bench
+
+# Implementation flow (synthesis, floorplan, placement, routing)
+include tools/tools.mk
+include flow/flow.mk
+
+# Constraints and taps on the placed design
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place/ascoli_rnnt.def --out $(BUILD)/signoff-early
+
+# Small layout picture for the README
+layout-picture: place
+	convert $(BUILD)/place/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_place.png
+
+# Continuous integration: checks on the sources, then the flow through placement
+ci: model-test bench place equiv early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/*

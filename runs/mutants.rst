@@ -1,0 +1,27 @@
+Mutants on the RTL as Yosys reads it
+====================================
+
+The first mutant check (run mutants-1) stopped before drawing any mutant:
+with no mutant on, the workload run failed on the RTL as Yosys reads it,
+while Verilator's build of the same RTL passed every run.
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=workload of ascoli_rnnt_tb does not
+   pass on the RTL as Yosys reads it: BENCH FAIL ... ERROR word 0 is last 0
+   frame 3 symbol 125 logp -3475, expected last 0 frame 5 symbol 38 logp -24
+
+The ``ahb`` run failed in the same build with weight words 1 to 6 reading 0.
+Swapping one module at a time for its Yosys version isolated two modules,
+``ahb_slave`` (the row staging buffer) and ``operand_unit`` (the frame,
+embedding and h captures). A random comparison of ``operand_unit`` against
+its Yosys version showed the frame and h registers diverging on the first
+capture. Both modules wrote registers through a variable part-select
+(``frame_q[256*frame_beat +: 256] <= ...``), and in the staging buffer the
+index of word 7 ran past the 224-bit register.
+
+Every such write now decodes its own enable in a generate loop, and the
+slot flags of ``enc_ingress`` were rewritten the same way. With that, the
+Yosys build passes every run and the mutant check passes its bars. The
+survivors it printed, and the tests written for them, are listed in the
+README's open items until each has a test that catches it.

@@ -1,0 +1,104 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command's checks. Timing
+is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty, on ideal clocks, since no clock tree is built
+yet. Area is the placed cell area, macros included. Runs before commit
+``f1b64b8`` read RTL that was still changing between commits, and are kept
+for what they decided. No run has reached routing, so hold, overflow and DRC
+are not measured in any row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - before ``f1b64b8``
+     - synthesis, 74,144 cells
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 35,061
+     - lanes.rst
+   * - lanes-1
+     - before ``f1b64b8``
+     - synthesis of the lane array alone
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1,733 (32 lanes), 869 (16)
+     - lanes.rst
+   * - place-1
+     - before ``f1b64b8``
+     - detailed placement
+     - -18.4
+     - -18.4
+     - not run
+     - not run
+     - not run
+     - 37,031
+     - place.rst
+   * - place-2
+     - before ``f1b64b8``
+     - detailed placement
+     - -8.6
+     - -8.6
+     - not run
+     - not run
+     - not run
+     - 37,075
+     - place.rst
+   * - place-3
+     - before ``f1b64b8``
+     - detailed placement
+     - +21.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,059
+     - place.rst
+   * - place-4
+     - ``8dbacb1`` and the host hold-off
+     - detailed placement
+     - -35.2
+     - -83.9
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - place.rst
+   * - mutants-1
+     - ``8dbacb1``
+     - mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
+   * - place-5
+     - ``f1b64b8``
+     - detailed placement, 78,562 cells
+     - +17.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,139
+     - place.rst

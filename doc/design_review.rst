@@ -11,8 +11,9 @@ specification* and *Ascoli-RNNT interface*.
 
 Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
 ``core_reset``, ``fabric_reset``, ``row_reset``, ``dry``, ``ahb``, ``reload``,
-``limit``, ``saturation``, ``stop``). The state of each row is updated as the
-runs and checks are made.
+``limit``, ``saturation``, ``stop``). The state of each row names the commit
+or run in which the test was last seen to pass. Bench runs were made on the
+RTL only, so the netlist runs that D1 asks for are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ runs and checks are made.
        last cycle, with encoder writes held off in that cycle. A stall lasts
        at least two cycles.
      - ``stalls`` (seeds 1 and 2), on RTL and netlist
-     - open
+     - RTL passes (f1b64b8); netlist runs not yet made
    * - D2
      - During a blank frame the joint operand is built from the frame-buffer
        output while the NPU writes the next frame into the single-port macro.
@@ -45,7 +46,7 @@ runs and checks are made.
        reads. Engine reads go before encoder writes, and the skid absorbs the
        delay.
      - ``stalls`` (seeds 1 and 2), beats arriving during scoring
-     - open
+     - passes (f1b64b8)
    * - D3
      - After a blank decision the next frame's read is issued at once, while
        the dry-buffer stall freezes only two or three cycles later. The read
@@ -55,7 +56,7 @@ runs and checks are made.
      - The controller waits at a frame advance until the slot's registered
        complete flag is set, and the stall is raised from that wait.
      - ``dry``
-     - open
+     - passes (f1b64b8)
    * - D4
      - Each utterance starts with a predictor step on blank from the zero
        state, about 1,817 cycles against the 560-cycle blank bound.
@@ -63,7 +64,7 @@ runs and checks are made.
      - The step runs once at START. Its h, c and pred are kept and loaded in
        one cycle at each utterance start.
      - ``workload`` (blank figure counts each first frame)
-     - open
+     - passes, 534 cycles (f1b64b8)
    * - D5
      - ``rst_n`` falls shortly after an edge at which ``enc_valid`` and
        ``enc_ready`` are high. With a synchronous reset on ``enc_ready`` the
@@ -74,7 +75,7 @@ runs and checks are made.
        low from the synchronized reset, and no handshake completes at the
        edge where the reset clears the core.
      - ``core_reset``
-     - open
+     - passes (f1b64b8)
    * - D6
      - ``rst_n`` pulses between beats 1 and 2 of a frame while the NPU goes
        on sending. The cleared pointers take beat 2 as beat 0 of a new frame,
@@ -84,7 +85,7 @@ runs and checks are made.
        until a beat with ``enc_first``, and the cut utterance ends without
        an end-of-utterance word.
      - ``core_reset``
-     - open
+     - passes (f1b64b8)
    * - D7
      - An utterance ends with ``sym_ready`` low and the FIFO full, which sets
        the stall. The stall gates the weight store, a host row write is never
@@ -94,7 +95,7 @@ runs and checks are made.
        own macro enables outside the stall. Clearing ENABLE is always
        allowed, and the start state is computed again at START.
      - ``reload``
-     - open
+     - passes (f1b64b8)
    * - D8
      - The AHB write that completes a row lands in the ``hclk`` cycle in
        which ``rst_n`` falls. The fabric sees the core reset two or three
@@ -105,7 +106,7 @@ runs and checks are made.
        so software writes it again. The windows around the reset are stated
        in the interface.
      - ``row_reset``
-     - open
+     - passes (f1b64b8)
    * - D9
      - Channels of 12 um leave 8 um rows between mirrored macros and a
        10.5 um strip between the keep-out and the wall. These rows get no
@@ -116,7 +117,7 @@ runs and checks are made.
        strap pair over each channel, and a placement blockage on any strip
        under 14 um.
      - ``signoff run --early`` on the placed DEF, ``scripts/check_floorplan``
-     - open
+     - early run and floorplan check pass on place-5; grid check waits for the whole run
    * - D10
      - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
        meets a slave still held by an internal synchronizer and gets OKAY
@@ -125,7 +126,7 @@ runs and checks are made.
      - ``hresetn`` is released on an ``hclk`` edge by the system, used
        directly as a synchronous reset and timed as an ``hclk`` input.
      - ``fabric_reset``
-     - open
+     - passes (f1b64b8)
    * - D11
      - The 32-bit accumulator can never saturate, because 128 products of at
        most 2^14 stay within 2^21. Its saturation branches are unreachable.
@@ -134,21 +135,21 @@ runs and checks are made.
        specification derives the bound, and coverage excludes the branches
        with that reason.
      - ``saturation`` for the reachable saturations
-     - open
+     - passes; coverage excludes the two unreachable branches (f1b64b8)
    * - D12
      - Synthesis merges registers that are equal from reset, and the stall
        copies and the operand copies become one flop each.
      - minor
      - The synthesis script keeps them by name.
      - Synthesis cell and register count
-     - open
+     - passes: 8 stall copies and 32 operand copy bits kept (place-5)
    * - D13
      - ``rst_n`` has no bound in functional mode, and timing is not clean.
      - minor
      - Bounded as an asynchronous input by a maximum delay and excluded from
        hold checks, with a written reason.
      - ``signoff run --early`` on the placed DEF
-     - open
+     - passes on place-5
    * - D14
      - A slot-release pulse from the frozen controller repeats in every
        stalled cycle, and the running ingress counts several releases.
@@ -156,7 +157,7 @@ runs and checks are made.
      - Every pulse from the engine to the ingress or egress is qualified
        with the stall.
      - ``stalls`` (a stall starting in a release cycle)
-     - open
+     - open: stalls are random, none is placed in a release cycle on purpose
    * - D15
      - When the last frame reaches the symbols-per-frame limit, the
        end-of-utterance word can leave before the last symbol's word, whose
@@ -166,7 +167,7 @@ runs and checks are made.
        for the log-softmax word. The predictor step after that symbol is
        skipped, because its state is never used.
      - ``limit``
-     - open
+     - passes (f1b64b8)
    * - D16
      - The requirement freezes every SRAM enable, but a frozen frame-buffer
        write port would deadlock a dry-buffer stall.
@@ -175,7 +176,7 @@ runs and checks are made.
        and keep running. The specification states this reading and its
        reason.
      - ``dry``, ``stalls``
-     - open
+     - passes (f1b64b8)
    * - D17
      - Scan flops, buffers and the clock tree push the placed utilization
        past 54%.
@@ -183,7 +184,7 @@ runs and checks are made.
      - 54% applies at the floorplan with the synthesized netlist. The placed
        figure is reported.
      - ``scripts/check_floorplan``
-     - open
+     - passes: 54.1% at the floorplan, 57.3% placed (place-5)
    * - D18
      - Each macro input needs about 50 ps of hold at every corner, and about
        700 hold buffers crowd the frame buffer's write pins.
@@ -191,14 +192,14 @@ runs and checks are made.
      - The driving registers are set back from the pins, and room is kept
        for the buffers.
      - FF hold report after the clock tree (open until the tree is built)
-     - open
+     - open: no clock tree yet
    * - D19
      - The predictor output register that the joint operand needs is missing
        from the unit list and the flop count.
      - minor
      - Added to the operand unit and to the estimate.
      - ``workload``
-     - open
+     - passes (f1b64b8)
    * - R1
      - The core reset is asserted asynchronously into the NPU and the DMA
        through ``enc_ready`` and ``sym_valid``, so a neighbour can see them
@@ -207,7 +208,7 @@ runs and checks are made.
      - The assertion is synchronized as well as the release, and both ports
        are forced low from the synchronizer output.
      - ``core_reset``
-     - open
+     - passes (f1b64b8)
    * - R2
      - A frame-buffer read repeated after a stall returns a newer frame's beat
        when the slot was released as the read was issued and the NPU wrote
@@ -215,7 +216,7 @@ runs and checks are made.
      - serious
      - A slot is released only after its fourth beat has been captured.
      - ``stalls`` (seeds 1 and 2), ``dry``
-     - open
+     - passes (f1b64b8)
    * - R3
      - ENABLE is cleared while the controller is stalled waiting for the
        first frame of the next utterance. The stalled controller never sees
@@ -223,7 +224,7 @@ runs and checks are made.
      - serious
      - Waiting for an utterance to start is not a stall.
      - ``stop``
-     - open
+     - passes (f1b64b8)
    * - R4
      - The replayed read in a stall's last cycle meets an AHB weight write on
        the same macro.
@@ -231,7 +232,7 @@ runs and checks are made.
      - Weight accesses are accepted only while the engine is idle, and a
        stall counts as busy.
      - ``ahb``, ``reload``
-     - open
+     - passes; an assertion also holds host row accesses out of every stall cycle (f1b64b8)
    * - R5
      - A fabric reset clears the enable bit while decoding is said to go on,
        which leaves the engine's enable undefined.
@@ -240,4 +241,4 @@ runs and checks are made.
        while STATUS.ENABLED reads 1. After a core reset the engine stays
        disabled until ENABLE is written again.
      - ``fabric_reset``, ``core_reset``
-     - open
+     - passes (f1b64b8)

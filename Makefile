@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/ascoli_rnnt.toml
 BUILD := build
+export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all model tables cases model-test bench early layout-picture ci clean
 

@@ -62,7 +62,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 18,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

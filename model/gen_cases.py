@@ -349,9 +349,97 @@ def cut():
     require(stale.words != decoder.words, "keeping the cut utterance's state changes the words")
 
 
+def lsb_outcomes(values):
+    # Decision and log-probability with the logit LSB inverted in each requant unit
+    def outcome(logits):
+        k = model.decide(logits)
+        return k, model.log_softmax(logits, k) if k else None
+
+    result = outcome(values)
+    changes = []
+    for unit in range(4):
+        flipped = [v ^ 1 if j % 4 == unit else v for j, v in enumerate(values)]
+        other = outcome(flipped)
+        if other[0] != result[0]:
+            changes.append((unit, "decision"))
+        elif other != result:
+            changes.append((unit, "logp"))
+    return result, changes
+
+
+def ties():
+    weights, config = make_weights(601, limit=1)
+
+    # Build clusters of nearly equal vocabulary rows, each with an exact copy and with
+    # members in all four requant units. A symbol's unit is its lane modulo 4, and its
+    # lane is the symbol modulo 32.
+    generator = random.Random(602)
+    free = list(range(1, model.VOCAB))
+    generator.shuffle(free)
+    clusters = []
+    steps = ((1, 1), (4, 2), (16, 4), (16, 8), (24, 12), (32, 16))
+    for c in range(4):
+        units = [(c + k) % 4 for k in range(4)] + [generator.randrange(4) for _ in range(4)]
+        members = []
+        for unit in units:
+            lanes = {s % 32 for s in members}
+            symbol = next(s for s in free if s % 4 == unit and s % 32 not in lanes)
+            free.remove(symbol)
+            members.append(symbol)
+        base = weights.vocabulary[members[0]]
+        weights.vocabulary[members[1]][:] = list(base)
+        for (changes, step), symbol in zip(steps, members[2:]):
+            row = list(base)
+            for n in generator.sample(range(model.PRED), changes):
+                row[n] = clip8(row[n] + step * generator.choice((-1, 1)))
+            weights.vocabulary[symbol][:] = row
+        clusters.append(members)
+
+    # Draw one-frame utterances that favor a cluster, so that each decodes from the start state
+    def draw(seed, count):
+        draws = random.Random(seed)
+        labels = [[[(draws.choice(clusters)[0], draws.uniform(20, 50))]] for _ in range(count)]
+        return make_frames(seed + 1, weights, labels)
+
+    calibrate_vocabulary(weights, config, draw(603, 24))
+    start = model.start_state(weights, config)
+
+    # Keep frames whose words change with one logit LSB, until every unit is covered
+    frames = []
+    cover = {(unit, kind): 0 for unit in range(4) for kind in ("decision", "logp")}
+    counts = {"tie": 0, "near": 0, "edge": 0}
+    for frame in draw(700, 2000):
+        values = model.logits(weights, config, frame[0], start.pred)
+        (symbol, _), changes = lsb_outcomes(values)
+        useful = [key for key in changes if cover[key] < 3]
+        if symbol == 0 or not (useful or min(cover.values()) >= 3):
+            continue
+        frames.append(frame)
+        for key in changes:
+            cover[key] += 1
+        distances = sorted(values[symbol] - v for j, v in enumerate(values) if j != symbol)
+        counts["tie"] += distances[0] == 0
+        counts["near"] += distances[0] == 1
+        counts["edge"] += any(d in (31, 32, 95, 96) for d in distances)
+        if min(cover.values()) >= 3 and len(frames) >= 20:
+            break
+
+    [(decoder, _)] = write_case("ties", weights, config, frames)
+    print(f"  clusters {clusters}")
+    print(f"  {len(frames)} frames, top ties {counts['tie']}, 1-LSB near ties {counts['near']}, "
+          f"distances at an EXP step {counts['edge']}")
+    for (unit, kind), count in sorted(cover.items()):
+        require(count >= 3, f"an LSB error in requant unit {unit} changes the {kind} of {count} frames")
+    require(counts["tie"] > 0 and counts["near"] > 0, "exact and 1-LSB ties at the top")
+    require(counts["edge"] > 0, "distances of 31, 32, 95 or 96 from the winner")
+    pairs = sum(1 for a, b in zip(decoder.words, decoder.words[1:]) if not a.last and b.last)
+    require(pairs >= 16, f"{pairs} symbol words directly followed by the end-of-utterance word")
+
+
 def main():
-    names = sys.argv[1:] or ["workload", "limit", "saturation", "reload", "cut"]
-    cases = {"workload": workload, "limit": limit, "saturation": saturation, "reload": reload, "cut": cut}
+    names = sys.argv[1:] or ["workload", "limit", "saturation", "reload", "cut", "ties"]
+    cases = {"workload": workload, "limit": limit, "saturation": saturation, "reload": reload, "cut": cut,
+             "ties": ties}
     for name in names:
         print(f"generating {name}")
         cases[name]()

@@ -235,6 +235,30 @@ def test_cases():
                   f"{len(got)} words against {len(expected)}")
 
 
+def test_ties():
+    print("ties case against a logit LSB error in each requant unit")
+    directory = CASES / "ties"
+    weights = model.Weights.from_rows(model.read_hex(directory / "weights.hex"))
+    config = model.Config.from_words(model.read_hex(directory / "config.hex"))
+    frames = model.frames_from_beats(model.read_hex(directory / "frames.hex"))
+    expected = model.decode(weights, config, frames).words
+    plain = model.logits
+    for unit in range(4):
+        def flipped(*arguments, unit=unit):
+            return [v ^ 1 if j % 4 == unit else v for j, v in enumerate(plain(*arguments))]
+
+        model.logits = flipped
+        try:
+            words = model.decode(weights, config, frames).words
+        finally:
+            model.logits = plain
+        pairs = list(zip(expected, words))
+        symbols = sum(1 for a, b in pairs if (a.data >> 16) != (b.data >> 16))
+        logps = sum(1 for a, b in pairs if (a.data >> 16) == (b.data >> 16) and a.data != b.data)
+        check(f"unit {unit} LSB changes symbols and log-probabilities", symbols > 0 and logps > 0,
+              f"{symbols} symbols, {logps} log-probabilities")
+
+
 def main():
     test_tables()
     test_generated_rtl()
@@ -243,6 +267,7 @@ def main():
     test_layout()
     test_decoder()
     test_cases()
+    test_ties()
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 

@@ -41,10 +41,13 @@ module ascoli_rnnt_tb;
   localparam int RESET_READY_EDGE = 5;
   localparam int AHB_WAIT_LIMIT = 400;
   localparam int STATUS_LAG_LIMIT = 40;
+  localparam int SNAPSHOT_LAG = 16;
+  localparam int WATCH_INTERVAL = 40;
   localparam int STOP_LIMIT = 200;
   localparam int START_LIMIT = 1000;
   localparam int RELEASE_ERROR_LIMIT = 16;
   localparam longint DRY_START_DELAY = 5;
+  localparam longint RESET_AFTER_DECISION = 580;
 
   // Ports
   logic         clk = 1'b0;
@@ -792,7 +795,7 @@ module ascoli_rnnt_tb;
   int           mismatches_reported = 0;
 
   // Single ready cycles swept against the push of an end-of-utterance word
-  localparam int PHASE_HOLD = 1200;
+  localparam int PHASE_HOLD = 3000;
   int           phase_words [$];
   int           phase_offset = 0;
   int           phase_age = 0;
@@ -896,7 +899,7 @@ module ascoli_rnnt_tb;
         symbol_burst = 3000 + draw_symbol(5000);
       end
     end
-    // Offer one ready cycle a swept number of cycles after a target word appears
+    // Hold ready high, or offer one ready cycle a swept number of cycles after a target word appears
     phase_pulse = 1'b0;
     if (phase_hold > 0) begin
       phase_hold--;
@@ -905,7 +908,7 @@ module ascoli_rnnt_tb;
       phase_offset++;
       phase_age = 0;
       phase_hold = PHASE_HOLD;
-    end else if (phase_words.size() > 0 && words_received == phase_words[0] && sym_valid) begin
+    end else if (phase_words.size() > 0 && words_received == phase_words[0] && sym_valid && !sym_ready) begin
       phase_pulse = phase_age == phase_offset;
       phase_age++;
     end
@@ -915,7 +918,7 @@ module ascoli_rnnt_tb;
     else if (phase_hold > 0)
       sym_ready <= 1'b0;
     else if (phase_words.size() > 0 && words_received >= phase_words[0])
-      sym_ready <= phase_pulse;
+      sym_ready <= phase_offset < 0 || phase_pulse;
     else if (symbol_random_ready)
       sym_ready <= symbol_level;
     else
@@ -993,6 +996,74 @@ module ascoli_rnnt_tb;
     reg_expect(COUNT_FRAMES_ADDRESS, 32'(frames % 65536), what);
   endtask
 
+  // Lower bounds of the counters from the words that left before a clk cycle
+  task automatic counted_before(input longint cycle, output int symbols, output int frames);
+    symbols = 0;
+    frames = 0;
+    for (int i = 0; i < words_received && word_cycle[i] <= cycle; i++) begin
+      int u;
+      int reached;
+      u = 0;
+      while (u + 1 < utterance_count && i >= utterance_word_end[u])
+        u++;
+      reached = utterance_frame[u] + int'(word_value[i][31:23]) + (word_value[i][32] ? 1 : 0);
+      symbols += word_value[i][32] ? 0 : 1;
+      frames = reached > frames ? reached : frames;
+    end
+  endtask
+
+  // Poll STATUS and the counters until every word of the case has left, then check the totals
+  task automatic watch_registers(input string what);
+    logic [31:0] status;
+    logic [31:0] counts [4];
+    logic [31:0] previous [4];
+    logic [16:0] addresses [4];
+    longint lag_cycles;
+    longint read_cycle;
+    int low_symbols;
+    int low_frames;
+    int reads;
+    int changes;
+    addresses = '{COUNT_SYMBOLS_ADDRESS, COUNT_FRAMES_ADDRESS, PERF_SYMBOL_ADDRESS, PERF_BLANK_ADDRESS};
+    previous = '{default: '0};
+    lag_cycles = longint'((SNAPSHOT_LAG + 2) * 2.5 / period_ns) + 1;
+    reads = 0;
+    changes = 0;
+    while (words_received < word_count) begin
+      read_register(STATUS_ADDRESS, status, what);
+      if (status !== (ENABLED | BUSY))
+        fail($sformatf("%s: STATUS 0x%08h while decoding", what, status));
+      for (int r = 0; r < 4; r++)
+        read_register(addresses[r], counts[r], what);
+      read_cycle = clk_cycle;
+      reads++;
+
+      // Counters only grow, stay within the case and follow the words within the lag
+      counted_before(read_cycle - lag_cycles, low_symbols, low_frames);
+      for (int r = 0; r < 4; r++) begin
+        if (counts[r] < previous[r])
+          fail($sformatf("%s: 0x%05h fell from %0d to %0d", what, addresses[r], previous[r], counts[r]));
+        changes += counts[r] != previous[r] ? 1 : 0;
+        previous[r] = counts[r];
+      end
+      if (int'(counts[0]) > symbol_count || int'(counts[0]) < low_symbols)
+        fail($sformatf("%s: COUNT_SYMBOLS %0d outside %0d to %0d", what, counts[0], low_symbols, symbol_count));
+      if (int'(counts[1]) > frame_count || int'(counts[1]) < low_frames)
+        fail($sformatf("%s: COUNT_FRAMES %0d outside %0d to %0d", what, counts[1], low_frames, frame_count));
+      if (int'(counts[2]) > SYMBOL_BOUND || int'(counts[3]) > BLANK_BOUND)
+        fail($sformatf("%s: PERF_SYMBOL %0d or PERF_BLANK %0d above its bound", what, counts[2], counts[3]));
+      repeat (WATCH_INTERVAL) @(posedge hclk);
+    end
+    note($sformatf("%s: %0d register polls while decoding, %0d changes seen", what, reads, changes));
+    if (changes < 8)
+      fail($sformatf("%s: the counters changed only %0d times while decoding", what, changes));
+
+    // Read the totals as soon as the lag after the last word allows
+    while (clk_cycle < word_cycle[words_received - 1] + lag_cycles)
+      @(posedge clk);
+    check_counts(symbol_count, frame_count, {what, " within the status lag"});
+  endtask
+
   // Core reset pulse at a sub-cycle offset, held for whole cycles
   bit reset_pulse_busy = 1'b0;
   longint reset_rise_hclk = 0;
@@ -1023,7 +1094,13 @@ module ascoli_rnnt_tb;
     start_up();
     load_weights(1'b0);
     write_config();
-    decode_case("workload");
+    engine_enable("workload");
+    expect_words(0, word_count, 1'b0);
+    send_frames(0, frame_count, 1'b0);
+    watch_registers("workload");
+    wait_words(word_count, 40000, "workload");
+    settle(200, "workload");
+    note($sformatf("%0d words compared", word_count));
     read_register(PERF_SYMBOL_ADDRESS, perf_symbol, "workload");
     read_register(PERF_BLANK_ADDRESS, perf_blank, "workload");
     check_counts(symbol_count, frame_count, "workload");
@@ -1079,6 +1156,15 @@ module ascoli_rnnt_tb;
     else if (blank_high > int'(perf_blank[15:0]) + PERF_TOLERANCE
              || blank_high < int'(perf_blank[15:0]) - PERF_TOLERANCE)
       fail($sformatf("frame interval %0d at the ports against PERF_BLANK %0d", blank_high, perf_blank[15:0]));
+
+    // Stop, after which STATUS reads idle and the registers keep their values until START
+    engine_stop(STOP_LIMIT, "workload");
+    wait_clk(200);
+    reg_expect(STATUS_ADDRESS, 32'h0, "STATUS after the stop");
+    reg_expect(PERF_SYMBOL_ADDRESS, perf_symbol, "PERF_SYMBOL after the stop");
+    reg_expect(PERF_BLANK_ADDRESS, perf_blank, "PERF_BLANK after the stop");
+    check_counts(symbol_count, frame_count, "workload after the stop");
+    note("registers kept after the stop");
   endtask
 
   task automatic run_stalls();
@@ -1832,7 +1918,18 @@ module ascoli_rnnt_tb;
   task automatic run_limit();
     int pairs;
     int first_word;
+    int gap;
+    int attempts;
+    longint decision;
+    longint restart;
     run_case("limit");
+
+    // Measure at the ports how soon an end word follows a symbol word, with sym_ready high
+    gap = -1;
+    for (int i = 1; i < words_received; i++)
+      if (word_value[i][32] && !word_value[i-1][32])
+        gap = int'(word_cycle[i] - word_cycle[i-1]);
+    note($sformatf("end word taken %0d cycles after the symbol word that reached LIMIT", gap));
 
     // Decode one-frame utterances whose logits tie at the top, each ending at LIMIT
     read_case("ties", 1'b0);
@@ -1840,11 +1937,12 @@ module ascoli_rnnt_tb;
     load_weights(1'b0);
     write_config();
 
-    // Take every other symbol word in one ready cycle swept over the push of its end word.
-    // The ready stays low after it, so that the next words go through the ring.
+    // Take every other symbol word with sym_ready high, then in one ready cycle swept over the
+    // push of its end word. The ready then stays low until the FIFO stalls the engine, so that
+    // the next words go through the ring and the next swept word meets an empty FIFO.
     first_word = words_received;
     pairs = 0;
-    phase_offset = 0;
+    phase_offset = -1;
     phase_age = 0;
     for (int i = 0; i + 1 < word_count; i++)
       if (!case_words[i][32] && case_words[i+1][32]) begin
@@ -1852,15 +1950,69 @@ module ascoli_rnnt_tb;
           phase_words.push_back(first_word + i);
         pairs++;
       end
-    note($sformatf("%0d symbol words followed by their end word, %0d of them taken in one swept ready cycle",
+    note($sformatf("%0d symbol words followed by their end word, %0d of them taken at a swept ready phase",
                    pairs, phase_words.size()));
     if (phase_words.size() < 8)
       fail("too few end words right after a symbol word to sweep the ready phase");
-    decode_case("ties");
+    engine_enable("ties");
+    expect_words(0, word_count, 1'b0);
+    send_frames(0, frame_count, 1'b0);
+    wait_words(first_word + word_count, 40000, "ties");
+    settle(200, "ties");
+    note($sformatf("%0d words compared", word_count));
     if (phase_words.size() != 0)
       fail($sformatf("%0d swept words were never taken", phase_words.size()));
-    note($sformatf("ready pulses swept from 0 to %0d cycles after a symbol word appeared", phase_offset - 1));
+    note($sformatf("ready held high, then pulsed 0 to %0d cycles after a symbol word appeared", phase_offset - 1));
+
+    // A word appearing at edge P is taken at P + 1 with the ready held high and at P + 2 + offset
+    // with a pulse, which must meet an end word pushed at P + gap
+    if (gap < 1 || gap - 2 >= phase_offset)
+      fail($sformatf("the swept ready cycles miss an end word pushed %0d cycles after the symbol word", gap));
     check_counts(symbol_count, frame_count, "ties");
+
+    // Open an utterance whose first frame emits, and estimate the decision from its last beat
+    for (int b = 0; b < 4; b++) begin
+      logic [259:0] beat;
+      beat = case_beat(0, b, 1'b1);
+      beat[256] = 1'b0;
+      encoder_queue.push_back(beat);
+    end
+    expect_words(0, 1, 1'b0);
+    while (encoder_queue.size() > 0)
+      @(posedge clk);
+    decision = beat_cycle[beat_cycle.size() - 1] + DRY_START_DELAY + 533;
+    wait_words(words_received + 1, 40000, "ties");
+    if (clk_cycle > decision + RESET_AFTER_DECISION - 10)
+      fail("the symbol word left after the reset time");
+
+    // Reset the core after the predictor step's first o pass and before the next pass ends,
+    // then restart it at the first moment the fabric allows. A capture left over from the
+    // step must not reach the start state that START computes.
+    while (clk_cycle < decision + RESET_AFTER_DECISION)
+      @(posedge clk);
+    pulse_core_reset(8);
+    restart = hclk_cycle;
+    attempts = 0;
+    forever begin
+      ahb_response_t response;
+      ahb_push(1'b1, CTRL_ADDRESS, 32'h1);
+      ahb_pop(response);
+      attempts++;
+      if (!response.error && !response.abandoned)
+        break;
+      if (attempts > 100) begin
+        fail("CTRL write still refused 100 attempts after the core reset");
+        break;
+      end
+    end
+    note($sformatf("core reset %0d cycles after the estimated decision, START %0d hclk cycles after rst_n rose",
+                   RESET_AFTER_DECISION, hclk_cycle - restart));
+    wait_status(ENABLED, ENABLED, STATUS_LAG_LIMIT, "ties after the core reset");
+    expect_words(0, word_count, 1'b0);
+    send_frames(0, frame_count, 1'b0);
+    wait_words(words_received + word_count, 40000, "ties after the core reset");
+    settle(200, "ties after the core reset");
+    note($sformatf("%0d words compared after a core reset in a predictor step", word_count));
   endtask
 
   task automatic run_stop();

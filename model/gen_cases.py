@@ -367,6 +367,33 @@ def lsb_outcomes(values):
     return result, changes
 
 
+def raw_logits(weights, config, enc, pred):
+    # Logits before the 16-bit saturation
+    accs = model.matrix_vector(weights.vocabulary, model.joint(enc, pred))
+    return [model.rnd(a * config.scale["v"], config.shift["v"]) for a in accs]
+
+
+def saturated_pairs(weights, free, seed):
+    # Give two free symbols per requant unit one strong row, the higher symbol a little
+    # stronger. A frame along the row saturates both high, and only the clamp lets the
+    # lower symbol win. The lower symbol is in the unit, the higher one is not.
+    generator = random.Random(seed)
+    pairs = []
+    for unit in range(4):
+        lower = next(s for s in free if s % 4 == unit and any(t > s and t % 4 != unit for t in free))
+        higher = next(t for t in free if t > lower and t % 4 != unit)
+        free.remove(lower)
+        free.remove(higher)
+        row = [generator.choice((-1, 1)) * generator.randint(96, 127) for _ in range(model.PRED)]
+        weights.vocabulary[lower][:] = row
+        stronger = list(row)
+        for n in generator.sample(range(model.PRED), 8):
+            stronger[n] = clip8(row[n] + (24 if row[n] > 0 else -24))
+        weights.vocabulary[higher][:] = stronger
+        pairs.append((lower, higher))
+    return pairs
+
+
 def ties():
     weights, config = make_weights(601, limit=1)
 
@@ -401,28 +428,40 @@ def ties():
         labels = [[[(draws.choice(clusters)[0], draws.uniform(20, 50))]] for _ in range(count)]
         return make_frames(seed + 1, weights, labels)
 
-    calibrate_vocabulary(weights, config, draw(603, 24))
+    # Raise the logit gain by half so that the strong rows below can saturate while
+    # ordinary rows cannot, then add the strong rows
+    calibrate_vocabulary(weights, config, draw(603, 24), {"v": 1.5})
+    pairs = saturated_pairs(weights, free, 605)
     start = model.start_state(weights, config)
 
     # Keep frames whose words change with one logit LSB, until every unit is covered
+    # and a 1-LSB near tie at the top is among them
     frames = []
     cover = {(unit, kind): 0 for unit in range(4) for kind in ("decision", "logp")}
     counts = {"tie": 0, "near": 0, "edge": 0}
     for frame in draw(700, 2000):
         values = model.logits(weights, config, frame[0], start.pred)
         (symbol, _), changes = lsb_outcomes(values)
+        if symbol == 0:
+            continue
+        distances = sorted(values[symbol] - v for j, v in enumerate(values) if j != symbol)
         useful = [key for key in changes if cover[key] < 3]
-        if symbol == 0 or not (useful or min(cover.values()) >= 3):
+        first_near = distances[0] == 1 and counts["near"] == 0
+        if not (useful or first_near or min(cover.values()) >= 3):
             continue
         frames.append(frame)
         for key in changes:
             cover[key] += 1
-        distances = sorted(values[symbol] - v for j, v in enumerate(values) if j != symbol)
         counts["tie"] += distances[0] == 0
         counts["near"] += distances[0] == 1
         counts["edge"] += any(d in (31, 32, 95, 96) for d in distances)
-        if min(cover.values()) >= 3 and len(frames) >= 20:
+        if min(cover.values()) >= 3 and len(frames) >= 20 and counts["near"] > 0:
             break
+
+    # Add one frame per unit along the strong row of its pair
+    labels = [[[(lower, 127)]] for lower, _ in pairs]
+    saturating = make_frames(606, weights, labels, blank_strength=0)
+    frames.extend(saturating)
 
     [(decoder, _)] = write_case("ties", weights, config, frames)
     print(f"  clusters {clusters}")
@@ -432,8 +471,24 @@ def ties():
         require(count >= 3, f"an LSB error in requant unit {unit} changes the {kind} of {count} frames")
     require(counts["tie"] > 0 and counts["near"] > 0, "exact and 1-LSB ties at the top")
     require(counts["edge"] > 0, "distances of 31, 32, 95 or 96 from the winner")
-    pairs = sum(1 for a, b in zip(decoder.words, decoder.words[1:]) if not a.last and b.last)
-    require(pairs >= 16, f"{pairs} symbol words directly followed by the end-of-utterance word")
+    ends = sum(1 for a, b in zip(decoder.words, decoder.words[1:]) if not a.last and b.last)
+    require(ends >= 16, f"{ends} symbol words directly followed by the end-of-utterance word")
+
+    print(f"  saturating pairs {pairs}")
+    strong = {s for pair in pairs for s in pair}
+    gain = config.scale["v"] / (1 << config.shift["v"])
+    reach = max(127 * gain * sum(abs(w) for w in weights.vocabulary[s])
+                for s in range(model.VOCAB) if s not in strong)
+    require(reach < 32768, f"no other row reaches the logit limit ({reach:.0f} at most)")
+    for (lower, higher), frame in zip(pairs, saturating):
+        unit = lower % 4
+        raw = raw_logits(weights, config, frame[0], start.pred)
+        values = [model.sat(v, 16) for v in raw]
+        flipped = [v ^ 1 if r != v and j % 4 == unit else v for j, (r, v) in enumerate(zip(raw, values))]
+        require(raw[higher] > raw[lower] > 32767 and model.decide(values) == lower,
+                f"symbols {lower} and {higher} saturate high ({raw[lower]}, {raw[higher]}) and {lower} wins")
+        require(model.decide(flipped) == higher,
+                f"a saturated logit LSB error in requant unit {unit} hands the decision to {higher}")
 
 
 def main():

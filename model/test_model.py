@@ -236,7 +236,7 @@ def test_cases():
 
 
 def test_ties():
-    print("ties case against a logit LSB error in each requant unit")
+    print("ties case against logit LSB errors in each requant unit")
     directory = CASES / "ties"
     weights = model.Weights.from_rows(model.read_hex(directory / "weights.hex"))
     config = model.Config.from_words(model.read_hex(directory / "config.hex"))
@@ -257,6 +257,36 @@ def test_ties():
         logps = sum(1 for a, b in pairs if (a.data >> 16) == (b.data >> 16) and a.data != b.data)
         check(f"unit {unit} LSB changes symbols and log-probabilities", symbols > 0 and logps > 0,
               f"{symbols} symbols, {logps} log-probabilities")
+
+    # Invert bit 0 of the saturated logits only, as a fault in the clamp of one unit would.
+    # Two symbols at the high limit then no longer tie, and the higher index wins.
+    def clamped(weights, config, enc, pred, stats=None, unit=None):
+        accs = model.matrix_vector(weights.vocabulary, model.joint(enc, pred))
+        result = []
+        for j, acc in enumerate(accs):
+            value = model.rnd(acc * config.scale["v"], config.shift["v"])
+            logit = model.sat(value, 16)
+            result.append(logit ^ 1 if logit != value and j % 4 == unit else logit)
+        return result
+
+    model.logits = clamped
+    try:
+        same = model.decode(weights, config, frames).words == expected
+    finally:
+        model.logits = plain
+    check("clamp model matches the logits", same)
+
+    for unit in range(4):
+        def flipped(*arguments, unit=unit):
+            return clamped(*arguments, unit=unit)
+
+        model.logits = flipped
+        try:
+            words = model.decode(weights, config, frames).words
+        finally:
+            model.logits = plain
+        symbols = sum(1 for a, b in zip(expected, words) if (a.data >> 16) != (b.data >> 16))
+        check(f"unit {unit} saturated logit LSB changes symbols", symbols > 0, f"{symbols} symbols")
 
 
 def main():

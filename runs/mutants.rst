@@ -25,3 +25,32 @@ slot flags of ``enc_ingress`` were rewritten the same way. With that, the
 Yosys build passes every run and the mutant check passes its bars. The
 survivors it printed, and the tests written for them, are listed in the
 README's open items until each has a test that catches it.
+
+Survivors and the tests written for them
+----------------------------------------
+
+The check at commit ``f1b64b8`` caught 27 of 30 mutants and 18 of 20 in
+control logic. Commit ``8dba599`` added tests for its survivors, and the
+check on that commit (run mutants-2, in a clean clone) left three:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - state
+   * - logit LSB of requantizer unit 2 inverted on saturated values
+     - only a tie between two saturated logits shows it; the ties case now
+       holds such a tie for each requantizer unit, and the limit run fails
+       on this fault applied by hand
+   * - status request of the core-to-fabric snapshot handshake
+     - not visible at the ports: the surviving form drops the request one
+       cycle early, so snapshots come more often and stay correct
+   * - enable of weight macro 1 held at 1
+     - not visible at the ports: the extra reads never reach the gather,
+       whose select comes from the pin registers, so only power changes
+   * - output FIFO bypass (``store_empty`` stuck at 0)
+     - caught by the limit run since ``8dba599``
+   * - first-frame flag of one slot
+     - caught by the stop run since ``8dba599``
+   * - group 0's capture strobe resetting to 1
+     - caught by the limit run since ``8dba599``

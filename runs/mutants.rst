@@ -54,3 +54,7 @@ check on that commit (run mutants-2, in a clean clone) left three:
      - caught by the stop run since ``8dba599``
    * - group 0's capture strobe resetting to 1
      - caught by the limit run since ``8dba599``
+
+The check on commit ``c82d2b7`` (run mutants-3) caught 28 of 30 mutants and
+20 of 20 in control logic. The two survivors are the status request and the
+macro enable above.

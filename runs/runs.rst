@@ -102,3 +102,23 @@ are not measured in any row.
      - not run
      - 38,139
      - place.rst
+   * - mutants-2
+     - ``8dba599``
+     - mutant check, clean clone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst
+   * - mutants-3
+     - ``c82d2b7``
+     - mutant check, 28 of 30 and 20 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - mutants.rst

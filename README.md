@@ -37,7 +37,7 @@ figures come from commit `f1b64b8` and the runs named in the last column
 | static IR drop | 3% per rail | not measured | |
 | SLVT share | at most 28% of cells | 0% (all LVT) | place-5 |
 | coverage | 90% of lines and branches | 98.8% lines, 99.2% branches | bench |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | bench |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (commit `c82d2b7`) | mutants-3 |
 
 ## Using the repository
 
@@ -75,8 +75,8 @@ versions, is in [tools/README.rst](tools/README.rst).
   been made, so hold, IR drop, DRC, LVS and routed timing are not measured.
 - The synthesized netlist holds 78,562 cells against the requirements' figure
   of about 48,000 (runs/lanes.rst gives the reason for keeping 32 lanes).
-- Five mutants survive under the bars: a logit LSB in one requantizer, the
-  core's status request, an always-on weight macro enable, the output FIFO's
-  bypass and the first-frame flag.
+- Two mutants survive that no port can show: the core's status request
+  dropped a cycle early, and a weight macro's enable held on
+  (runs/mutants.rst).
 - The random-stall and reset runs have only been run on the RTL; the netlist
   runs belong to the whole sign-off run.

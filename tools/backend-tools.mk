@@ -2,5 +2,17 @@
 
 # Clock tree options of the layout tool
 # Skew is bounded so that the tree does not spend it on timing, since the port registers must stay
-# within 30 ps of the mean arrival. The sink slew aim keeps the clock pins under 60 ps at the typical corner.
-ROUTE_TOOL_VARS := CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 30 -max_sink_slew 55"
+# within 5% of the period of the mean arrival. The sink slew aim keeps the clock pins under 60 ps at the
+# typical corner.
+ROUTE_TOOL_VARS := CTS_ARGS="-max_skew 30 -max_sink_slew 55"
+
+# Repair on routed wires
+# The layout tool's own repair extracts the routed wires, mends hold and setup, and routes the changes. It
+# keeps 5 ps of hold in hand, since the global route estimate left the shortest scan paths within 1 ps.
+ROUTE_TOOL_VARS += POST_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/route_repair.tcl
+
+# Simulator commands of the design's own checks
+# Both run the simulator in four states. Netlists run without the cell models' timing checks, since the
+# models carry zero delays.
+RTL_SIMULATOR := poppy sim --seed 1 --top {top} -f {files}
+NETLIST_SIMULATOR := poppy sim -nospecify --seed 1 --top {top} -f {files}

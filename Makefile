@@ -29,6 +29,8 @@ bench:
 # Implementation flow (synthesis, floorplan, placement, routing)
 include tools/tools.mk
 include flow/flow.mk
+include tools/backend-tools.mk
+include flow/backend.mk
 
 # Constraints and taps on the placed design
 early: place

@@ -15,9 +15,15 @@ SIGNOFF_CONFIG := signoff/ascoli_rnnt.toml
 ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl tools/backend-tools.mk
 CTS_INPUTS := $(PLACE_DIR)/ascoli_rnnt.odb constraints/func.sdc flow/cts_prepare.tcl flow/cts.tcl $(ROUTE_SETTINGS)
 GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl $(ROUTE_SETTINGS)
-DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb $(ROUTE_SETTINGS)
+DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl $(ROUTE_SETTINGS)
 FINAL_INPUTS := $(ROUTE_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
 VIEWS_INPUTS := $(FINAL_DIR)/ascoli_rnnt.odb constraints/func.sdc constraints/shift.sdc flow/views.tcl
+
+# Libraries of each corner, cells ahead of the macros so that the cells set the units
+VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_VIEWS := $(VIEW_LIB_DIR)/fakeram7_256x256.lib $(VIEW_LIB_DIR)/fakeram7_64x256.lib
+slow_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*)) $(MACRO_VIEWS)
+fast_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*)) $(MACRO_VIEWS)
 
 # Clock tree, with the SRAM clocks and the repairs in the hooks
 $(ROUTE_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -85,20 +91,38 @@ $(FINAL_DIR)/ascoli_rnnt.odb: $(FINAL_DIR)/inputs.sha256
 # Hand-off views
 # Each corner's timing model comes from a session of its own, read with a copy of the constraints
 # that has no set_driving_cell, since the driver's delay would otherwise be counted into every arc.
+define view_session
+	CORNER_NAME=$(1) LIBS="$($(1)_LIBS)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb SPEF=$(FINAL_DIR)/ascoli_rnnt.spef \
+		SDC=$(VIEWS_DIR)/func_views.sdc OUTPUT=$(VIEWS_DIR) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/views.tcl \
+		> $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
+
 $(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
 	$(checksum)
 
 $(VIEWS_DIR)/ascoli_rnnt.lef: $(VIEWS_DIR)/inputs.sha256
 	@echo "views: $(FINAL_DIR)/ascoli_rnnt.odb"
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
-	for corner in slow fast; do \
-		CORNER_NAME=$$corner ODB=$(FINAL_DIR)/ascoli_rnnt.odb SPEF=$(FINAL_DIR)/ascoli_rnnt.spef \
-		SDC=$(VIEWS_DIR)/func_views.sdc OUTPUT=$(VIEWS_DIR) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/views.tcl \
-			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
+	$(call view_session,slow)
+	$(call view_session,fast)
 	cp $(FINAL_DIR)/ascoli_rnnt.v $(FINAL_DIR)/ascoli_rnnt.spef $(FINAL_DIR)/ascoli_rnnt.gds $(VIEWS_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
+
+# Scan flush and unknown outputs after reset
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS := tb/macros/fakeram7_256x256.v tb/macros/fakeram7_64x256.v
+
+.PHONY: scan-flush reset-xcheck
+scan-flush: $(FINAL_DIR)/ascoli_rnnt.odb
+	scripts/scan_flush --netlist $(FINAL_DIR)/ascoli_rnnt.v --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--work build/scan_flush --simulator "$(NETLIST_SIMULATOR)"
+
+reset-xcheck: $(FINAL_DIR)/ascoli_rnnt.odb
+	scripts/reset_xcheck --cells $(CELL_MODELS) --macros $(MACRO_MODELS) --work build/reset_xcheck/rtl \
+		--simulator "$(RTL_SIMULATOR)"
+	scripts/reset_xcheck --netlist $(FINAL_DIR)/ascoli_rnnt.v --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--work build/reset_xcheck/netlist --simulator "$(NETLIST_SIMULATOR)"
 
 .PHONY: cts grt route final views signoff
 cts: $(ROUTE_DIR)/4_cts.odb
@@ -109,5 +133,7 @@ views: $(VIEWS_DIR)/ascoli_rnnt.lef
 
 # Whole sign-off run
 # The design's own checks run first, since the sign-off command does not cover them.
+SIGNOFF_JOBS ?= 6
+
 signoff: final views scan-flush reset-xcheck
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

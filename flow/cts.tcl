@@ -37,19 +37,26 @@ proc output_pin {inst} {
 
 # Walk the ungated core tree
 # From the clk port through buffers and inverters only, so that the clock gates and every net behind them
-# are left out. Each net is kept with its polarity and its driver's output pin.
+# are left out. Each net is kept with its polarity, its driver's output pin and whether it drives a clock
+# gate.
 set clock_nets {}
 set pending [list [list [[$block findBTerm clk] getNet] 0 ""]]
 while {$pending ne {}} {
     set pending [lassign $pending entry]
     lassign $entry net inverted driver
-    lappend clock_nets $entry
+    set drives_gate 0
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_gate 1
+        }
+    }
+    lappend clock_nets [list $net $inverted $driver $drives_gate]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[through_pin $inst] eq "" || [string match ICG* [[$inst getMaster] getName]]} {
+        if {[through_pin $inst] eq ""} {
             continue
         }
         set output [output_pin $inst]
@@ -57,7 +64,7 @@ while {$pending ne {}} {
         if {$next eq "NULL"} {
             continue
         }
-        set flips [string match INV* [[$inst getMaster] getName]]
+        set flips [string match *INV* [[$inst getMaster] getName]]
         lappend pending [list $next [expr {$inverted ^ $flips}] $output]
     }
 }
@@ -71,33 +78,88 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Find the register clock latency
-set latencies {}
-foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    lappend latencies [get_property $pin arrival_max_rise]
+# A fixed sample of 500 register clock pins stands for all of them while the SRAM clocks are laid, since the
+# mean is taken again after every try.
+set register_pins [all_registers -clock clk -edge_triggered -clock_pins]
+set stride [expr {max(1, [llength $register_pins] / 500)}]
+set sample_pins {}
+for {set position 0} {$position < [llength $register_pins]} {incr position $stride} {
+    lappend sample_pins [lindex $register_pins $position]
 }
-set register_latency [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
-utl::info FLW 953 [format "clk register latency %.1f ps over %d pins" $register_latency [llength $latencies]]
+proc register_latency {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+utl::info FLW 953 [format "clk register latency %.1f ps over %d pins" \
+    [register_latency $register_pins] [llength $register_pins]]
 
 # Pick the clock buffer for the SRAMs
-# They take the cell that drives most of the tree's leaves.
-set leaf_masters {}
+# They take the buffer that drives most of the nets between tree cells.
+set trunk_masters {}
 foreach entry $clock_nets {
-    set driver [lindex $entry 2]
-    if {$driver ne "" && [string match *leaf* [[lindex $entry 0] getName]]} {
-        dict incr leaf_masters [[[$driver getInst] getMaster] getName]
+    lassign $entry net inverted driver
+    if {$driver eq ""} {
+        continue
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master_name] && ![string match *leaf* [$net getName]]} {
+        dict incr trunk_masters $master_name
     }
 }
-set buffer_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_masters] 0]]
+set buffer_master [[ord::get_db] findMaster [lindex [lsort -stride 2 -index 1 -integer -decreasing $trunk_masters] 0]]
+
+# Lay a chain of clock buffers from a tree net to a pin
+# The first buffer stands on the tree net's driver, so that the tree net gains only a short stub. The others
+# stand evenly along the way, at most 100 um apart, with the last one beside the pin, which keeps the edge
+# at the macro sharp. Returns the chain's cells and nets.
+proc lay_chain {tree_net driver pin target_x target_y master name} {
+    set block [ord::get_db_block]
+    lassign [[$driver getInst] getLocation] start_x start_y
+    set distance [expr {abs($target_x - $start_x) + abs($target_y - $start_y)}]
+    set count [expr {max(1, int(ceil($distance / (100.0 * [$block getDbUnitsPerMicron]))))}]
+    set cells {}
+    set nets {}
+    set input $tree_net
+    for {set step 0} {$step <= $count} {incr step} {
+        set cell [odb::dbInst_create $block $master "${name}_$step"]
+        $cell setLocation [expr {round($start_x + ($target_x - $start_x) * $step / double($count))}] \
+            [expr {round($start_y + ($target_y - $start_y) * $step / double($count))}]
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "${name}_net_$step"]
+        $output setSigType CLOCK
+        [$cell findITerm A] connect $input
+        [$cell findITerm Y] connect $output
+        lappend cells $cell
+        lappend nets $output
+        set input $output
+    }
+    $pin connect $input
+    return [list $cells $nets]
+}
+
+proc remove_chain {pin chain} {
+    $pin disconnect
+    lassign $chain cells nets
+    foreach cell $cells {
+        odb::dbInst_destroy $cell
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
 
 # Hang each SRAM on the register tree
-# Each macro gets a clock buffer of its own beside its clock pin, fed from the nearest tree net of true
-# polarity at which the macro then switches 20 to 60 ps before the registers. The macros thus sample
-# early, which meets most of their 50 ps of hold on addr_in, wd_in, ce_in and we_in without delay cells,
-# and the read data gains the same time. The inputs come straight from registers, so their setup has room
-# for it.
-set early_min 20.0
-set early_max 60.0
-set tries 30
+# Each macro clock pin gets a chain of buffers of its own from a tree net of true polarity. Nets that drive
+# a clock gate are left out, so that no gated region is slowed. Of the nets, the one at which the macro
+# switches closest to 40 ps before the registers is kept. The macros thus sample early, which meets most of
+# their 50 ps of hold on addr_in, wd_in, ce_in and we_in without delay cells, and the read data gains the
+# same time. The inputs come straight from registers, so their setup has room for it. The chains are kept
+# from the repairs, which would otherwise resize or remove them and lose the lead.
+set early_aim 40.0
+set early_tolerance 20.0
 set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach name $::sram_clock_pins {
@@ -106,62 +168,74 @@ foreach name $::sram_clock_pins {
     lassign [$pin getAvgXY] found pin_x pin_y
     set box [$macro getBBox]
 
-    # Place the buffer just outside the macro edge that holds the pin
-    set step [expr {$dbu}]
+    # Aim the last buffer just outside the macro edge that holds the pin
     if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
-        set x [expr {[$box xMax] + $step}]
+        set target_x [expr {[$box xMax] + $dbu}]
     } else {
-        set x [expr {[$box xMin] - $step - [$buffer_master getWidth]}]
+        set target_x [expr {[$box xMin] - $dbu - [$buffer_master getWidth]}]
     }
-    set y [expr {min($pin_y, [$box yMax] - [$buffer_master getHeight])}]
-    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_sram_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    incr index
+    set target_y [expr {min($pin_y, [$box yMax] - [$buffer_master getHeight])}]
 
-    # Rank the tree nets by distance
+    # Rank the tree nets that lead the registers by enough, by distance
+    set latency [register_latency $sample_pins]
     set ranked {}
     foreach entry $clock_nets {
-        lassign $entry tree_net inverted driver
-        if {$inverted || $driver eq ""} {
+        lassign $entry tree_net inverted driver drives_gate
+        if {$inverted || $driver eq "" || $drives_gate} {
+            continue
+        }
+        set lead [expr {$latency - [get_property [get_pins [$driver getName]] arrival_max_rise]}]
+        if {$lead < $early_aim} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y
-        lappend ranked [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $tree_net]
+        lappend ranked [list [expr {abs($driver_x - $target_x) + abs($driver_y - $target_y)}] $tree_net $driver]
     }
     set ranked [lsort -integer -index 0 $ranked]
 
-    # Try the nearest until one gives the wanted lead
+    # Try from the nearest on and keep the closest lead
     set best ""
     set best_miss 1e9
-    foreach candidate [lrange $ranked 0 [expr {$tries - 1}]] {
-        lassign $candidate distance tree_net
-        [$buffer findITerm A] connect $tree_net
+    foreach candidate $ranked {
+        lassign $candidate distance tree_net driver
+        set chain [lay_chain $tree_net $driver $pin $target_x $target_y $buffer_master clkbuf_sram_$index]
         estimate_parasitics -placement
-        set early [expr {$register_latency - [get_property [get_pins "$name/clk"] arrival_max_rise]}]
-        set miss [expr {max($early_min - $early, $early - $early_max, 0.0)}]
+        set early [expr {[register_latency $sample_pins] - [get_property [get_pins "$name/clk"] arrival_max_rise]}]
+        set miss [expr {abs($early - $early_aim)}]
         if {$miss < $best_miss} {
-            set best [list $tree_net $early $distance]
+            set best $candidate
+            set best_early $early
             set best_miss $miss
         }
-        [$buffer findITerm A] disconnect
-        if {$miss == 0.0} {
+        remove_chain $pin $chain
+        if {$miss < 5.0} {
             break
         }
     }
-    lassign $best tree_net early distance
-    [$buffer findITerm A] connect $tree_net
-    utl::info FLW 955 [format "%s/clk from %s, %.1f um away, %.1f ps before the registers" \
-        $name [$tree_net getName] [expr {$distance / double($dbu)}] $early]
-    if {$best_miss > 0.0} {
+    if {$best eq ""} {
+        utl::error FLW 959 "no tree net leads the registers by $early_aim ps for $name"
+    }
+
+    # Lay the chosen chain and keep it
+    lassign $best distance tree_net driver
+    lassign [lay_chain $tree_net $driver $pin $target_x $target_y $buffer_master clkbuf_sram_$index] cells nets
+    foreach cell $cells {
+        set_dont_touch [get_cells [$cell getName]]
+    }
+    foreach net $nets {
+        set_dont_touch [get_nets [$net getName]]
+    }
+    incr index
+    utl::info FLW 955 [format "%s/clk from %s over %d buffers, %.1f um, %.1f ps before the registers" \
+        $name [$tree_net getName] [llength $cells] [expr {$distance / double($dbu)}] $best_early]
+    if {$best_miss > $early_tolerance} {
         utl::warn FLW 954 [format "%s/clk misses the wanted lead by %.1f ps" $name $best_miss]
     }
 }
 estimate_parasitics -placement
+
+# Report the register latency with the macros hung on
+utl::info FLW 958 [format "clk register latency %.1f ps with the SRAMs on the tree" [register_latency $register_pins]]
 
 # Count hold misses by kind of endpoint
 set kinds [dict create macro 0 scan 0 data 0]

@@ -1,4 +1,4 @@
-# Keep-out check before global routing
+# Keep-out and port budgets before global routing
 
 # Locate the keep-out
 # It is 25 um square, centred at 40% of the die width and 55% of its height.
@@ -27,3 +27,18 @@ foreach layer {M1 M2 M3 M4} {
     }
 }
 utl::info FLW 962 "keep-out blocked on [lsort -unique $blocked_layers]"
+
+# Ease the reserve on the upper layers
+# The platform holds back a quarter of every layer for pin access. Above M3 there are no cell pins, and
+# the overflow that the full reserve left there (M6 above all) lay on free tracks, so the upper layers keep
+# a smaller reserve.
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Anchor the port budgets to the repaired tree
+# The constraints count port delays from the register nearest the mean clock arrival, and the repairs since
+# the clock tree stage have moved that mean. They are read again before the repairs on global routes, so
+# that hold at the ports (scan_in to the first SI above all) counts from the tree as it now stands.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+unset_case_analysis [get_ports scan_en]

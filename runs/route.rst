@@ -48,34 +48,41 @@ The port budgets count from the register nearest the mean clock arrival,
 which the constraints find when they are read. The flow had read them once
 after the clock tree, and the repairs after it moved the mean, so the flow
 timed the scan inputs against a register of the gather region, which is
-clocked later than the mean, and saw slack where there was none. The constraints are now read again
-before the repairs on global routes, and again on extracted wires after
-detailed routing, where the router's own repair keeps 5 ps of hold.
+clocked later than the mean, and saw slack where there was none. The
+constraints are now read again before the repairs on global routes, and
+again on extracted wires after detailed routing, where a last repair keeps
+5 ps of hold in hand.
 
 Results
 -------
+
+Run route-2 took place-5 through the same flow, with both fixes. Sign-off
+run signoff-2 then passed slack, clocks, routing, lvs, ir and power.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - route-1 (signoff-1)
-     - route-2
+     - route-1, signoff-1
+     - route-2, signoff-2
    * - placed database
      - RTL before ``f1b64b8``
      - place-5 (``f1b64b8``)
-   * - setup WNS, flow (ps)
-     - +14.9
-     - +39.9
-   * - setup WNS, sign-off SS (ps)
+   * - setup WNS, SS (ps)
      - +31.1
-     - see below
-   * - hold WNS, flow (ps)
-     - +7.7
-     - +8.1
-   * - hold WNS, sign-off (ps)
+     - +48.4
+   * - hold WNS, worst corner (ps)
      - -13.7
-     - see below
+     - +8.5
+   * - port skew, SS (ps)
+     - 67.4
+     - 15.3
+   * - clock skew (ps)
+     - 108.0
+     - 32.9
+   * - clock latency, SS (ps)
+     - 275
+     - 263
    * - hold buffers
      - 7,410
      - 4,434
@@ -85,9 +92,28 @@ Results
    * - router violations
      - 0
      - 0
-   * - cell area, utilization
-     - 38,985 um2, 59%
-     - 38,730 um2, 58%
+   * - DRC markers, rules beyond stock
+     - 56,169
+     - 54,485
+   * - placed cells
+     - 93,039
+     - 89,958
+   * - utilization
+     - 58.6%
+     - 58.2%
+   * - IR drop
+     - 2.11%
+     - 2.07%
+   * - power (mW)
+     - 105.1
+     - 105.6
+
+The flow's own figures for route-2, on its extracted wires with the port
+budgets read again, were +39.9 ps setup and +8.1 ps hold. From the placed
+database to the GDS the flow took under 2 minutes on 6 threads, of which
+the clock tree stage took 25 s, global routing 13 s, detailed routing with
+its last repair 21 s and the GDS merge 14 s. A whole sign-off run took 54
+minutes with 6 jobs.
 
 The overflow is against the capacity that the global router holds back for
 pin access, and every overflowing edge still had free tracks. It lies in
@@ -100,9 +126,19 @@ router.
 Open items
 ----------
 
-Signoff-1 failed DRC on 56,169 markers of three rules that stock blocks do
-not break, V6.S.1-2-3, M6.W.2 and M7.W.2. They repeat every 27 um in x, the
-pitch of the M9 straps, and lie in the via stacks from the M2 rails to M9.
-The grid's via arrays need a wider cut pitch, and the pads on M6 and M7 must
-stay under 640 nm wide. The keep-out held no wire below M5 in the final
-DEF.
+Both runs failed DRC on three rules that stock blocks do not break,
+V6.S.1-2-3, M6.W.2 and M7.W.2. The markers repeat every 27 um in x, the
+pitch of the M9 straps, and lie in the via stacks from the M2 rails to M9
+and from the macro grid's M5 straps to M8. The grid's via arrays need a
+wider cut pitch, and their pads on M6 and M7 must stay under 640 nm wide.
+
+Signoff-2 also failed the netlist simulations (gatesim) of both the
+synthesized and the final netlist, from random and all-ones start states
+only, with a symbol word seen in the first microsecond. The rtl check found
+48 registers of ``u_logit_unit`` whose next states differ from the RTL.
+The final netlist proved equal to the synthesized one, so the difference
+lies between synthesis and the RTL that the check read. The logit unit's
+RTL has changed in the working tree since that run began.
+
+The keep-out held no wire below M5 in the final DEF. That was checked once
+by a script outside the flow.

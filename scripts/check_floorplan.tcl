@@ -32,6 +32,8 @@ proc microns {rect} {
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
@@ -396,6 +398,22 @@ foreach name {VDD VSS} {
 }
 set strap_layers [lsort -unique $strap_layers]
 result supply_straps [expr {$strap_layers eq {M8 M9}}] "straps 1 um or wider on [join $strap_layers {, }]"
+
+# Count the SLVT share
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    incr cells
+    if {[string match {*_SL} [$master getName]]} {
+        incr slvt_cells
+    }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max($cells, 1)}]
+result slvt_share [expr {$cells > 0 && $slvt_share <= 28.0}] [format "%.1f%% of %d cells SLVT, limit 28%%" $slvt_share $cells]
 
 # Count the kept register copies
 set stall_copies 0

@@ -187,7 +187,7 @@ block's registers on that port, and the block has the rest of the period.
      - 1
      - none
      - shift only
-     - Test mode, 0 in functional mode
+     - Test mode, 0 in functional mode, holds the core reset register clear
    * - ``scan_in``
      - in
      - 8

@@ -472,9 +472,11 @@ reset and all flops must be scan flops. ``enc_ready`` and ``sym_valid`` are
 flops whose next value is forced to 0 from the synchronizer output. They are
 therefore low in every cycle in which the reset register is set, and no
 handshake completes at the edge where the reset takes effect. ``rst_n`` must
-stay low for at least 3 ``clk`` edges. In ``test_mode`` the reset register is
-loaded from the port directly, bypassing the synchronizer, so that the reset
-can be controlled in scan test.
+stay low for at least 3 ``clk`` edges. Outputs are undefined until then.
+Because every reset is synchronous, the reset register is an ordinary scan
+flop and needs no bypass in scan test. In ``test_mode`` it is held clear, so
+that a capture cycle never resets the state that the chains have loaded.
+``rst_n`` then reaches nothing but the synchronizer.
 
 A core reset alone does the following.
 
@@ -521,7 +523,7 @@ placement, and ``scan_out`` is tied to 0 in the RTL.
      - 1
      - 1
      - Both clocks at 100 MHz, clock gates open through their test enable
-       (``scan_en``), reset synchronizer bypassed
+       (``scan_en``), reset register held clear
 
 Floorplan
 =========

@@ -18,19 +18,22 @@ module logit_unit (
     localparam [2:0]  MATRIX_V = 3'd5;
     localparam [15:0] LN2_Q10 = 16'd710;
 
-    reg [15:0] logit [0:127];
+    reg [2047:0] logit_q;
 
     wire logit_write = rq_valid & (rq_matrix == MATRIX_V);
 
-    integer u;
-
     // store logits, four per cycle
-    always @(posedge clk) begin
-        if (logit_write) begin
-            for (u = 0; u < 4; u = u + 1)
-                logit[rq_index + u] <= rq_data[16*u +: 16];
+    // Each group of four decodes its own enable from the drain index, so no
+    // write goes through a variable index.
+    genvar quad;
+    generate
+        for (quad = 0; quad < 32; quad = quad + 1) begin : logit_quad
+            always @(posedge clk) begin
+                if (logit_write & (rq_index[6:2] == quad))
+                    logit_q[64*quad +: 64] <= rq_data;
+            end
         end
-    end
+    endgenerate
 
     // Logits must stay unchanged while the log-softmax reads them
     sweep_during_lsm: assert property (@(posedge clk) disable iff (rst !== 1'b0)
@@ -137,7 +140,7 @@ module logit_unit (
     reg signed [15:0] read_value;
 
     always @(posedge clk) begin
-        read_value <= logit[read_index];
+        read_value <= logit_q[16*read_index +: 16];
     end
 
     // table index min(255, (m - l + 32) >> 6), with m + 32 ahead of time

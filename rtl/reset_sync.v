@@ -20,12 +20,12 @@ module reset_sync (
   assign rst_next = ~released;
 
   // Reset register
-  // Scan shift drives rst_n from the tester, so test_mode takes it around the synchronizer.
+  // Every reset in the core is synchronous, so this register is an ordinary
+  // scan flop. In test mode it is held clear, so that a capture cycle never
+  // resets the state that the chains have loaded, and rst_n reaches nothing
+  // but the synchronizer.
   always @(posedge clk) begin
-    if (test_mode)
-      rst <= ~rst_n;
-    else
-      rst <= rst_next;
+    rst <= rst_next & ~test_mode;
   end
 
 endmodule

@@ -58,8 +58,8 @@ output_ns = [0.0, 4.0]
 # Unused bus attributes
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "every transfer is one word and every access is allowed, so the burst and protection attributes carry nothing for this slave"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every transfer is one word and every access is allowed, so the burst and protection attributes carry nothing for this slave, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
 
 # Clock-domain crossings
 [[crossing]]

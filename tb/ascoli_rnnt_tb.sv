@@ -815,8 +815,8 @@ module ascoli_rnnt_tb;
     if (monitor_on && sym_valid === 1'b1 && $isunknown({sym_last, sym_data}))
       fail("unknown value in a valid symbol word");
 
-    // Take a word
-    if (sym_valid && sym_ready) begin
+    // Take a word, once the start-up reset has acted
+    if (monitor_on && sym_valid && sym_ready) begin
       logic [32:0] expected;
       if (expected_queue.size() == 0) begin
         fail($sformatf("unexpected word %0d: last %0b data 0x%08h", words_received, sym_last, sym_data));

@@ -122,3 +122,33 @@ are not measured in any row.
      - 
      - 
      - mutants.rst
+   * - route-1, signoff-1
+     - before ``f1b64b8``
+     - GDS and a whole sign-off run
+     - +31.1 (sign-off SS)
+     - 0
+     - -13.7 (sign-off)
+     - 246 tracks
+     - 0 router, 56,169 deck
+     - 38,985
+     - route.rst
+   * - route-2, signoff-2
+     - ``f1b64b8`` (place-5)
+     - GDS and a whole sign-off run
+     - +48.4 (sign-off SS)
+     - 0
+     - +8.5 (sign-off FF)
+     - 194 tracks
+     - 0 router, 54,485 deck
+     - 38,730
+     - route.rst, signoff-2.rst
+   * - place-6
+     - ``34fccf9``
+     - detailed placement
+     - +24.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - signoff-2.rst

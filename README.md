@@ -17,25 +17,30 @@ frame buffer sits at the west edge, and the dark square is the keep-out.
 
 ## Targets and results
 
-The design is **not signed off**. It has been synthesized and placed; the
-clock tree, routing, GDS and the whole sign-off run are still to come. The
-figures come from commit `f1b64b8` and the runs named in the last column
-(see runs/runs.rst).
+The design is **not signed off**. The last whole sign-off run (signoff-2)
+ended SIGNOFF FAIL on the power grid's vias in the DRC deck and on RTL and
+bench items that have been fixed since (runs/signoff-2.rst). Its figures
+come from the RTL of commit `f1b64b8` laid out with the flow of commit
+`3e744c6`; the bench figures come from commit `34fccf9`. runs/runs.rst has
+every run.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 909 ps (1.1 GHz) | WNS +17.2 ps, TNS 0 after placement, ideal clocks | place-5 |
-| fabric clock | 2.5 ns (400 MHz) | met after placement, ideal clocks | place-5 |
-| hold at FF | 8 ps uncertainty | not measured (no clock tree) | |
+| core clock at SS 0.63 V 100 C, 5% OCV | 909 ps (1.1 GHz) | setup slack +48.4 ps, extracted | signoff-2 |
+| fabric clock | 2.5 ns (400 MHz) | met at every corner | signoff-2 |
+| hold at FF | 8 ps uncertainty | hold slack +8.5 ps | signoff-2 |
+| port budgets and skew at port registers | 365, 500, 1,250 ps | met, port skew 15.3 ps | signoff-2 |
 | symbol to next decision | at most 1,900 cycles | 1,817 | bench, workload |
 | blank frame | at most 560 cycles | 534 | bench, workload |
-| random-stall test, both streams | bit-exact against the model | passes, seeds 1 and 2, RTL only | bench, stalls |
-| cells | about 48,000 | 78,562 synthesized, 19,788 flops (see runs/lanes.rst) | place-5 |
-| outline | rectangle 1.6:1 at 54% utilization | 333.0 x 208.1 um, 54.1% at the floorplan, 57.3% placed | place-5 |
-| keep-out 25 x 25 um at 40% / 55% | no cells, no routing below M5 | no cells inside; routing blockages on M1 to M4, routing not yet run | place-5 |
-| routing layers | signal M1 to M7, supply M8 and M9 | flow limited to M7, supply pins on M9; not yet routed | place-5 |
-| static IR drop | 3% per rail | not measured | |
-| SLVT share | at most 28% of cells | 0% (all LVT) | place-5 |
+| random-stall test, both streams | bit-exact against the model | passes on the RTL, seeds 1 and 2; netlist runs open | bench, stalls |
+| cells | about 48,000 | 78,553 synthesized, 19,788 flops (runs/lanes.rst) | signoff-2 |
+| outline | rectangle 1.6:1 at 54% utilization | 333.0 x 208.1 um, 54.1% at the floorplan, 58.2% routed | signoff-2 |
+| keep-out 25 x 25 um at 40% / 55% | no cells, no routing below M5 | no cells and no wire below M5 inside | route-2 |
+| routing layers | signal M1 to M7, supply M8 and M9 | signals on M2 to M7, supply straps on M8 and M9, pins on M9 | signoff-2 |
+| static IR drop | 3% per rail | 2.07% (14.5 mV) at 105.6 mW | signoff-2 |
+| SLVT share | at most 28% of cells | 0% (all LVT) | place-6 |
+| DRC | no marker beyond a stock block's | 54,485 markers in the grid's via stacks | signoff-2 |
+| LVS | clean | clean | signoff-2 |
 | coverage | 90% of lines and branches | 98.8% lines, 99.2% branches | bench |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (commit `c82d2b7`) | mutants-3 |
 
@@ -71,12 +76,17 @@ versions, is in [tools/README.rst](tools/README.rst).
 
 ## Open items
 
-- Clock tree, routing, GDS, hand-off views and a whole sign-off run have not
-  been made, so hold, IR drop, DRC, LVS and routed timing are not measured.
-- The synthesized netlist holds 78,562 cells against the requirements' figure
-  of about 48,000 (runs/lanes.rst gives the reason for keeping 32 lanes).
+- The power grid's via stacks break three rules of the DRC deck (V6.S.1-2-3,
+  M7.W.2, M6.W.2), 54,485 markers in signoff-2.
+- The fixes for signoff-2's gate-level, RTL, crossing and structure items
+  have not yet been through a whole sign-off run.
+- The synthesized netlist holds 78,553 cells against the requirements'
+  figure of about 48,000 (runs/lanes.rst gives the reason for keeping 32
+  lanes).
 - Two mutants survive that no port can show: the core's status request
   dropped a cycle early, and a weight macro's enable held on
   (runs/mutants.rst).
-- The random-stall and reset runs have only been run on the RTL; the netlist
-  runs belong to the whole sign-off run.
+- The hand-off views are built by `make views` but have not been used by a
+  parent level.
+- `make signoff` rebuilds and runs the whole sign-off outside CI; CI stops at
+  placement.

@@ -136,4 +136,4 @@ views: $(VIEWS_DIR)/ascoli_rnnt.lef
 SIGNOFF_JOBS ?= 6
 
 signoff: final views scan-flush reset-xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

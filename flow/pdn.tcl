@@ -48,7 +48,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+
+# Stack the rails up to M9
+# Each stack is held to six cuts a row at a pitch of 0.08 um. Stacks as wide as the 1.6 um strap leave
+# M7 pads wider than the 0.64 um that the layer allows, and the default V6 arrays are 34 nm apart where
+# the rule asks for 45.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.08 -max_columns 6
 
 # Macro grids
 # M5 straps take the macros' M4 supply pins up to M8 straps, which join the M9 straps of the core grid.
@@ -56,5 +61,6 @@ define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram7_64x256} -h
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 4.8 -offset 1.0
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch 10.0 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8}
+# The M6 pads of these stacks run along the 0.12 um M5 straps, so their rows are capped like the core's.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114

@@ -24,7 +24,7 @@ cases:
 
 # Testbench and RTL checks of the sign-off command
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff-bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 # Implementation flow (synthesis, floorplan, placement, routing)
 include tools/tools.mk

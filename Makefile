@@ -37,8 +37,8 @@ early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/ascoli_rnnt.def --out $(BUILD)/signoff-early
 
 # Small layout picture for the README
-layout-picture: place
-	convert $(BUILD)/place/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_place.png
+layout-picture: final
+	convert $(BUILD)/final/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_final.png
 
 # Continuous integration: checks on the sources, then the flow through placement
 ci: model-test bench place equiv early check-floorplan

@@ -12,8 +12,8 @@ specification* and *Ascoli-RNNT interface*.
 Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
 ``core_reset``, ``fabric_reset``, ``row_reset``, ``dry``, ``ahb``, ``reload``,
 ``limit``, ``saturation``, ``stop``). The state of each row names the commit
-or run in which the test was last seen to pass. Bench runs were made on the
-RTL only, so the netlist runs that D1 asks for are still to come.
+or run in which the test was last seen to pass. Run signoff-3 ran every
+bench run on the RTL and on the synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ RTL only, so the netlist runs that D1 asks for are still to come.
        last cycle, with encoder writes held off in that cycle. A stall lasts
        at least two cycles.
      - ``stalls`` (seeds 1 and 2), on RTL and netlist
-     - RTL passes (f1b64b8); netlist runs not yet made
+     - passes on the RTL and on the synthesized and final netlists (signoff-3)
    * - D2
      - During a blank frame the joint operand is built from the frame-buffer
        output while the NPU writes the next frame into the single-port macro.
@@ -117,7 +117,7 @@ RTL only, so the netlist runs that D1 asks for are still to come.
        strap pair over each channel, and a placement blockage on any strip
        under 14 um.
      - ``signoff run --early`` on the placed DEF, ``scripts/check_floorplan``
-     - early run and floorplan check pass on place-5; grid check waits for the whole run
+     - passes: early run, floorplan check and the grid check (signoff-3)
    * - D10
      - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
        meets a slave still held by an internal synchronizer and gets OKAY
@@ -192,7 +192,7 @@ RTL only, so the netlist runs that D1 asks for are still to come.
      - The driving registers are set back from the pins, and room is kept
        for the buffers.
      - FF hold report after the clock tree (open until the tree is built)
-     - open: no clock tree yet
+     - passes: hold +8.1 ps at FF over every endpoint, macro inputs included (signoff-3)
    * - D19
      - The predictor output register that the joint operand needs is missing
        from the unit list and the flop count.

@@ -135,5 +135,10 @@ views: $(VIEWS_DIR)/ascoli_rnnt.lef
 # The design's own checks run first, since the sign-off command does not cover them.
 SIGNOFF_JOBS ?= 6
 
-signoff: final views scan-flush reset-xcheck
+# Keep-out on the routed layout
+.PHONY: check-keepout
+check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
+	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
+
+signoff: final views scan-flush reset-xcheck check-floorplan check-keepout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

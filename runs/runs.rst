@@ -1,13 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command's checks. Timing
-is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, on ideal clocks, since no clock tree is built
-yet. Area is the placed cell area, macros included. Runs before commit
-``f1b64b8`` read RTL that was still changing between commits, and are kept
-for what they decided. No run has reached routing, so hold, overflow and DRC
-are not measured in any row.
+Each row is one run of the flow or of the sign-off command's checks. Setup
+is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
+OCV and the specification's uncertainty; placement rows use ideal clocks.
+Area is the cell area, macros included. Runs before commit ``f1b64b8`` read
+RTL that was still changing between commits, and are kept for what they
+decided. The RTL is frozen at ``34fccf9``.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +151,13 @@ are not measured in any row.
      - not run
      - not recorded
      - signoff-2.rst
+   * - route-3, signoff-3
+     - ``34fccf9``, grid of ``accb7c6``
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +60.1 (sign-off SS)
+     - 0
+     - +8.1 (sign-off FF)
+     - 10 tracks
+     - 0 router, 0 deck
+     - 38,487
+     - signoff-3.rst

@@ -9,40 +9,49 @@ log-probabilities to the chip's DMA. It is built as one flat ASAP7 hard macro,
 port, one array of 32 INT8 multiply-accumulate lanes, eight 256x256 weight
 macros and a 64x256 frame buffer.
 
-![Placed layout](doc/images/ascoli_rnnt_place.png)
+![Routed layout](doc/images/ascoli_rnnt_final.png)
 
-The picture is the placed design of run place-5, drawn by `make place` and
-scaled by `make layout-picture`. The weight macros form the east wall, the
-frame buffer sits at the west edge, and the dark square is the keep-out.
+The picture is the routed design of run route-3, drawn by `make final` and
+scaled by `make layout-picture`. The weight macros form the east wall in two
+rows, the frame buffer sits at the south-west corner, and the keep-out lies
+left of the wall's middle, crossed only by wires on M5 and above.
 
 ## Targets and results
 
-The design is **not signed off**. The last whole sign-off run (signoff-2)
-ended SIGNOFF FAIL on the power grid's vias in the DRC deck and on RTL and
-bench items that have been fixed since (runs/signoff-2.rst). Its figures
-come from the RTL of commit `f1b64b8` laid out with the flow of commit
-`3e744c6`; the bench figures come from commit `34fccf9`. runs/runs.rst has
-every run.
+`make signoff` on commit `accb7c6` ended **SIGNOFF PASS** (run signoff-3:
+28 checks passed, six not applicable), and the project's own checks passed in
+the same run. The figures below come from that run unless another is named
+(runs/runs.rst has every run, runs/signoff-3.rst the report's lines). The
+RTL has been frozen since commit `34fccf9`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 909 ps (1.1 GHz) | setup slack +48.4 ps, extracted | signoff-2 |
-| fabric clock | 2.5 ns (400 MHz) | met at every corner | signoff-2 |
-| hold at FF | 8 ps uncertainty | hold slack +8.5 ps | signoff-2 |
-| port budgets and skew at port registers | 365, 500, 1,250 ps | met, port skew 15.3 ps | signoff-2 |
-| symbol to next decision | at most 1,900 cycles | 1,817 | bench, workload |
-| blank frame | at most 560 cycles | 534 | bench, workload |
-| random-stall test, both streams | bit-exact against the model | passes on the RTL, seeds 1 and 2; netlist runs open | bench, stalls |
-| cells | about 48,000 | 78,553 synthesized, 19,788 flops (runs/lanes.rst) | signoff-2 |
-| outline | rectangle 1.6:1 at 54% utilization | 333.0 x 208.1 um, 54.1% at the floorplan, 58.2% routed | signoff-2 |
-| keep-out 25 x 25 um at 40% / 55% | no cells, no routing below M5 | no cells and no wire below M5 inside | route-2 |
-| routing layers | signal M1 to M7, supply M8 and M9 | signals on M2 to M7, supply straps on M8 and M9, pins on M9 | signoff-2 |
-| static IR drop | 3% per rail | 2.07% (14.5 mV) at 105.6 mW | signoff-2 |
-| SLVT share | at most 28% of cells | 0% (all LVT) | place-6 |
-| DRC | no marker beyond a stock block's | 54,485 markers in the grid's via stacks | signoff-2 |
-| LVS | clean | clean | signoff-2 |
-| coverage | 90% of lines and branches | 98.8% lines, 99.2% branches | bench |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (commit `c82d2b7`) | mutants-3 |
+| core clock at SS 0.63 V 100 C, 5% OCV | 909 ps (1.1 GHz) | setup slack +60.1 ps, extracted | signoff-3 |
+| fabric clock | 2.5 ns (400 MHz) | met at every corner | signoff-3 |
+| hold, FF corner | 8 ps uncertainty | hold slack +8.1 ps | signoff-3 |
+| scan shift mode | 100 MHz | setup +5.3 ns, hold +8.1 ps | signoff-3 |
+| port budgets, skew at port registers | 365, 500 and 1,250 ps | met, port skew 13.7 ps | signoff-3 |
+| clock tree | slew at most 60 ps (typical) | 23.7 ps, skew 31.8 ps, latency 260 ps | signoff-3 |
+| symbol to next decision | at most 1,900 cycles | 1,817 | signoff-3, workload |
+| blank frame | at most 560 cycles | 534 | signoff-3, workload |
+| random-stall test, both streams | bit-exact against the model | passes on the RTL, the synthesized and the final netlist | signoff-3, stalls |
+| cells | about 48,000 | 77,794 synthesized, 19,788 flops (runs/lanes.rst) | signoff-3 |
+| outline | rectangle 1.6:1 at 54% utilization | 331.9 x 207.4 um, 54% at the floorplan, 58.3% routed | signoff-3 |
+| keep-out 25 x 25 um at 40% / 55% | no cells, no routing below M5 | none inside | route-3, check_floorplan |
+| routing layers | signal M1 to M7, supply M8 and M9 | signals on M2 to M7, straps on M8 and M9, pins on M9 | signoff-3 |
+| static IR drop | 3% per rail | 1.79% (12.5 mV) on VDD and VSS | signoff-3 |
+| power | (reported) | 105.1 mW, 61.8 mW of it macros | signoff-3 |
+| SLVT share | at most 28% of cells | 0% (all LVT) | check_floorplan |
+| DRC, LVS | no marker beyond a stock block's | 0 markers judged, LVS clean | signoff-3 |
+| coverage | 90% of lines and branches | 98.9% lines, 99.3% branches | signoff-3 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff-3 |
+
+What the run leaves out, as its report says: the SRAMs have typical timing
+views only and no power model beyond the stated 4 mW and 2 mW, so paths into
+the macros, power and IR drop are estimates; the DRC deck ran on 143 of the
+die's 714 windows; LVS traces metal to the cells' and macros' pins, with no
+device extraction; ASAP7 has no antenna rules; 300 of 61,834 compare points
+of the RTL check rest on 20,000 random cycles rather than a proof.
 
 ## Using the repository
 
@@ -76,17 +85,15 @@ versions, is in [tools/README.rst](tools/README.rst).
 
 ## Open items
 
-- The power grid's via stacks break three rules of the DRC deck (V6.S.1-2-3,
-  M7.W.2, M6.W.2), 54,485 markers in signoff-2.
-- The fixes for signoff-2's gate-level, RTL, crossing and structure items
-  have not yet been through a whole sign-off run.
-- The synthesized netlist holds 78,553 cells against the requirements'
+- The synthesized netlist holds 77,794 cells against the requirements'
   figure of about 48,000 (runs/lanes.rst gives the reason for keeping 32
   lanes).
 - Two mutants survive that no port can show: the core's status request
   dropped a cycle early, and a weight macro's enable held on
   (runs/mutants.rst).
-- The hand-off views are built by `make views` but have not been used by a
-  parent level.
-- `make signoff` rebuilds and runs the whole sign-off outside CI; CI stops at
-  placement.
+- The hand-off views (LEF, Liberty for the slow and fast corners, netlist,
+  SPEF, SDC, GDS) are built by `make views` and `make final` but have not been
+  used by a parent level.
+- No test places a stall exactly in a frame slot's release cycle (finding D14
+  in doc/design_review.rst).
+- `make signoff` runs outside CI; CI stops at placement.

@@ -17,13 +17,14 @@ CTS_INPUTS := $(PLACE_DIR)/ascoli_rnnt.odb constraints/func.sdc flow/cts_prepare
 GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl $(ROUTE_SETTINGS)
 DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl $(ROUTE_SETTINGS)
 FINAL_INPUTS := $(ROUTE_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
-VIEWS_INPUTS := $(FINAL_DIR)/ascoli_rnnt.odb constraints/func.sdc constraints/shift.sdc flow/views.tcl
+VIEWS_INPUTS := $(FINAL_DIR)/ascoli_rnnt.odb constraints/func.sdc constraints/shift.sdc flow/views.tcl flow/backend.mk
 
 # Libraries of each corner, cells ahead of the macros so that the cells set the units
 VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_VIEWS := $(VIEW_LIB_DIR)/fakeram7_256x256.lib $(VIEW_LIB_DIR)/fakeram7_64x256.lib
 slow_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*)) $(MACRO_VIEWS)
 fast_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*)) $(MACRO_VIEWS)
+typical_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*)) $(MACRO_VIEWS)
 
 # Clock tree, with the SRAM clocks and the repairs in the hooks
 $(ROUTE_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -105,6 +106,7 @@ $(VIEWS_DIR)/ascoli_rnnt.lef: $(VIEWS_DIR)/inputs.sha256
 	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
 	$(call view_session,slow)
 	$(call view_session,fast)
+	$(call view_session,typical)
 	cp $(FINAL_DIR)/ascoli_rnnt.v $(FINAL_DIR)/ascoli_rnnt.spef $(FINAL_DIR)/ascoli_rnnt.gds $(VIEWS_DIR)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)

@@ -155,7 +155,8 @@ The block is signed off against the specification's static IR-drop limit of
 of the chip's grid up to the pins, so it counts against the chip's 3% budget
 for the same rail. Until a share is agreed, the block takes the whole 3% at
 its own level, and you must leave room for its drop in the budget of the
-chip's grid. The block's measured drop is not yet known.
+chip's grid. The block's own drop is 1.79% (12.5 mV) on each rail in run
+signoff-3, an estimate because the SRAMs are counted at their stated power.
 
 Keep-out for the process-monitor site
 =====================================
@@ -164,8 +165,8 @@ The block leaves a 25 x 25 um square free for the die's process-monitor and
 thermal-sensor site, centred at 40% of the block's width and 55% of its
 height. It has no cells and no rails, and the block routes nothing on M1 to
 M4 over it. The block's own signals may cross it on M5 to M7, and its straps
-on M8 and M9. The estimated coordinates are given in *Ascoli-RNNT
-specification*, section Keep-out, and the final ones come with the LEF.
+on M8 and M9. In the signed-off layout the square spans x 120.25 to
+145.25 um and y 101.58 to 126.58 um of the 331.87 x 207.42 um block.
 
 Hand-off views
 ==============
@@ -179,9 +180,12 @@ Hand-off views
    * - GDS
      - Layout of the routed block
    * - LEF
-     - Outline, pins and obstructions, with the keep-out open on M1 to M4
+     - Outline, pins and one obstruction over the whole block on every
+       layer, the keep-out included
    * - Liberty
-     - One view for each corner, slow (SS, 0.63 V, 100 C) and fast (FF)
+     - One view for each corner: slow (SS, 0.63 V, 100 C), typical (TT) and
+       fast (FF), each written in a session of its own from constraints
+       without the port driver
    * - Netlist
      - Verilog netlist with the scan chains stitched
    * - SPEF
@@ -189,16 +193,16 @@ Hand-off views
    * - SDC
      - One file for each mode, ``func`` and ``shift``
 
-None of these views has been built yet.
+``make views`` builds them into ``build/views`` from the routed layout, and
+``make final`` the GDS. They have not yet been read by a parent level.
 
 Open items
 ==========
 
-- The outline is fixed at RTL freeze. Until then the die size, the pin
-  positions and the keep-out coordinates are estimates.
-- The hand-off views, and the build step that writes them, are still to come.
-  The block is not signed off, so its timing, clock insertion delay and IR
-  drop are not yet known.
+- The LEF's obstructions cover the keep-out on M1 to M4 as well, so a parent
+  cannot yet reach the site through the abstract. The block itself routes
+  nothing there below M5.
+- No parent level has read the views yet.
 - Timing of the SRAM macros rests on a typical-only model, so every figure
   that depends on it is an estimate.
 - The share of the chip's 3% IR-drop budget that the block may take is not

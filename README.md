@@ -91,9 +91,10 @@ versions, is in [tools/README.rst](tools/README.rst).
 - Two mutants survive that no port can show: the core's status request
   dropped a cycle early, and a weight macro's enable held on
   (runs/mutants.rst).
-- The hand-off views (LEF, Liberty for the slow and fast corners, netlist,
-  SPEF, SDC, GDS) are built by `make views` and `make final` but have not been
-  used by a parent level.
+- The hand-off views (LEF, Liberty for the slow, typical and fast corners,
+  netlist, SPEF, SDC, GDS) are built by `make views` and `make final` but have
+  not been used by a parent level. The LEF's obstructions cover the keep-out
+  on M1 to M4 too, so a parent cannot reach the site through it yet.
 - No test places a stall exactly in a frame slot's release cycle (finding D14
   in doc/design_review.rst).
 - `make signoff` runs outside CI; CI stops at placement.

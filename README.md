@@ -19,8 +19,9 @@ left of the wall's middle, crossed only by wires on M5 and above.
 ## Targets and results
 
 `make signoff` on commit `accb7c6` ended **SIGNOFF PASS** (run signoff-3:
-28 checks passed, six not applicable), and the project's own checks passed in
-the same run. The figures below come from that run unless another is named
+28 checks passed, six not applicable). The scan flush and the four-state
+reset check passed in the same run, and the floorplan and keep-out checks
+passed on the same build. The figures below come from that run unless another is named
 (runs/runs.rst has every run, runs/signoff-3.rst the report's lines). The
 RTL has been frozen since commit `34fccf9`.
 
@@ -60,9 +61,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-test, the sign-off command's source checks,
-testbench and mutants, synthesis, floorplan and placement, the equivalence
-check of the placed netlist against the RTL, the early constraint check and
-the floorplan check.
+testbench, coverage and mutants, synthesis, floorplan and placement, the
+equivalence check of the placed netlist against the RTL, the early
+constraint check and the floorplan check. `make signoff` builds everything
+to GDS and the hand-off views, runs the project's own checks and then the
+whole sign-off run; it takes about an hour and runs outside CI.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, Verilator and
 the machine's `signoff` command, which is the project's sign-off: only its

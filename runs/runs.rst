@@ -161,3 +161,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 38,487
      - signoff-3.rst
+   * - signoff-4
+     - ``fcf4d27``, clean checkout
+     - everything rebuilt, SIGNOFF PASS with the record check
+     - +60.1 (sign-off SS)
+     - 0
+     - +8.1 (sign-off FF)
+     - 10 tracks
+     - 0 router, 0 deck
+     - 38,487
+     - signoff-3.rst

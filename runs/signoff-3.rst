@@ -68,3 +68,9 @@ drop are estimates; the DRC deck ran on 143 of 714 windows; LVS traces metal
 to pins with no device extraction; 300 of 61,834 RTL compare points rest on
 20,000 random cycles. The figures of this run are in runs/signoff.csv, which
 later whole runs are compared against.
+
+A second ``make signoff``, from a clean checkout of ``fcf4d27`` with an
+empty build folder (run signoff-4), rebuilt everything from the RTL in 48
+minutes at eight jobs and ended SIGNOFF PASS with 29 checks passed: every
+figure equalled signoff-3's, and the record check held all 17 figures of
+runs/signoff.csv. The scan flush and the reset check passed again in it.

@@ -21,7 +21,9 @@ left of the wall's middle, crossed only by wires on M5 and above.
 `make signoff` on commit `accb7c6` ended **SIGNOFF PASS** (run signoff-3:
 28 checks passed, six not applicable). The scan flush and the four-state
 reset check passed in the same run, and the floorplan and keep-out checks
-passed on the same build. The figures below come from that run unless another is named
+passed on the same build. A second `make signoff` from a clean checkout of
+`fcf4d27` (run signoff-4) rebuilt everything and reproduced every figure,
+again SIGNOFF PASS. The figures below come from that run unless another is named
 (runs/runs.rst has every run, runs/signoff-3.rst the report's lines). The
 RTL has been frozen since commit `34fccf9`.
 

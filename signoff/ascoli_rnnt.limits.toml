@@ -67,3 +67,9 @@ max = 1900
 [[goal]]
 figure = "bench_blank_cycles"
 max = 560
+
+# frozen outline: 331.9 x 207.4 um, 1.6:1, 54% of the core at the floorplan with the RTL frozen
+[[goal]]
+figure = "die_area_um2"
+min = 68830
+max = 68840

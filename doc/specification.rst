@@ -530,31 +530,44 @@ Floorplan
 
 The die is a rectangle 1.6 times as wide as it is high, sized for 54%
 utilization of cells and macros over the core area at the floorplan, before
-scan flops, buffers and the clock tree. Placement adds to that figure, and the
-placed utilization is reported rather than held to 54%. The outline is fixed
-from the synthesized area at RTL freeze. The sizes below use the plan's
-estimate of 7,000 um2 of cells and are estimates until then.
+scan flops, buffers and the clock tree. The outline was derived once from the
+synthesized area at RTL freeze and is now fixed in the layout settings as the
+die and core boxes, so later changes in synthesis do not move it. Placement
+adds scan flops, taps and repair buffers, and the placed utilization (57.3%
+in run place-7) is reported rather than held to 54%.
 
-.. list-table:: Outline
+.. list-table:: Frozen outline
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
      - Value
-   * - Weight macro (33.25 x 84.0 um)
-     - 2,793 um2, 8 instances = 22,344 um2
+   * - Weight macros (33.25 x 84.0 um)
+     - 8 x 2,793 um2 = 22,344 um2
    * - Frame buffer (33.25 x 46.8 um)
      - 1,556 um2
-   * - Macros together
-     - 23,900 um2
-   * - Cells, estimate
-     - 7,000 um2
+   * - Synthesized cells at RTL freeze
+     - 11,851 um2
+   * - Cells and macros
+     - 35,751 um2
    * - Core area at 54%
-     - (7,000 + 23,900) / 0.54 = 57,222 um2
+     - 35,751 / 0.54 = 66,206 um2
    * - Core width, sqrt(1.6 x area)
-     - 302.6 um
+     - 325.47 um
    * - Core height
-     - 189.1 um
+     - 203.42 um
+   * - Die, with margins of 3.2 um at the sides and 2.0 um at the top and bottom
+     - 331.869 x 207.418 um = 68,836 um2
+   * - Core on the row and site grid
+     - (3.240, 2.160) to (328.644, 205.200) um = 66,070 um2
+   * - Utilization on that core at the floorplan
+     - 54.1%
+
+The side margins are 1.6 times those at the top and bottom, so the die keeps
+the core's 1.6:1 aspect. The core's corners are moved inwards onto the first
+whole row (0.27 um) and site (0.054 um), and the die keeps the unrounded size.
+The RTL was frozen at commit ``34fccf9``, and the synthesized area is that of
+the flat netlist read at the floorplan.
 
 Macros
 ------
@@ -563,8 +576,8 @@ The eight weight macros form a wall on the east side in two rows of four. Each
 row holds two mirrored pairs (MY on the west, R0 on the east) whose pins face
 a shared channel. The kit places all signal pins of these macros on the west
 edge on M4, and only R0 and MY are allowed. With channels of 14 um the wall is
-4 x 33.25 + 2 x 14 = 161 um wide and 2 x 84 = 168 um high, which leaves 21 um
-of rows for the core height of 189 um.
+4 x 33.25 + 2 x 14 = 161 um wide and 2 x 84 = 168 um high, which leaves 35 um
+of rows between its two rows for the core height of 203 um.
 
 Channels must be at least 14 um wide. A narrower row beside a macro gets no
 tap cells from the standard tap insertion, its nearest tap is then over 30 um
@@ -584,11 +597,11 @@ Keep-out
 
 The die's process-monitor and thermal-sensor site needs a keep-out of 25 x 25
 um centred at 40% of the die width and 55% of its height. It has a placement
-blockage, routing blockages on M1 to M4 and no rails. For the estimated
-outline its centre is at (121.0, 104.0) um and it spans x = 108.5 to 133.5 um
-and y = 91.5 to 116.5 um. With the wall against the east edge, its west face
-is at 302.6 - 161 = 141.6 um. The 8.1 um strip between the keep-out and the
-wall is narrower than 14 um and gets a placement blockage.
+blockage, routing blockages on M1 to M4 and no rails. In the frozen outline
+its centre is at (132.75, 114.08) um and it spans x = 120.25 to 145.25 um and
+y = 101.58 to 126.58 um. With the wall against the east edge of the core, its
+west face is at 328.64 - 161.0 = 167.64 um. The 22.4 um strip between the
+keep-out and the wall is wide enough for tapped rows and is left open.
 
 The lane array is a column between the frame buffer and the macro wall, with
 lane k in a horizontal slice, the weights entering from the east and the

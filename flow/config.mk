@@ -21,11 +21,10 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Floorplan
-# Utilization counts the synthesized cells and the macros over the core. The aspect ratio is height over width,
-# and the side margins are 1.6 times those at the top and bottom, so that the die keeps the core's 1.6:1.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2 2 3.2 3.2
+# The outline is frozen at the size that 54% utilization and the 1.6:1 aspect gave at RTL freeze, so that
+# later changes in synthesis no longer move it. The core starts on the first row and site of the grid.
+export DIE_AREA = 0 0 331.869 207.418
+export CORE_AREA = 3.24 2.16 328.644 205.2
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

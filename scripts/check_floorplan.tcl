@@ -41,10 +41,46 @@ puts "checking $::env(DEF)"
 set db [ord::get_db]
 set block [ord::get_db_block]
 set die [microns [$block getDieArea]]
-set core [microns [$block getCoreArea]]
 lassign $die die_left die_bottom die_right die_top
-lassign $core core_left core_bottom core_right core_top
+
+# Read the frozen outline from the settings
+proc setting {file pattern} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line $pattern $text -> value]} {
+        return $value
+    }
+    return none
+}
+set frozen_die [setting $::env(CONFIG) {^export DIE_AREA\s*=\s*(.+?)\s*$}]
+set frozen_core [setting $::env(CONFIG) {^export CORE_AREA\s*=\s*(.+?)\s*$}]
+if {[llength $frozen_die] != 4 || [llength $frozen_core] != 4} {
+    puts "FAIL outline: DIE_AREA or CORE_AREA missing from $::env(CONFIG)"
+    exit 1
+}
+lassign $frozen_core core_left core_bottom core_right core_top
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+
+# Hold the die to the frozen outline
+set die_matches 1
+foreach value $die frozen $frozen_die {
+    if {abs($value - $frozen) > 0.001} {
+        set die_matches 0
+    }
+}
+result outline_die $die_matches [format "die %.3f %.3f %.3f %.3f um (%.1f um2), frozen %s" {*}$die \
+    [expr {($die_right - $die_left) * ($die_top - $die_bottom)}] $frozen_die]
+set rows_outside 0
+foreach row [$block getRows] {
+    lassign [microns [$row getBBox]] row_left row_bottom row_right row_top
+    if {$row_left < $core_left - 0.001 || $row_bottom < $core_bottom - 0.001
+        || $row_right > $core_right + 0.001 || $row_top > $core_top + 0.001} {
+        incr rows_outside
+    }
+}
+result outline_core [expr {$rows_outside == 0 && [llength [$block getRows]] > 0}] \
+    "[llength [$block getRows]] rows, $rows_outside outside the frozen core $frozen_core"
 
 proc master_area {master} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -52,7 +88,7 @@ proc master_area {master} {
 }
 
 # Utilization at the floorplan
-# Synthesized cells and macros over the core, before scan flops, taps and repair.
+# Synthesized cells and macros over the frozen core, before scan flops, taps and repair.
 set netlist [open $::env(NETLIST)]
 set synthesized_area 0.0
 set unknown {}
@@ -347,15 +383,6 @@ set longest [tcl::mathfunc::max {*}$lengths]
 result chains_balanced [expr {$longest - $shortest <= max(2, 0.01 * $longest)}] "core chains from $shortest to $longest flops"
 
 # Routing layers
-proc setting {file pattern} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {[regexp -line $pattern $text -> value]} {
-        return $value
-    }
-    return none
-}
 set top_layer [setting $::env(LIMITS) {^top_layer\s*=\s*"(\S+)"}]
 set top_supply_layer [setting $::env(LIMITS) {^top_supply_layer\s*=\s*"(\S+)"}]
 set max_layer [setting $::env(CONFIG) {^export MAX_ROUTING_LAYER\s*=\s*(\S+)}]

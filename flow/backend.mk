@@ -137,6 +137,13 @@ views: $(VIEWS_DIR)/ascoli_rnnt.lef
 # The design's own checks run first, since the sign-off command does not cover them.
 SIGNOFF_JOBS ?= 6
 
+# Hold buffers by the pins that they delay
+.PHONY: hold-report
+hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
+	ODB=$(FINAL_DIR)/ascoli_rnnt.odb $(OPENROAD_EXE) -exit -threads $(THREADS) scripts/hold_buffers.tcl \
+		> $(FINAL_DIR)/hold_buffers.txt 2>&1 || { tail -5 $(FINAL_DIR)/hold_buffers.txt; exit 1; }
+	@sed -n '/^hold buffers/,$$p' $(FINAL_DIR)/hold_buffers.txt
+
 # Keep-out on the routed layout
 .PHONY: check-keepout
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb

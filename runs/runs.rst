@@ -171,3 +171,23 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 38,487
      - signoff-3.rst
+   * - place-7
+     - ``34fccf9``, outline frozen (``702a650``)
+     - detailed placement, DEF identical to place-6
+     - +24.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - hold.rst
+   * - route-4
+     - ``34fccf9``, hold margin 5 ps
+     - GDS, flow figures only
+     - +49.4 (flow SS)
+     - 0
+     - +7.2 (flow FF)
+     - not recorded
+     - 0 router, deck not run
+     - not recorded
+     - hold.rst

@@ -174,7 +174,7 @@ decided. The RTL is frozen at ``34fccf9``.
    * - place-7
      - ``34fccf9``, outline frozen (``702a650``)
      - detailed placement, DEF identical to place-6
-     - +24.3
+     - +24.1 (3_place_timing.rpt; place-6 recorded +24.3 for the same DEF)
      - 0
      - not run
      - not run

@@ -31,6 +31,18 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# Cells by unit and class
+# A second synthesis with the module paths in the cell names, matched cell for cell with the main netlist.
+CELLS_DIR := build/cells
+
+.PHONY: cell-report
+cell-report: $(SYNTH_NETLIST)
+	@mkdir -p $(CELLS_DIR)
+	$(SYNTH_TOOL) tools/synth_report.tcl $(CELLS_DIR) constraints/func.sdc $(SYNTH_DIR)/rtl/* \
+		> $(CELLS_DIR)/synth.log 2>&1 || { tail -20 $(CELLS_DIR)/synth.log; exit 1; }
+	tclsh scripts/cell_report.tcl -netlist $(SYNTH_NETLIST) -units $(CELLS_DIR)/ascoli_rnnt_units.v \
+		-results $(SYNTH_DIR)/results.txt -out $(CELLS_DIR) $(addprefix -lib ,$(SLOW_LIBS))
+
 # Equivalence of the placed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build
 # folder with its inputs one level down. Scan is held off and scan_out, which the RTL ties low, is

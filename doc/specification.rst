@@ -525,6 +525,116 @@ placement, and ``scan_out`` is tied to 0 in the RTL.
      - Both clocks at 100 MHz, clock gates open through their test enable
        (``scan_en``), reset register held clear
 
+Size
+====
+
+The requirements estimated about 48,000 cells plus the nine SRAM macros. The
+frozen RTL synthesizes to 77,794 standard cells and the nine macros at the
+slow corner with LVT cells (run cells-1, ``make cell-report``). 19,788 of
+the cells are flops, and the standard cells take 11,851 um2. The planned
+size of the block is therefore about 78,000 cells plus nine SRAM macros, and
+the outline below is derived from it. The lane count stays at 32, because 16
+lanes would double every decision interval.
+
+.. list-table:: Synthesized cells by class
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Class
+     - Cells
+     - Share
+   * - Flops
+     - 19,788
+     - 25.4%
+   * - Inverters on flop outputs
+     - 9,310
+     - 12.0%
+   * - Inverters on flop inputs
+     - 3,243
+     - 4.2%
+   * - Enable multiplexers (at least)
+     - 13,746
+     - 17.7%
+   * - Other multiplexers
+     - 2,041
+     - 2.6%
+   * - Adders (full adders and majority gates)
+     - 3,964
+     - 5.1%
+   * - Table logic
+     - 1,212
+     - 1.6%
+   * - Buffers
+     - 287
+     - 0.4%
+   * - Clock gates
+     - 8
+     -
+   * - Other logic
+     - 24,195
+     - 31.1%
+
+.. list-table:: Synthesized cells by unit
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``mac_array``
+     - 18,162
+     - 3,583
+   * - ``operand_unit``
+     - 16,968
+     - 5,228
+   * - ``lstm_cell``
+     - 11,341
+     - 3,399
+   * - ``requant``
+     - 8,902
+     - 945
+   * - ``logit_unit``
+     - 8,502
+     - 2,254
+   * - ``weight_store``
+     - 4,163
+     - 1,692
+   * - ``ahb_slave``
+     - 2,846
+     - 931
+   * - ``enc_ingress``
+     - 2,298
+     - 591
+   * - ``host_port``
+     - 1,653
+     - 741
+   * - ``seq_ctrl``
+     - 1,013
+     - 270
+   * - ``sym_egress``
+     - 473
+     - 141
+   * - Clock gates, ``stall_gen``, ``reset_sync``
+     - 25
+     - 13
+   * - Inverters between units
+     - 1,457
+     - 0
+
+The unit counts add up to 77,803 with the macros, eight in ``weight_store``
+and the frame buffer in ``enc_ingress``.
+
+Most of the difference from the estimate follows from the kit's scan flop,
+which has only an inverted output and no enable, while synthesis keeps every
+register at its written polarity. Inverters restore the polarity at 12,553
+places, and at least 13,746 gates hold the enabled registers. The other
+51,495 cells are near the estimate. Run cells-1 lists the units that are
+larger than their function needs: the enable multiplexers of the wide stored
+registers (at least 8,703 cells, no clock gate), 162 flops that always load 0,
+four requantizer units where two might meet the cycle budget (about 4,400
+cells, an estimate), and the write row held twice (768 cells). Each needs an
+RTL change, and the RTL stays frozen.
+
 Floorplan
 =========
 

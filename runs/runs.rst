@@ -171,6 +171,16 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 38,487
      - signoff-3.rst
+   * - cells-1
+     - ``34fccf9``
+     - synthesis grouped by unit, cells by unit and class
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 35,384 (cells 11,851)
+     - cells.rst
    * - place-7
      - ``34fccf9``, outline frozen (``702a650``)
      - detailed placement, DEF identical to place-6

@@ -25,6 +25,11 @@ model = ["tb/macros/fakeram7_256x256.v"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.v"]
 
+# Power and IR drop at the specification's corner
+# The targets stand at SS, 0.63 V, so power and the static drop are judged there rather than at typical.
+[power]
+corner = "SS"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

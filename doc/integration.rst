@@ -168,48 +168,166 @@ M4 over it. The block's own signals may cross it on M5 to M7, and its straps
 on M8 and M9. In the signed-off layout the square spans x 120.25 to
 145.25 um and y 101.58 to 126.58 um of the 331.87 x 207.42 um block.
 
+The LEF leaves the square open on M1 to M4 and on the implant layers LVTN and
+LVTP, and obstructs the rest of the block on those layers. M5 to M9 are
+obstructed over the whole block, the square included. You can therefore place
+the site's cells in the square and wire them to each other on M1 to M4. The
+abstract takes the square from the layout's own routing obstructions, and its
+script stops if the square has no placement blockage of the same size or if a
+cell of the block overlaps it.
+
+Note that the square is closed on all four sides below M5 and covered above,
+so no net of the site can leave it through the abstract. In run
+parent-trial-1 a net from a cell in the square to a pin of the parent failed
+global routing for that reason. How the site's signals and supply reach the
+rest of the chip is an open item.
+
 Hand-off views
 ==============
 
+``make views`` builds the views into ``build/views`` from the routed layout
+in ``build/final``. Every view says in its header which script made it, from
+which run and commit. You name the run with ``RUN_NAME`` on the make command
+line (``local`` if you don't). GDS has no comments, so ``build/views/MANIFEST``
+holds the run, the commit and the SHA-256 of every view and of the final DEF
+and database.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 30 58
 
    * - View
+     - Files
      - Content
-   * - GDS
-     - Layout of the routed block
    * - LEF
-     - Outline, pins and one obstruction over the whole block on every
-       layer, the keep-out included
+     - ``ascoli_rnnt.lef``
+     - Outline, pins and obstructions. The pins lie on the edges given under
+       Ports and budgets, and the keep-out is open below M5.
    * - Liberty
-     - One view for each corner: slow (SS, 0.63 V, 100 C), typical (TT) and
-       fast (FF), each written in a session of its own from constraints
-       without the port driver
+     - ``ascoli_rnnt_slow.lib``, ``ascoli_rnnt_typical.lib``,
+       ``ascoli_rnnt_fast.lib``
+     - Functional mode at the slow (SS, 0.63 V, 100 C), typical (TT) and
+       fast (FF) corner, each written in a session of its own from
+       constraints without the port driver
    * - Netlist
+     - ``ascoli_rnnt.v``
      - Verilog netlist with the scan chains stitched
    * - SPEF
-     - Parasitics of the routed block
+     - ``ascoli_rnnt.spef``
+     - Parasitics of the routed block, as the layout flow extracted them
    * - SDC
-     - One file for each mode, ``func`` and ``shift``
+     - ``func_slow.sdc`` to ``shift_fast.sdc``
+     - Plain constraints, one file for each mode and corner
+   * - GDS
+     - ``ascoli_rnnt.gds``
+     - Layout of the routed block
 
-``make views`` builds them into ``build/views`` from the routed layout, and
-``make final`` the GDS. They have not yet been read by a parent level.
+The setup and hold arcs of the Liberty views already hold the block's 5%
+OCV. Their clock-to-output arcs are nominal, so you time them with the 5%
+derates of your own level, as you do any cell. ``make parent-trial`` reads
+the views as a stand-in parent would, and run parent-trial-1 found the port
+slacks through the Liberty views within 6 ps of the block's own timing in
+the layout tool.
+
+Plain constraints
+-----------------
+
+The project's constraints count each port delay from the mean clock arrival
+at the block's registers. They take that arrival from ``at_mean_arrival``,
+a procedure of the sign-off command, which names the register nearest the
+mean as the reference pin of every port delay. Your tools don't have it, so
+the handed-off files give each delay as a plain number against the clock at
+the block's own clock port. The arrival differs between corners, so each file serves one mode
+at one corner, and you read the file of the corner that you time.
+
+The numbers are measured in a session of OpenROAD, the timer of the sign-off
+command, on the routed DEF with the handed-off SPEF and the corner's
+libraries. The session reads the project's constraints, takes the reference
+register of each clock from them, measures its clock arrival with the 5%
+derates, and writes the constraints back with that arrival in place of the
+reference pin. The timer reads a reference pin as the table shows, at inputs
+and outputs alike and without a reconvergence credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Delay
+     - Plain number
+   * - Input, ``-max``
+     - Budget plus the late arrival of the reference register
+   * - Input, ``-min``
+     - Early arrival of the reference register
+   * - Output, ``-max``
+     - Budget less the late arrival
+   * - Output, ``-min``
+     - Early arrival, negated
+
+Each file names its reference registers and their arrivals in its header.
+The shift files have the same arrivals as the functional ones.
+
+.. list-table:: Reference arrivals in run parent-trial-1 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` early
+     - ``clk`` late
+     - ``hclk`` early
+     - ``hclk`` late
+   * - slow
+     - 237.04
+     - 279.78
+     - 157.91
+     - 183.41
+   * - typical
+     - 180.37
+     - 208.07
+     - 119.43
+     - 138.37
+   * - fast
+     - 145.97
+     - 170.36
+     - 97.65
+     - 112.87
+
+At the slow corner, for example, ``enc_valid`` gets an input delay of
+644.78 ps (-max) and 237.04 ps (-min), and ``sym_valid`` an output delay of
+220.22 ps (-max) and -237.04 ps (-min).
+
+The sessions read a run-time copy of the kit's sequential libraries without
+the condition on the clock gate's clock arcs. With the condition, OpenSTA
+passes no clock through a gate whose test enable is held at 1, so in shift
+mode the gated registers drop out of the timing and of the mean arrival (5
+of the 8 scan inputs and 5 of the 8 scan outputs went untimed). You need the
+same change to time shift mode with these files.
+
+``make check-plain-sdc`` reads each plain file in OpenSTA with the handed-off
+netlist and SPEF and without the sign-off command's procedures. It fails on
+any warning, if ``at_mean_arrival`` is defined, or if a port's setup or hold
+slack or an output's arrival differs by more than 2 ps from the project's
+constraints. In run parent-trial-1 the largest difference over the 983
+figures of each of the six files was 0.001 ps.
+
+The numbers rest on the parasitics of the layout flow, while the sign-off
+command extracts its own. With its parasitics the same session picks the
+reference registers that sign-off picks, up to 2 ps later, and reproduces
+sign-off's output slacks exactly at the slow corner. With the handed-off SPEF the output slacks
+are within 15 ps of sign-off's at the slow corner (``ahb_hrdata[0]`` has the
+largest difference) and within 7 ps at the fast one.
 
 Open items
 ==========
 
-- The LEF's obstructions cover the keep-out on M1 to M4 as well, so a parent
-  cannot yet reach the site through the abstract. The block itself routes
-  nothing there below M5.
-- No parent level has read the views yet.
+- Only a stand-in parent has read the views (run parent-trial-1). It had no
+  power grid and did not time shift mode, for which there is no Liberty view.
 - Timing of the SRAM macros rests on a typical-only model, so every figure
   that depends on it is an estimate.
 - The share of the chip's 3% IR-drop budget that the block may take is not
   agreed.
-- The block's wires on M5 to M7 and its straps on M8 and M9 can cross the
-  keep-out. How the site's own signals and supply leave the square has not
-  been settled.
+- The keep-out is closed below M5 and covered by the block above, so the
+  site's signals and supply cannot leave the square through the abstract. A
+  way out, such as tracks kept free on M5 and above or a corridor below M5 to
+  an edge, has not been settled.
 - The reset windows are figures from a simulation of the host interface
   alone at the functional clock periods, not bounds for other periods.
 - ``ahb_hburst`` and ``ahb_hprot`` are not read, and you can tie them off.

@@ -17,14 +17,6 @@ CTS_INPUTS := $(PLACE_DIR)/ascoli_rnnt.odb constraints/func.sdc flow/cts_prepare
 GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl $(ROUTE_SETTINGS)
 DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl $(ROUTE_SETTINGS)
 FINAL_INPUTS := $(ROUTE_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
-VIEWS_INPUTS := $(FINAL_DIR)/ascoli_rnnt.odb constraints/func.sdc constraints/shift.sdc flow/views.tcl flow/backend.mk
-
-# Libraries of each corner, cells ahead of the macros so that the cells set the units
-VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-MACRO_VIEWS := $(VIEW_LIB_DIR)/fakeram7_256x256.lib $(VIEW_LIB_DIR)/fakeram7_64x256.lib
-slow_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*)) $(MACRO_VIEWS)
-fast_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_FF_nldm_2*)) $(MACRO_VIEWS)
-typical_LIBS := $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*)) $(MACRO_VIEWS)
 
 # Clock tree, with the SRAM clocks and the repairs in the hooks
 $(ROUTE_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -90,26 +82,154 @@ $(FINAL_DIR)/ascoli_rnnt.odb: $(FINAL_DIR)/inputs.sha256
 	@grep -E "FLW-097[0-9]" $(FINAL_DIR)/6_report.log
 
 # Hand-off views
-# Each corner's timing model comes from a session of its own, read with a copy of the constraints
-# that has no set_driving_cell, since the driver's delay would otherwise be counted into every arc.
-define view_session
-	CORNER_NAME=$(1) LIBS="$($(1)_LIBS)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb SPEF=$(FINAL_DIR)/ascoli_rnnt.spef \
-		SDC=$(VIEWS_DIR)/func_views.sdc OUTPUT=$(VIEWS_DIR) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/views.tcl \
-		> $(VIEWS_DIR)/views_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
-endef
+# Every view says in its header which run and commit made it. The run name is given on the command line
+# (make views RUN_NAME=...).
+RUN_NAME ?= local
+VIEWS_COMMIT := $(shell git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)
+VIEW_ORIGIN = RUN_NAME=$(RUN_NAME) COMMIT=$(VIEWS_COMMIT)
+VIEWS_WORK := build/views-work
+VIEW_THREADS ?= 4
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
+VIEW_FILES := $(VIEWS_DIR)/ascoli_rnnt.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ascoli_rnnt_$(corner).lib) \
+	$(VIEW_SDCS) $(VIEWS_DIR)/ascoli_rnnt.v $(VIEWS_DIR)/ascoli_rnnt.spef $(VIEWS_DIR)/ascoli_rnnt.gds
+VIEWS_INPUTS := $(FINAL_DIR)/ascoli_rnnt.odb constraints/func.sdc constraints/shift.sdc flow/views.tcl flow/abstract.tcl \
+	flow/plain_sdc.tcl flow/port_timing.tcl flow/backend.mk
+
+# Libraries of each corner, cells ahead of the macros so that the cells set the units
+# The kit's clock gate passes no clock in the timer once its test enable is held at 1, which in shift mode
+# leaves the gated registers untimed and out of the mean clock arrival. The views read a run-time copy of
+# each sequential library without that condition on the gate's clock arcs.
+VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_VIEWS := $(VIEW_LIB_DIR)/fakeram7_256x256.lib $(VIEW_LIB_DIR)/fakeram7_64x256.lib
+slow_KIT := SS
+typical_KIT := TT
+fast_KIT := FF
+VIEW_SEQ_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_LVT_$($(corner)_KIT)_nldm_220123.lib)
+view_libs = $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_$($(1)_KIT)_nldm_2*.lib.gz)) \
+	$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_LVT_$($(1)_KIT)_nldm_220123.lib $(MACRO_VIEWS)
+
+$(VIEWS_WORK)/lib/%.lib: $(VIEW_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@.new
+	@test $$(wc -l < $@.new) -lt $$(wc -l < $<) || { echo "views: no clock gate condition found in $<"; exit 1; }
+	mv $@.new $@
 
 $(VIEWS_DIR)/inputs.sha256: $(VIEWS_INPUTS) FORCE
 	$(checksum)
 
+# Abstract, with the keep-out square open below M5
 $(VIEWS_DIR)/ascoli_rnnt.lef: $(VIEWS_DIR)/inputs.sha256
-	@echo "views: $(FINAL_DIR)/ascoli_rnnt.odb"
-	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/func_views.sdc
-	$(call view_session,slow)
-	$(call view_session,fast)
-	$(call view_session,typical)
-	cp $(FINAL_DIR)/ascoli_rnnt.v $(FINAL_DIR)/ascoli_rnnt.spef $(FINAL_DIR)/ascoli_rnnt.gds $(VIEWS_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_WORK)
+	ODB=$(FINAL_DIR)/ascoli_rnnt.odb OUTPUT=$@ $(VIEW_ORIGIN) $(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) \
+		flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@grep -E "FLW-0914|^abstract:" $(VIEWS_WORK)/abstract.log
+
+# Timing model of each corner
+# Each comes from a session of its own, read with a copy of the constraints that has no set_driving_cell,
+# since the driver's delay would otherwise be counted into every arc.
+$(VIEWS_WORK)/func_views.sdc: $(VIEWS_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" constraints/func.sdc > $@
+
+$(VIEWS_DIR)/ascoli_rnnt_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_WORK)/func_views.sdc $(VIEW_SEQ_LIBS)
+	CORNER_NAME=$* LIBS="$(call view_libs,$*)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb SPEF=$(FINAL_DIR)/ascoli_rnnt.spef \
+		SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ $(VIEW_ORIGIN) $(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) \
+		flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+	@grep "^views:" $(VIEWS_WORK)/liberty_$*.log
+
+# Plain constraints of each mode and corner
+# The port delays are measured in OpenROAD, the timer of the sign-off command, on the routed DEF. The layout
+# tool reads a reference pin at an output from its early arrival and with a reconvergence credit, which put
+# its output slacks up to 40 ps away from sign-off's.
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+$(VIEWS_DIR)/%.sdc: $(VIEWS_DIR)/inputs.sha256 $(VIEW_SEQ_LIBS)
+	@mkdir -p $(VIEWS_WORK)
+	MODE=$(call view_mode,$*) CORNER_NAME=$(call view_corner,$*) LIBS="$(call view_libs,$(call view_corner,$*))" \
+		DEF=$(FINAL_DIR)/ascoli_rnnt.def SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=constraints/$(call view_mode,$*).sdc \
+		OUTPUT=$@ TIMING=$(VIEWS_WORK)/$*.project.tsv $(VIEW_ORIGIN) \
+		openroad -exit -threads $(VIEW_THREADS) flow/plain_sdc.tcl > $(VIEWS_WORK)/$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/$*.log; exit 1; }
+	@grep "^plain sdc:" $(VIEWS_WORK)/$*.log
+
+# Netlist, parasitics and layout, each with its origin
+$(VIEWS_DIR)/ascoli_rnnt.v: $(VIEWS_DIR)/inputs.sha256
+	{ echo "// Ascoli-RNNT netlist with the scan chains stitched"; \
+	  echo "// Generated by make views from $(FINAL_DIR)/ascoli_rnnt.v, run $(RUN_NAME), commit $(VIEWS_COMMIT). Do not edit."; \
+	  cat $(FINAL_DIR)/ascoli_rnnt.v; } > $@
+
+$(VIEWS_DIR)/ascoli_rnnt.spef: $(VIEWS_DIR)/inputs.sha256
+	{ echo "// Ascoli-RNNT parasitics of the routed block"; \
+	  echo "// Generated by make views from $(FINAL_DIR)/ascoli_rnnt.spef, run $(RUN_NAME), commit $(VIEWS_COMMIT). Do not edit."; \
+	  cat $(FINAL_DIR)/ascoli_rnnt.spef; } > $@
+
+$(VIEWS_DIR)/ascoli_rnnt.gds: $(VIEWS_DIR)/inputs.sha256
+	cp $(FINAL_DIR)/ascoli_rnnt.gds $@
+
+# Manifest of the views
+# GDS has no comment, so the run, the commit and the checksums of the views and their sources stand here.
+$(VIEWS_DIR)/MANIFEST: $(VIEW_FILES)
+	{ echo "# Ascoli-RNNT hand-off views"; \
+	  echo "# Generated by make views, run $(RUN_NAME), commit $(VIEWS_COMMIT). Do not edit."; \
+	  sha256sum $(FINAL_DIR)/ascoli_rnnt.odb $(FINAL_DIR)/ascoli_rnnt.def | sed 's/^/# source /'; \
+	  cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)); } > $@.new
+	mv $@.new $@
+	@cat $@
+
+# Plain constraints against the project's
+# Each plain file is read in OpenSTA with the handed-off netlist and parasitics, without the sign-off command,
+# and must give every port the slacks and output arrivals of the project's constraints within 2 ps.
+VIEW_CHECKS := $(patsubst $(VIEWS_DIR)/%.sdc,$(VIEWS_WORK)/%.check,$(VIEW_SDCS))
+
+$(VIEWS_WORK)/%.check: $(VIEWS_DIR)/%.sdc $(VIEWS_DIR)/ascoli_rnnt.v $(VIEWS_DIR)/ascoli_rnnt.spef
+	PLAIN_SDC=$< LIBS="$(call view_libs,$(call view_corner,$*))" NETLIST=$(VIEWS_DIR)/ascoli_rnnt.v \
+		SPEF=$(VIEWS_DIR)/ascoli_rnnt.spef PROJECT_TIMING=$(VIEWS_WORK)/$*.project.tsv \
+		PLAIN_TIMING=$(VIEWS_WORK)/$*.plain.tsv sta -exit scripts/check_plain_sdc.tcl > $(VIEWS_WORK)/$*.check.log 2>&1; \
+		grep "^check plain sdc:" $(VIEWS_WORK)/$*.check.log; grep -q "^check plain sdc: PASS" $(VIEWS_WORK)/$*.check.log
+	touch $@
+
+.PHONY: check-plain-sdc
+check-plain-sdc: $(VIEW_CHECKS)
+
+# Trial read of the views by a parent
+# A stand-in parent times the block's ports through each corner's view and its plain constraints, then places
+# the block with a chain of kit cells in the keep-out and routes every net. Its port figures are compared
+# with the block's own in the layout tool and in the sign-off timer, and with the sign-off command's timing
+# tables in SIGNOFF_REPORTS, the command's output folder of the block, where they exist.
+TRIAL_DIR := build/parent-trial
+TRIAL_LEF ?= $(VIEWS_DIR)/ascoli_rnnt.lef
+SIGNOFF_REPORTS ?= build/signoff/ascoli_rnnt
+
+define trial_timing
+	WORK=$(TRIAL_DIR) CORNER_NAME=$(1) LIBS="$(filter-out $(MACRO_VIEWS),$(call view_libs,$(1)))" \
+		BLOCK_LIB=$(VIEWS_DIR)/ascoli_rnnt_$(1).lib BLOCK_SDC=$(VIEWS_DIR)/func_$(1).sdc \
+		sta -exit integration/trial/timing.tcl > $(TRIAL_DIR)/timing_$(1).log 2>&1; \
+		grep "^trial timing:" $(TRIAL_DIR)/timing_$(1).log; grep -q "^trial timing: $(1) done" $(TRIAL_DIR)/timing_$(1).log
+endef
+
+define trial_block
+	WORK=$(TRIAL_DIR) CORNER_NAME=$(1) LIBS="$(call view_libs,$(1))" ODB=$(FINAL_DIR)/ascoli_rnnt.odb \
+		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef BLOCK_SDC=$(VIEWS_DIR)/func_$(1).sdc $(OPENROAD_EXE) -exit \
+		-threads $(VIEW_THREADS) integration/trial/block.tcl > $(TRIAL_DIR)/block_$(1).log 2>&1; \
+		grep "^trial block:" $(TRIAL_DIR)/block_$(1).log
+endef
+
+.PHONY: parent-trial
+parent-trial: $(VIEWS_DIR)/MANIFEST
+	@mkdir -p $(TRIAL_DIR)
+	$(call trial_timing,slow)
+	$(call trial_timing,typical)
+	$(call trial_timing,fast)
+	$(call trial_block,slow)
+	$(call trial_block,typical)
+	$(call trial_block,fast)
+	tclsh integration/trial/compare.tcl $(TRIAL_DIR) "$(VIEWS_WORK)/func_%s.project.tsv" \
+		"$(SIGNOFF_REPORTS)/timing/func/%s/sta.tsv"
+	WORK=$(TRIAL_DIR) BLOCK_LEF=$(TRIAL_LEF) openroad -exit -threads $(VIEW_THREADS) integration/trial/floor.tcl \
+		> $(TRIAL_DIR)/floor.log 2>&1; status=$$?; grep "^trial:" $(TRIAL_DIR)/floor.log; exit $$status
 
 # Scan flush and unknown outputs after reset
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -131,7 +251,7 @@ cts: $(ROUTE_DIR)/4_cts.odb
 grt: $(ROUTE_DIR)/5_1_grt.odb
 route: $(ROUTE_DIR)/ascoli_rnnt.odb
 final: $(FINAL_DIR)/ascoli_rnnt.odb
-views: $(VIEWS_DIR)/ascoli_rnnt.lef
+views: $(VIEWS_DIR)/MANIFEST
 
 # Whole sign-off run
 # The design's own checks run first, since the sign-off command does not cover them.

@@ -155,9 +155,14 @@ bench run on the RTL and on the synthesized and final netlists.
        stalled cycle, and the running ingress counts several releases.
      - minor
      - Every pulse from the engine to the ingress or egress is qualified
-       with the stall.
-     - ``stalls`` (a stall starting in a release cycle)
-     - open: stalls are random, none is placed in a release cycle on purpose
+       with the stall. The stall inputs are registered and rise at fixed
+       distances from these pulses, so no stimulus at the ports starts a
+       stall in a release or push cycle.
+     - ``limit`` (13 utterance starts with a full FIFO, stalls 2 to 11
+       cycles after the end word push and 4 before the slot release),
+       ``dry``, ``stalls``
+     - open: the closest cases pass on the RTL and the synthesized and final
+       netlists (stall-release), but no run exercises the qualification
    * - D15
      - When the last frame reaches the symbols-per-frame limit, the
        end-of-utterance word can leave before the last symbol's word, whose

@@ -58,3 +58,81 @@ check on that commit (run mutants-2, in a clean clone) left three:
 The check on commit ``c82d2b7`` (run mutants-3) caught 28 of 30 mutants and
 20 of 20 in control logic. The two survivors are the status request and the
 macro enable above.
+
+Rules for the last two survivors (run mutants-4)
+------------------------------------------------
+
+Run mutants-4 ran on the working tree of commit ``b2a03e8`` with the
+testbench changes of this section and of run stall-release not yet
+committed, on the RTL frozen at ``34fccf9``. It caught 29 of 30 mutants and 20 of 20 in control logic, and
+its files are in ``build/sb-mut/mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - mutants-3
+     - mutants-4
+   * - enable of weight macro 1 held at 1 (number 25)
+     - survived
+     - caught by the ``ahb`` run
+   * - status request of the core-to-fabric snapshot handshake (number 6)
+     - survived
+     - survived
+
+The weight macro model (``tb/macros/fakeram7_256x256.v``) now checks its own
+pins. The rows of a pass are read in rising order, the repeat of a read in a
+stall's last cycle follows a stall cycle with the enable low, and host row
+accesses come a handshake apart, so a macro enabled for the same row in two
+cycles in a row was enabled without an access. The model stops the run with
+``$error`` when it sees that. With the enable of macro 1 held at 1, the macro
+reads its last row again in every idle cycle, and the first run fails at the
+model's 16th edge:
+
+.. code-block:: text
+
+   Assertion failed in ascoli_rnnt_tb.dut.u_weight_store.port[1].sram.macro:
+   row 255 enabled in two cycles in a row, we_in 0
+
+The same fault applied by hand to a scratch copy of ``weight_store`` (the
+enable of macro 1 tied to 1) failed the ``workload`` and ``ahb`` runs with the
+same message for row 0. The check runs only in runs of the testbench
+(``+test=``), because the scan flush drives the same model with scan data,
+and only from the 16th ``clk`` edge on, after the reset that every run applies
+from time 0. The model serves every simulation of the macro, so the rule also
+holds on the synthesized and final netlists, where the RTL's module names are
+gone. The gate-level check passed with it (``build/sb-gate``, 24 of 24).
+
+The surviving status mutant follows the request from ``start`` alone, so the
+request falls in the cycle after it rose and is raised again before the
+acknowledge arrives. The fabric still captures a correct snapshot, which
+only comes more often, so nothing changes at the ports or at a macro pin. A
+checker that states the four-phase rule, bound from the testbench to
+``cdc_send`` and ``cdc_receive``, caught it in a scratch copy:
+
+.. code-block:: text
+
+   Assertion failed in ascoli_rnnt_tb.dut.u_host_port.u_status.request_rule:
+   request dropped before its acknowledge was seen
+
+The same checker failed once on each of five more faults applied to scratch
+copies of the two modules: a request kept after its acknowledge, a request
+raised before the acknowledge fell, and an acknowledge raised without a
+request, dropped while the request was still up, or kept after it fell. The
+sign-off command refuses such a checker, however, as a first run with the
+checkers in a testbench file of their own showed. Its design check counts
+every ``bind`` from the testbench as reaching inside the design:
+
+.. code-block:: text
+
+   fail bench/inside: 3 places where the bench reaches inside the design:
+   tb/ascoli_rnnt_rules.sv:121 bind cdc_send, tb/ascoli_rnnt_rules.sv:131 bind cdc_receive,
+   tb/ascoli_rnnt_rules.sv:138 bind fakeram7_256x256
+
+The mutant check also simulates the flattened RTL, in which ``cdc_send`` no
+longer exists, and it reads the RTL without its assertions. No rule that the
+testbench may hold can see this mutant, so it stays a survivor. The checker
+was dropped, and the macro rule moved into the macro model. In silicon the
+early drop would let the snapshot payload change while the fabric captures
+it. The crossing check looks at the structure of each crossing, not at the
+order of its handshake, so the four-phase rule is left unchecked by any run.

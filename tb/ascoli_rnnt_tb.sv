@@ -1915,6 +1915,85 @@ module ascoli_rnnt_tb;
     check_counts(symbol_count, frame_count, name);
   endtask
 
+  // Back the output FIFO up across utterance starts
+  // Each case holds one end word in the FIFO, so that the next utterance's symbol and end words, pushed
+  // back to back as it ends, fill the FIFO to three. The stall then starts when the utterance after them
+  // opens, during the read of its frame and next to the two pushes. The last beat of that frame is placed
+  // at swept offsets around the pushes.
+  localparam int START_HOLD = 40;
+
+  task automatic sweep_utterance_starts(input string what);
+    int offsets [$];
+    int first;
+    int placed_low;
+    int placed_high;
+    longint period;
+
+    for (int offset = -4; offset <= 8; offset++)
+      offsets.push_back(offset);
+    while (phase_hold > 0)
+      @(posedge clk);
+
+    // Measure the interval of two one-frame utterances sent together
+    first = words_received;
+    expect_utterances(0, 2);
+    send_utterances(0, 2, 1'b0);
+    wait_words(first + 4, 40000, what);
+    period = word_cycle[first + 2] - word_cycle[first];
+    note($sformatf("%s: %0d cycles from one utterance's symbol word to the next", what, period));
+
+    placed_low = 1 << 30;
+    placed_high = -(1 << 30);
+    foreach (offsets[k]) begin
+      int held;
+      int early;
+      int late;
+      int taken;
+      int accepted;
+      int placed;
+      longint reference;
+      held = (3 * k + 2) % utterance_count;
+      early = (held + 1) % utterance_count;
+      late = (held + 2) % utterance_count;
+      expect_utterances(held, 1);
+      expect_utterances(early, 1);
+      expect_utterances(late, 1);
+
+      // Take the first symbol word and hold its end word
+      taken = words_received;
+      symbol_hold_after = taken + 1;
+      send_utterances(held, 1, 1'b0);
+      send_utterances(early, 1, 1'b0);
+      for (int b = 0; b < 3; b++)
+        encoder_queue.push_back(case_beat(utterance_frame[late], b, 1'b0));
+      accepted = beats_accepted + 12;
+      wait_words(taken + 1, 40000, what);
+
+      // Place the last beat of the third frame
+      reference = word_cycle[taken] + period;
+      while (clk_cycle < reference + offsets[k] - 2)
+        @(negedge clk);
+      encoder_queue.push_back(case_beat(utterance_frame[late], 3, 1'b0));
+      while (beats_accepted < accepted)
+        @(posedge clk);
+      placed = int'(beat_cycle[accepted - 1] - reference);
+      placed_low = placed < placed_low ? placed : placed_low;
+      placed_high = placed > placed_high ? placed : placed_high;
+
+      // Let the words go after the stall has started
+      while (clk_cycle < beat_cycle[accepted - 1] + START_HOLD)
+        @(posedge clk);
+      symbol_hold_after = -1;
+      wait_words(taken + 6, 40000, what);
+      if (word_cycle[taken + 3] != word_cycle[taken + 1] + 2)
+        fail($sformatf("%s: the held words left at cycles %0d, %0d and %0d, so the FIFO never held three", what,
+                       word_cycle[taken + 1], word_cycle[taken + 2], word_cycle[taken + 3]));
+    end
+    settle(200, what);
+    note($sformatf("%s: %0d utterance starts with a full FIFO, last beats placed %0d to %0d cycles from the expected symbol word",
+                   what, offsets.size(), placed_low, placed_high));
+  endtask
+
   task automatic run_limit();
     int pairs;
     int first_word;
@@ -1969,6 +2048,7 @@ module ascoli_rnnt_tb;
     if (gap < 1 || gap - 2 >= phase_offset)
       fail($sformatf("the swept ready cycles miss an end word pushed %0d cycles after the symbol word", gap));
     check_counts(symbol_count, frame_count, "ties");
+    sweep_utterance_starts("utterance starts");
 
     // Open an utterance whose first frame emits, and estimate the decision from its last beat
     for (int b = 0; b < 4; b++) begin

@@ -28,4 +28,26 @@ module fakeram7_256x256 (
     end
   end
 
+  // Check that every enable is an access
+  // The rows of a pass are read in rising order, the repeat of a read in a stall's last cycle follows a
+  // stall cycle with the enable low, and host accesses come a handshake apart. An enable for the same row
+  // in two cycles in a row is therefore an access that nothing issued. Scan shifts drive the pins with
+  // scan data, so the check runs only in testbench runs (+test=), from the 16th edge on, after the reset
+  // that they apply from time 0.
+  reg       checking;
+  integer   edges = 0;
+  reg       last_ce = 1'b0;
+  reg [7:0] last_addr = 8'd0;
+
+  initial checking = $test$plusargs("test=");
+
+  always @(posedge clk) begin
+    if (checking && edges >= 16 && last_ce && ce_in === 1'b1 && addr_in === last_addr)
+      $error("row %0d enabled in two cycles in a row, we_in %b", addr_in, we_in);
+    if (edges < 16)
+      edges <= edges + 1;
+    last_ce <= ce_in === 1'b1;
+    last_addr <= addr_in;
+  end
+
 endmodule

@@ -75,8 +75,33 @@ held before START and decoded after it.
 After a core reset alone, the engine is disabled and software must write
 CTRL = 1 again. After a fabric reset alone, decoding goes on, but LIMIT and
 SCALE_* read their reset values, so software must write them again before the
-next START. The windows in ``hclk`` cycles around each reset are given in
-*Ascoli-RNNT interface*, section Reset windows.
+next START.
+
+.. list-table:: First access after each reset
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - First access
+   * - ``rst_n`` alone
+     - ``enc_ready`` can rise at the third or fourth ``clk`` edge after
+       ``rst_n`` rises, and a beat can be taken at the next edge. On the
+       fabric side, weight accesses and writes to CTRL, LIMIT and SCALE_* get
+       ERROR until STATUS.CORE_RESET reads 0, within 11 ``hclk`` cycles of the
+       release, and are served normally within 17.
+   * - ``hresetn`` alone
+     - A transfer can start at the first ``hclk`` edge after ``hresetn``
+       rises. Reads of CTRL, LIMIT and SCALE_* are served at once, and other
+       accesses wait without ERROR until the core has answered the fabric's
+       reset notice, within 30 ``hclk`` cycles.
+   * - Both, at power-up
+     - Poll STATUS until CORE_RESET reads 0 before the first weight access
+       or CTRL write.
+
+The windows were measured in a simulation of the host interface alone at
+909 ps and 2.5 ns, and *Ascoli-RNNT interface*, section Reset windows, gives
+them with the window after ``rst_n`` falls. They are not bounds for other
+clock periods.
 
 Streams
 =======
@@ -144,43 +169,105 @@ spread evenly over the middle of the west edge in bit order from the bottom,
 that the NPU can abut in the same order. The north and south pins are placed
 by the layout flow within their edges, and their positions come with the LEF.
 
+Test and scan
+=============
+
+The block has full scan. Every flop is a scan flop, and the chains are
+stitched by location after placement. Each stage drives the next scan input
+from its inverted output, so a bit is inverted once at every stage, and
+``make scan-flush`` prints the resulting polarity of each chain's output.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 2,692 to 2,695
+     - ``scan_in[6:0]``, ``scan_out[6:0]``, south edge
+   * - 7
+     - ``hclk``
+     - 931
+     - ``scan_in[7]``, ``scan_out[7]``, south edge
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both
+clocks at up to 100 MHz. ``scan_en`` opens the clock gates through their
+test enable, and ``test_mode`` holds the core reset register clear, so the
+chains shift whatever ``rst_n`` does. The shift mode's constraints time
+every chain at 10 ns with 4 ns for the scan ports, and ``make scan-flush``
+shifts a random pattern through all eight chains of the final netlist and
+compares every bit. A capture cycle, with ``scan_en`` at 0, runs the
+functional logic, which the functional mode times at its own periods. No
+mode of the constraints times capture with ``test_mode`` at 1. In functional
+mode you tie ``test_mode`` and ``scan_en`` to 0.
+
 Power
 =====
 
-The supply pins VDD and VSS are on M9, where the block's straps run. Signal
-routing inside the block uses M1 to M7.
+The supply pins VDD and VSS are on M9, where the block's straps run, twelve
+strips of each rail across the full height of the block. Signal routing
+inside the block uses M1 to M7.
 
-The block is signed off against the specification's static IR-drop limit of
-3% per rail, measured from its own M9 pins. In the chip this drop adds to that
-of the chip's grid up to the pins, so it counts against the chip's 3% budget
-for the same rail. Until a share is agreed, the block takes the whole 3% at
-its own level, and you must leave room for its drop in the budget of the
-chip's grid. The block's own drop is 1.79% (12.5 mV) on each rail in run
-signoff-3, an estimate because the SRAMs are counted at their stated power.
+The specification allows 3% of static IR drop on each rail at the slow
+corner (0.63 V), and the drops of the block and of the chip's grid add. The
+block takes 2.0% (12.6 mV) of that and leaves 1.0% (6.3 mV) to the chip's
+grid up to the block's pins. Its own drop is measured from its M9 pins with
+every pin strip held at the supply over its full length, so your grid must
+reach each of the twelve strips of each rail along its length, with straps
+or bumps no further apart than the block's strap pitch. A grid that feeds
+the strips only at their ends adds drop inside the block that its own
+figure does not hold. The measured drop is given in the README's table of
+results, with its run. It is an estimate, because each weight macro is
+counted at the stated 4 mW and the frame buffer at 2 mW.
 
 Keep-out for the process-monitor site
 =====================================
 
 The block leaves a 25 x 25 um square free for the die's process-monitor and
 thermal-sensor site, centred at 40% of the block's width and 55% of its
-height. It has no cells and no rails, and the block routes nothing on M1 to
-M4 over it. The block's own signals may cross it on M5 to M7, and its straps
-on M8 and M9. In the signed-off layout the square spans x 120.25 to
-145.25 um and y 101.58 to 126.58 um of the 331.87 x 207.42 um block.
+height, and a corridor from the square to the north edge through which the
+site's signals and supply leave. The block has no cells and no rails in the
+square, and its own wires cross it only on M5 to M7, outside the corridor,
+and its straps on M8 and M9.
 
-The LEF leaves the square open on M1 to M4 and on the implant layers LVTN and
-LVTP, and obstructs the rest of the block on those layers. M5 to M9 are
-obstructed over the whole block, the square included. You can therefore place
-the site's cells in the square and wire them to each other on M1 to M4. The
-abstract takes the square from the layout's own routing obstructions, and its
-script stops if the square has no placement blockage of the same size or if a
-cell of the block overlaps it.
+.. list-table:: Openings for the site, in block coordinates
+   :header-rows: 1
+   :widths: 24 40 36
 
-Note that the square is closed on all four sides below M5 and covered above,
-so no net of the site can leave it through the abstract. In run
-parent-trial-1 a net from a cell in the square to a pin of the parent failed
-global routing for that reason. How the site's signals and supply reach the
-rest of the chip is an open item.
+   * - Opening
+     - Box (um)
+     - Layers free for the site
+   * - Square
+     - x 120.25 to 145.25, y 101.58 to 126.58
+     - M1 to M4, and the implant layers
+   * - Corridor foot, inside the square
+     - x 139.25 to 144.25, y 101.58 to 126.58
+     - M5 and M6
+   * - Corridor
+     - x 139.25 to 144.25, y 101.58 to 207.42 (north edge)
+     - M7
+
+You place the site's cells in the square and wire them there on M1 to M4.
+Nets that leave the site climb to M7 in the corridor's foot, through M5 and
+M6, and run north on M7 to the block's north edge, where your routing takes
+them over. The corridor holds 78 M7 tracks. You must not route anything
+else through the block: outside these openings every layer up to M9 is the
+block's, and in the openings only the site's nets may run. The block's north
+pins are on M5 and do not meet the corridor, and the nearest M9 strap pairs
+lie at x 127.6 to 132.8 um and x 154.4 to 159.6 um, clear of it.
+
+The LEF holds exactly these openings. The abstract takes them from the
+layout's own routing obstructions, and its script stops if the square has no
+placement blockage of the same size, if a cell of the block overlaps it, or
+if an obstruction does not touch the square. ``make check-keepout`` shows on
+the routed DEF that no wire or via of the block lies in an opening, and
+``make parent-trial`` places four kit cells in the square of a stand-in
+parent and routes one of their nets through the corridor to a pin on the
+parent's north edge.
 
 Hand-off views
 ==============
@@ -202,7 +289,8 @@ and database.
    * - LEF
      - ``ascoli_rnnt.lef``
      - Outline, pins and obstructions. The pins lie on the edges given under
-       Ports and budgets, and the keep-out is open below M5.
+       Ports and budgets, and the obstructions leave the openings for the
+       monitor site.
    * - Liberty
      - ``ascoli_rnnt_slow.lib``, ``ascoli_rnnt_typical.lib``,
        ``ascoli_rnnt_fast.lib``
@@ -225,9 +313,10 @@ and database.
 The setup and hold arcs of the Liberty views already hold the block's 5%
 OCV. Their clock-to-output arcs are nominal, so you time them with the 5%
 derates of your own level, as you do any cell. ``make parent-trial`` reads
-the views as a stand-in parent would, and run parent-trial-1 found the port
-slacks through the Liberty views within 6 ps of the block's own timing in
-the layout tool.
+the views as a stand-in parent would. In run parent-trial-2 the port slacks
+through the slow Liberty view came within 6.6 ps of the block's own timing
+in the layout tool, and within 10.1 ps of the same session in the sign-off
+command's timer, the view being the more pessimistic.
 
 Plain constraints
 -----------------
@@ -266,7 +355,7 @@ and outputs alike and without a reconvergence credit.
 Each file names its reference registers and their arrivals in its header.
 The shift files have the same arrivals as the functional ones.
 
-.. list-table:: Reference arrivals in run parent-trial-1 (ps)
+.. list-table:: Reference arrivals in run parent-trial-2 (ps)
    :header-rows: 1
 
    * - Corner
@@ -275,24 +364,24 @@ The shift files have the same arrivals as the functional ones.
      - ``hclk`` early
      - ``hclk`` late
    * - slow
-     - 237.04
-     - 279.78
-     - 157.91
-     - 183.41
+     - 233.24
+     - 276.60
+     - 162.44
+     - 187.79
    * - typical
-     - 180.37
-     - 208.07
-     - 119.43
-     - 138.37
+     - 176.34
+     - 206.62
+     - 120.73
+     - 139.13
    * - fast
-     - 145.97
-     - 170.36
-     - 97.65
-     - 112.87
+     - 144.97
+     - 166.94
+     - 97.20
+     - 111.82
 
 At the slow corner, for example, ``enc_valid`` gets an input delay of
-644.78 ps (-max) and 237.04 ps (-min), and ``sym_valid`` an output delay of
-220.22 ps (-max) and -237.04 ps (-min).
+641.60 ps (-max) and 233.24 ps (-min), and ``sym_valid`` an output delay of
+223.40 ps (-max) and -233.24 ps (-min).
 
 The sessions read a run-time copy of the kit's sequential libraries without
 the condition on the clock gate's clock arcs. With the condition, OpenSTA
@@ -305,29 +394,31 @@ same change to time shift mode with these files.
 netlist and SPEF and without the sign-off command's procedures. It fails on
 any warning, if ``at_mean_arrival`` is defined, or if a port's setup or hold
 slack or an output's arrival differs by more than 2 ps from the project's
-constraints. In run parent-trial-1 the largest difference over the 983
+constraints. In run parent-trial-2 the largest difference over the 983
 figures of each of the six files was 0.001 ps.
 
 The numbers rest on the parasitics of the layout flow, while the sign-off
-command extracts its own. With its parasitics the same session picks the
-reference registers that sign-off picks, up to 2 ps later, and reproduces
-sign-off's output slacks exactly at the slow corner. With the handed-off SPEF the output slacks
-are within 15 ps of sign-off's at the slow corner (``ahb_hrdata[0]`` has the
-largest difference) and within 7 ps at the fast one.
+command extracts its own. Run parent-trial-1, on the previous layout, found
+the output slacks with the handed-off SPEF within 15 ps of sign-off's at the
+slow corner and within 7 ps at the fast one, a difference that comes from
+the extraction alone.
+
+Estimates
+=========
+
+The SRAM macros have a typical timing view only and no power model beyond
+the stated 4 mW and 2 mW. Timing of every path into or out of a macro, the
+block's power and its IR drop therefore rest on those figures and are
+estimates. The block's sign-off applies 10% derates to the macros' delays.
+The reset windows above are measured figures, not bounds.
 
 Open items
 ==========
 
-- Only a stand-in parent has read the views (run parent-trial-1). It had no
+- Only a stand-in parent has read the views (run parent-trial). It had no
   power grid and did not time shift mode, for which there is no Liberty view.
-- Timing of the SRAM macros rests on a typical-only model, so every figure
-  that depends on it is an estimate.
-- The share of the chip's 3% IR-drop budget that the block may take is not
-  agreed.
-- The keep-out is closed below M5 and covered by the block above, so the
-  site's signals and supply cannot leave the square through the abstract. A
-  way out, such as tracks kept free on M5 and above or a corridor below M5 to
-  an edge, has not been settled.
-- The reset windows are figures from a simulation of the host interface
-  alone at the functional clock periods, not bounds for other periods.
+- The share of the chip's 3% IR-drop budget that this block takes (2.0%) is
+  the block's proposal, and the chip's grid has not been checked against it.
+- The site's supply needs wide wires in the corridor, and its current was not
+  stated, so the corridor's width was not checked against it.
 - ``ahb_hburst`` and ``ahb_hprot`` are not read, and you can tie them off.

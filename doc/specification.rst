@@ -713,6 +713,17 @@ y = 101.58 to 126.58 um. With the wall against the east edge of the core, its
 west face is at 328.64 - 161.0 = 167.64 um. The 22.4 um strip between the
 keep-out and the wall is wide enough for tapped rows and is left open.
 
+The site's own signals and supply must reach the chip, and the block
+surrounds the square below M5 and covers it above. A corridor 5 um wide
+therefore runs from the square to the north edge, where the chip's fabric
+lies. The block routes nothing on M7 in the corridor, and nothing on M5 and
+M6 where the corridor crosses the square, so the chip can climb from M4 in
+the square to M7 and leave northwards. The corridor ends 1 um inside the
+square's east edge, at x = 139.25 to 144.25 um, which lies between two pairs
+of M9 straps, whose via stacks reach every layer. Its 78 M7 tracks cross the
+block's horizontal wiring on M6 and below, and the block's north pins, which
+are on M5, do not meet it.
+
 The lane array is a column between the frame buffer and the macro wall, with
 lane k in a horizontal slice, the weights entering from the east and the
 operand from the west. The keep-out falls inside this column. The lanes

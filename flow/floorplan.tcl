@@ -97,6 +97,22 @@ foreach layer {M1 M2 M3 M4} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_box
 }
 
+# Keep a corridor to the north edge for the monitor site
+# The site's own signals and supply leave the square upwards, so the block leaves a 5 um strip free on M7
+# from the square to the north edge, and M5 and M6 free where the strip crosses the square, for the vias
+# down to M4. The strip ends 1 um inside the square's east edge, between the pairs of M9 straps, whose
+# via stacks reach every layer.
+set corridor_right [expr {$keepout_right - 1.0}]
+set corridor_left [expr {$corridor_right - 5.0}]
+set corridor_box [lmap value [list $corridor_left $keepout_bottom $corridor_right $die_height] {um_to_dbu $value}]
+set corridor_foot [lmap value [list $corridor_left $keepout_bottom $corridor_right $keepout_top] {um_to_dbu $value}]
+odb::dbObstruction_create $block [$tech findLayer M7] {*}$corridor_box
+foreach layer {M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$corridor_foot
+}
+utl::info FLW 906 [format "monitor corridor x %.2f to %.2f um, M7 from y = %.2f um to the north edge" \
+    $corridor_left $corridor_right $keepout_bottom]
+
 # Block the strip beside the wall
 # A strip under 14 um between the keep-out and the wall would hold rows too short for a tap.
 if {$wall_left - $keepout_right < 14.0} {

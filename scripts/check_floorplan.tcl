@@ -174,6 +174,41 @@ foreach net [$block getNets] {
 }
 result keepout_supply_shapes [expr {$shapes_inside == 0}] "$shapes_inside supply shapes below M5 inside"
 
+# Monitor corridor, 5 um wide, ending 1 um inside the keep-out's east edge
+set corridor_right [expr {[lindex $keepout 2] - 1.0}]
+set corridor_left [expr {$corridor_right - 5.0}]
+set corridor [list $corridor_left [lindex $keepout 1] $corridor_right $die_top]
+set corridor_foot [list $corridor_left [lindex $keepout 1] $corridor_right [lindex $keepout 3]]
+foreach {layer area} [list M7 $corridor M5 $corridor_foot M6 $corridor_foot] {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer && [covers [microns $box] $area]} {
+            set covered 1
+        }
+    }
+    result corridor_routing_blockage_$layer $covered [format "blockage over %.2f %.2f %.2f %.2f um" {*}$area]
+}
+set corridor_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set layers [list [[[$wire getBlockVia] getTopLayer] getName] [[[$wire getBlockVia] getBottomLayer] getName]]
+            } else {
+                set layers [list [[$wire getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {($layer eq "M7" && [overlaps [microns $wire] $corridor])
+                    || ($layer in {M5 M6} && [overlaps [microns $wire] $corridor_foot])} {
+                    incr corridor_shapes
+                }
+            }
+        }
+    }
+}
+result corridor_supply_shapes [expr {$corridor_shapes == 0}] "$corridor_shapes supply shapes in the corridor"
+
 # Macros
 set weights {}
 set frames {}

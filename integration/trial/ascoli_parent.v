@@ -6,6 +6,8 @@ module ascoli_parent (
   input          hclk,
   input          hresetn,
 
+  output         site_out,
+
   input          enc_valid,
   output         enc_ready,
   input  [255:0] enc_data,
@@ -90,7 +92,7 @@ module ascoli_parent (
 
   BUFx2_ASAP7_75t_L u_site_c (
     .A (site_b),
-    .Y ()
+    .Y (site_out)
   );
 
 endmodule

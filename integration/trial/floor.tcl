@@ -33,24 +33,48 @@ set square [lmap value [list \
 lassign $square square_left square_bottom square_right square_top
 puts [format "trial: keep-out %.3f %.3f %.3f %.3f um in the block" {*}[lmap value $square { expr {double($value) / $dbu} }]]
 
-# Check the abstract's obstructions against the square
-# Below M5 the rectangles must leave the square open and cover the rest of the block exactly. Above it every
-# layer stays covered over the whole block.
+# Place the corridor from the specification's rule
+set corridor_right [expr {$square_right - round($corridor_inset * $dbu)}]
+set corridor_left [expr {$corridor_right - round($corridor_width * $dbu)}]
+set corridor [list $corridor_left $square_bottom $corridor_right $block_height]
+set corridor_foot [list $corridor_left $square_bottom $corridor_right $square_top]
+puts [format "trial: corridor %.3f %.3f %.3f %.3f um in the block" {*}[lmap value $corridor { expr {double($value) / $dbu} }]]
+
+# Check the abstract's obstructions against the openings
+# On each layer the rectangles must leave its opening free and cover the rest of the block exactly: the square
+# below M5, the corridor's foot on M5 and M6, the corridor on M7, and nothing on M8 and M9.
 set rectangles {}
 foreach obstruction [$master getObstructions] {
     dict lappend rectangles [[$obstruction getTechLayer] getName] \
         [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
 }
-set square_area [expr {double($square_right - $square_left) * ($square_top - $square_bottom)}]
 set block_area [expr {double($block_width) * $block_height}]
+set openings {}
 foreach layer $keepout_layers {
+    dict set openings $layer $square
+}
+foreach layer $corridor_foot_layers {
+    dict set openings $layer $corridor_foot
+}
+foreach layer $corridor_layers {
+    dict set openings $layer $corridor
+}
+foreach layer $covered_layers {
+    dict set openings $layer {}
+}
+dict for {layer opening} $openings {
+    set opening_area 0.0
+    if {$opening ne {}} {
+        lassign $opening open_left open_bottom open_right open_top
+        set opening_area [expr {double($open_right - $open_left) * ($open_top - $open_bottom)}]
+    }
     set area 0.0
     set boxes [expr {[dict exists $rectangles $layer] ? [dict get $rectangles $layer] : {}}]
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
         set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
-        if {$x0 < $square_right && $x1 > $square_left && $y0 < $square_top && $y1 > $square_bottom} {
-            puts "trial: FAIL $layer obstruction $box overlaps the keep-out"
+        if {$opening ne {} && $x0 < $open_right && $x1 > $open_left && $y0 < $open_top && $y1 > $open_bottom} {
+            puts "trial: FAIL $layer obstruction $box overlaps its opening"
             incr failures
         }
     }
@@ -63,26 +87,12 @@ foreach layer $keepout_layers {
             }
         }
     }
-    if {abs($area + $square_area - $block_area) > 1.0} {
-        puts [format "trial: FAIL %s obstructions cover %.1f um2, the block less the keep-out is %.1f um2" $layer \
-            [expr {$area / $dbu / $dbu}] [expr {($block_area - $square_area) / $dbu / $dbu}]]
+    if {abs($area + $opening_area - $block_area) > 1.0} {
+        puts [format "trial: FAIL %s obstructions cover %.1f um2, the block less its opening is %.1f um2" $layer \
+            [expr {$area / $dbu / $dbu}] [expr {($block_area - $opening_area) / $dbu / $dbu}]]
         incr failures
     }
-    puts "trial: $layer has [llength $boxes] obstructions around the keep-out"
-}
-foreach layer $covered_layers {
-    set whole 0
-    if {[dict exists $rectangles $layer]} {
-        foreach box [dict get $rectangles $layer] {
-            if {$box eq [list 0 0 $block_width $block_height]} {
-                set whole 1
-            }
-        }
-    }
-    if {!$whole} {
-        puts "trial: FAIL $layer is not obstructed over the whole block"
-        incr failures
-    }
+    puts "trial: $layer has [llength $boxes] obstructions around its opening"
 }
 
 # Check the pins against the interface's edges
@@ -161,11 +171,17 @@ dict for {name spot} $site_cells {
 }
 
 # Place the parent's pins next to the block's
+# The site's output then moves to the parent's north edge above the corridor, so that its route must pass
+# through the corridor.
 place_pins -hor_layers M4 -ver_layers M5
+place_pin -pin_name site_out -layer M7 -location [list \
+    [expr {double($margin + ($corridor_left + $corridor_right) / 2) / $dbu}] $die_height] -force_to_die_boundary
 
 # Route every net
 set_routing_layers -signal M2-M7
-if {[catch {global_route} message]} {
+# The default global router laid the site's output over the block on M3, where it has no room, instead of
+# climbing to M7 in the corridor, and stopped with GRT-0116. The CUGR router follows the corridor.
+if {[catch {global_route -use_cugr} message]} {
     puts "trial: FAIL global routing stopped: $message"
     incr failures
 } else {
@@ -196,35 +212,57 @@ if {$routed_count != $net_count} {
     puts "trial: FAIL [expr {$net_count - $routed_count}] nets are not routed"
     incr failures
 }
-set site_left [expr {$margin + $square_left}]
-set site_bottom [expr {$margin + $square_bottom}]
-set site_right [expr {$margin + $square_right}]
-set site_top [expr {$margin + $square_top}]
-foreach name {site_tie site_a site_b} {
-    if {![regexp "\n\\s*- $name \[^;\]*;" $text statement] || [string first ROUTED $statement] < 0} {
+set nets_text [string range $text [string first "\nNETS " $text] end]
+
+# Check that the site's nets keep to the square and the corridor
+# Inside the block's outline a point may lie in the square on M1 to M4, in the corridor's foot on M5 and
+# M6, or in the corridor on M7. Outside it the parent routes freely.
+proc inside {x y box} {
+    lassign $box left bottom right top
+    return [expr {($x eq "*" || ($x >= $left && $x <= $right)) && ($y eq "*" || ($y >= $bottom && $y <= $top))}]
+}
+proc shifted {box offset} {
+    return [lmap value $box { expr {$value + $offset} }]
+}
+set block_box [list $margin $margin [expr {$margin + $block_width}] [expr {$margin + $block_height}]]
+set allowed [dict create]
+foreach layer $keepout_layers {
+    dict set allowed $layer [shifted $square $margin]
+}
+foreach layer $corridor_foot_layers {
+    dict set allowed $layer [shifted $corridor_foot $margin]
+}
+foreach layer $corridor_layers {
+    dict set allowed $layer [shifted $corridor $margin]
+}
+foreach name {site_tie site_a site_b site_out} {
+    if {![regexp "\n\\s*- $name \[^;\]*;" $nets_text statement] || [string first ROUTED $statement] < 0} {
         puts "trial: FAIL net $name is not routed"
         incr failures
         continue
     }
-    set layers [lsort -unique [lmap {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $statement] { set layer }]]
-    foreach layer $layers {
-        if {$layer ni $keepout_layers} {
-            puts "trial: FAIL net $name runs on $layer"
-            incr failures
+    regsub -all {RECT \( [^)]* \)} $statement {} statement
+    set layers {}
+    set stray 0
+    set wiring [string range $statement [expr {[string first ROUTED $statement] + 6}] end]
+    foreach segment [split [string map {" NEW " "\x01"} $wiring] "\x01"] {
+        set layer [lindex $segment 0]
+        lappend layers $layer
+        foreach {match x y} [regexp -all -inline {\( (-?[0-9*]+) (-?[0-9*]+)(?: -?[0-9]+)? \)} $segment] {
+            if {![inside $x $y $block_box]} {
+                continue
+            }
+            if {![dict exists $allowed $layer] || ![inside $x $y [dict get $allowed $layer]]} {
+                incr stray
+            }
         }
     }
-    set outside 0
-    regsub -all {RECT \( [^)]* \)} $statement {} points
-    foreach {match x y} [regexp -all -inline {\( (-?[0-9*]+) (-?[0-9*]+)(?: -?[0-9]+)? \)} $points] {
-        if {($x ne "*" && ($x < $site_left || $x > $site_right)) || ($y ne "*" && ($y < $site_bottom || $y > $site_top))} {
-            incr outside
-        }
-    }
-    if {$outside} {
-        puts "trial: FAIL net $name has $outside points outside the keep-out"
+    set layers [lsort -unique $layers]
+    if {$stray} {
+        puts "trial: FAIL net $name has $stray points inside the block outside its openings"
         incr failures
     }
-    puts "trial: net $name routed on $layers inside the keep-out"
+    puts "trial: net $name routed on $layers, inside the block only in the square and the corridor"
 }
 
 if {$failures} {

@@ -9,7 +9,14 @@ set keepout_size 25.0
 set keepout_x 0.40
 set keepout_y 0.55
 set keepout_layers {M1 M2 M3 M4}
-set covered_layers {M5 M6 M7 M8 M9}
+
+# Monitor corridor, as the specification places it: 5 um wide, ending 1 um inside the square's east edge,
+# open on M7 from the square to the north edge and on M5 and M6 where it crosses the square
+set corridor_width 5.0
+set corridor_inset 1.0
+set corridor_layers {M7}
+set corridor_foot_layers {M5 M6}
+set covered_layers {M8 M9}
 
 # Pin edges of the block, as the interface gives them
 set pin_edges {

@@ -269,5 +269,5 @@ hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
-signoff: final views scan-flush reset-xcheck check-floorplan check-keepout
+signoff: final views check-plain-sdc scan-flush reset-xcheck check-floorplan check-keepout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

@@ -201,3 +201,43 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, deck not run
      - not recorded
      - hold.rst
+   * - parent-trial-1
+     - ``34fccf9``, layout of route-3
+     - views built, read by a stand-in parent
+     - within 6.6 ps of the block's own port timing (slow)
+     - not timed
+     - not run
+     - not run
+     - 0 router (parent)
+     - not recorded
+     - parent-trial.rst
+   * - mutants-4
+     - ``34fccf9``, bench of ``e3b81eb``
+     - mutant check, 29 of 30 and 20 of 20 caught
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - mutants.rst
+   * - stall-release
+     - ``34fccf9``, bench of ``e3b81eb``
+     - bench on RTL, synthesized and final netlists
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - stall-release.rst
+   * - route-5
+     - ``34fccf9``, monitor corridor (``faa64d1``)
+     - GDS, flow figures only
+     - +46.5 (flow SS)
+     - 0
+     - +9.7 (flow FF)
+     - 11 tracks
+     - 0 router, deck not run
+     - not recorded
+     - the signoff-5 record

@@ -116,7 +116,7 @@ bench run on the RTL and on the synthesized and final netlists.
      - Channels of at least 14 um with taps placed by script, a VDD and VSS
        strap pair over each channel, and a placement blockage on any strip
        under 14 um.
-     - ``signoff run --early`` on the placed DEF, ``scripts/check_floorplan``
+     - ``signoff run --early`` on the placed DEF, ``make check-floorplan``
      - passes: early run, floorplan check and the grid check (signoff-3)
    * - D10
      - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
@@ -141,7 +141,7 @@ bench run on the RTL and on the synthesized and final netlists.
        copies and the operand copies become one flop each.
      - minor
      - The synthesis script keeps them by name.
-     - Synthesis cell and register count
+     - ``make check-floorplan`` (stall and operand copies)
      - passes: 8 stall copies and 32 operand copy bits kept (place-5)
    * - D13
      - ``rst_n`` has no bound in functional mode, and timing is not clean.
@@ -188,15 +188,15 @@ bench run on the RTL and on the synthesized and final netlists.
      - minor
      - 54% applies at the floorplan with the synthesized netlist. The placed
        figure is reported.
-     - ``scripts/check_floorplan``
+     - ``make check-floorplan``
      - passes: 54.1% at the floorplan, 57.3% placed (place-5)
    * - D18
      - Each macro input needs about 50 ps of hold at every corner, and about
        700 hold buffers crowd the frame buffer's write pins.
      - minor
-     - The driving registers are set back from the pins, and room is kept
-       for the buffers.
-     - FF hold report after the clock tree (open until the tree is built)
+     - The macro clocks lead the registers by about 40 ps, which meets most
+       of the hold, and placement leaves room for the buffers.
+     - FF hold report after the clock tree
      - passes: hold +8.1 ps at FF over every endpoint, macro inputs included (signoff-3)
    * - D19
      - The predictor output register that the joint operand needs is missing

@@ -91,9 +91,9 @@ next START.
        release, and are served normally within 17.
    * - ``hresetn`` alone
      - A transfer can start at the first ``hclk`` edge after ``hresetn``
-       rises. Reads of CTRL, LIMIT and SCALE_* are served at once, and other
-       accesses wait without ERROR until the core has answered the fabric's
-       reset notice, within 30 ``hclk`` cycles.
+       rises. Reads of CTRL, LIMIT and SCALE_* are served after their one
+       wait state, and other accesses wait without ERROR until the core has
+       answered the fabric's reset notice, within 30 ``hclk`` cycles.
    * - Both, at power-up
      - Poll STATUS until CORE_RESET reads 0 before the first weight access
        or CTRL write.
@@ -194,6 +194,9 @@ from its inverted output, so a bit is inverted once at every stage, and
      - 931
      - ``scan_in[7]``, ``scan_out[7]``, south edge
 
+The chain lengths are those that the floorplan check counted on the placed
+layout in run signoff-3. The flop count is fixed by the frozen RTL.
+
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both
 clocks at up to 100 MHz. ``scan_en`` opens the clock gates through their
 test enable, and ``test_mode`` holds the core reset register clear, so the
@@ -209,20 +212,21 @@ Power
 =====
 
 The supply pins VDD and VSS are on M9, where the block's straps run, twelve
-strips of each rail across the full height of the block. Signal routing
-inside the block uses M1 to M7.
+strips of each rail, 1.6 um wide at a pitch of 26.8 um, over the height of
+the core (y = 2.15 to 205.21 um). Signals inside the block are routed on M2
+to M7.
 
 The specification allows 3% of static IR drop on each rail at the slow
-corner (0.63 V), and the drops of the block and of the chip's grid add. The
-block takes 2.0% (12.6 mV) of that and leaves 1.0% (6.3 mV) to the chip's
-grid up to the block's pins. Its own drop is measured from its M9 pins with
-every pin strip held at the supply over its full length, so your grid must
-reach each of the twelve strips of each rail along its length, with straps
-or bumps no further apart than the block's strap pitch. A grid that feeds
-the strips only at their ends adds drop inside the block that its own
-figure does not hold. The measured drop is given in the README's table of
-results, with its run. It is an estimate, because each weight macro is
-counted at the stated 4 mW and the frame buffer at 2 mW.
+corner (0.63 V), where sign-off judges power and the drop, and the drops of
+the block and of the chip's grid add. The block takes 2.0% (12.6 mV) of that
+and leaves 1.0% (6.3 mV) to the chip's grid up to the block's pins. Its own
+drop is measured from its M9 pins with every pin strip held at the supply
+over its full length, so your grid must reach each of the twelve strips of
+each rail along its length, with straps or bumps no further apart than the
+block's strap pitch. A grid that feeds the strips only at their ends adds
+drop inside the block that its own figure does not hold. The README gives the measured drop with its run, in
+section Targets and results. It is an estimate, because each weight macro
+is counted at the stated 4 mW and the frame buffer at 2 mW.
 
 Keep-out for the process-monitor site
 =====================================
@@ -232,7 +236,7 @@ thermal-sensor site, centred at 40% of the block's width and 55% of its
 height, and a corridor from the square to the north edge through which the
 site's signals and supply leave. The block has no cells and no rails in the
 square, and its own wires cross it only on M5 to M7, outside the corridor,
-and its straps on M8 and M9.
+and its straps on M9.
 
 .. list-table:: Openings for the site, in block coordinates
    :header-rows: 1
@@ -258,7 +262,7 @@ them over. The corridor holds 78 M7 tracks. You must not route anything
 else through the block: outside these openings every layer up to M9 is the
 block's, and in the openings only the site's nets may run. The block's north
 pins are on M5 and do not meet the corridor, and the nearest M9 strap pairs
-lie at x 127.6 to 132.8 um and x 154.4 to 159.6 um, clear of it.
+lie at x 124.0 to 129.2 um and x 150.8 to 156.0 um, clear of it.
 
 The LEF holds exactly these openings. The abstract takes them from the
 layout's own routing obstructions, and its script stops if the square has no
@@ -313,10 +317,12 @@ and database.
 The setup and hold arcs of the Liberty views already hold the block's 5%
 OCV. Their clock-to-output arcs are nominal, so you time them with the 5%
 derates of your own level, as you do any cell. ``make parent-trial`` reads
-the views as a stand-in parent would. In run parent-trial-2 the port slacks
-through the slow Liberty view came within 6.6 ps of the block's own timing
-in the layout tool, and within 10.1 ps of the same session in the sign-off
-command's timer, the view being the more pessimistic.
+the views as a stand-in parent would. In run parent-trial-2, on the layout of
+run route-5, the port slacks through the slow Liberty view came within 6.6 ps
+of the block's own timing in the layout tool, and within 10.1 ps of the same
+session in the sign-off command's timer, the view being the more pessimistic
+there. Against the layout tool, the hold slack of an input came out up to
+5.8 ps larger through the view (``ahb_haddr[15]``).
 
 Plain constraints
 -----------------
@@ -326,8 +332,9 @@ at the block's registers. They take that arrival from ``at_mean_arrival``,
 a procedure of the sign-off command, which names the register nearest the
 mean as the reference pin of every port delay. Your tools don't have it, so
 the handed-off files give each delay as a plain number against the clock at
-the block's own clock port. The arrival differs between corners, so each file serves one mode
-at one corner, and you read the file of the corner that you time.
+the block's own clock port. The arrival differs between corners, so each
+file serves one mode at one corner, and you read the file of the corner that
+you time.
 
 The numbers are measured in a session of OpenROAD, the timer of the sign-off
 command, on the routed DEF with the handed-off SPEF and the corner's
@@ -415,8 +422,9 @@ The reset windows above are measured figures, not bounds.
 Open items
 ==========
 
-- Only a stand-in parent has read the views (run parent-trial). It had no
-  power grid and did not time shift mode, for which there is no Liberty view.
+- Only a stand-in parent has read the views (runs parent-trial-1 and
+  parent-trial-2). It had no power grid and did not time shift mode, for
+  which there is no Liberty view.
 - The share of the chip's 3% IR-drop budget that this block takes (2.0%) is
   the block's proposal, and the chip's grid has not been checked against it.
 - The site's supply needs wide wires in the corridor, and its current was not

@@ -180,31 +180,38 @@ block's registers on that port, and the block has the rest of the period.
      - in
      - 1
      - none
-     - shift only
+     - constant
      - Scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
      - none
-     - shift only
+     - constant
      - Test mode, 0 in functional mode, holds the core reset register clear
    * - ``scan_in``
      - in
      - 8
-     - none
-     - shift only
+     - ``clk``, ``hclk``
+     - 40%
      - Chain inputs, chains 0 to 6 on ``clk``, chain 7 on ``hclk``
    * - ``scan_out``
      - out
      - 8
-     - none
-     - shift only
+     - ``clk``, ``hclk``
+     - 40%
      - Chain outputs, tied to 0 in the RTL and connected in layout
+
+The budgets in the table are those of functional mode, and the scan ports
+get 40% of their chain's clock period. ``scan_en`` and ``test_mode`` are
+held constant in each mode and have no budget. In shift mode every port with
+a budget gets 4 ns, 40% of the 10 ns period, and the bound on ``rst_n`` is one
+10 ns period.
 
 ``rst_n`` is an asynchronous input. Its delay from the port to the reset
 synchronizer is bounded to one ``clk`` period, and it must be low for at least
 3 ``clk`` edges. ``ahb_hburst`` and ``ahb_hprot`` are not read, because an
-AHB-Lite slave may ignore burst and protection.
+AHB-Lite slave may ignore burst and protection. Bit 0 of ``ahb_htrans`` is not
+read either, because bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY.
 
 Encoder stream
 ==============

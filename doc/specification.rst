@@ -160,10 +160,17 @@ the RTL relies on nothing else.
 - On each rising edge with ``ce_in`` = 1, ``rd_out`` takes the old word at
   the address, also on a write.
 - After an edge with ``ce_in`` = 0, ``rd_out`` is unknown.
-- An unknown ``we_in`` or address while ``ce_in`` = 1 corrupts the array.
+- An unknown ``ce_in`` corrupts the array, and so does an unknown ``we_in``
+  or address while ``ce_in`` = 1.
 
 ``rd_out`` is therefore valid only in the cycle right after an enabled access.
 The macro clock pins get the ungated ``clk``.
+
+The rows of a pass are read in rising order, a replayed read follows a stall
+cycle with the enable low, and host row accesses come a handshake apart. A
+weight macro enabled for the same row in two cycles in a row has therefore
+been enabled without an access, and in testbench runs its model reports an
+error.
 
 Decoding
 ========
@@ -335,14 +342,15 @@ for a frame that is not yet complete.
 
 .. code-block:: text
 
-   stall_next = run & (fifo_almost_full_q | (wait_frame_q & ~frame_ready_q))
+   stall_wanted = run & (fifo_almost_full_q | (wait_frame_q & ~frame_ready_q))
+   stall_next   = stall_wanted | stall_hold_q
 
 ``run`` is set while ``seq_ctrl`` is inside an utterance. It is clear while the
 engine is idle, while it computes the start state and while it waits for an
 utterance to start. A stop or a host access is therefore not blocked by a
 stall. ``fifo_almost_full_q`` is set when the FIFO holds 3 or more words. All
-inputs are registered. ``stall_gen`` stretches each stall to at least two
-cycles.
+inputs are registered. ``stall_hold_q`` is set in the first cycle of a stall
+and stretches each stall to at least two cycles.
 
 ``stall_q`` and one copy for each region (lane groups 0 to 3, gather, operand,
 cell units, control) are loaded from the same ``stall_next``. No copy is
@@ -409,10 +417,12 @@ Clocks, resets and crossings
      - 10 ns
      - ``ahb_slave``
 
-The two clocks are asynchronous. Timing is met at the SS corner (0.63 V,
+The two clocks are asynchronous. Timing must be met at the SS corner (0.63 V,
 100 C) with 5% OCV, and hold also at the FF corner. The setup uncertainty is
 3% of each period in functional mode (27.3 ps and 75 ps) and 300 ps in shift
-mode, and the hold uncertainty is 8 ps.
+mode, and the hold uncertainty is 8 ps. The SRAM macros have a typical timing
+view only, so the constraints derate their own delays by 10% each way
+rather than 5%.
 
 Every crossing between ``ahb_slave`` and ``host_port`` is a four-phase
 request and acknowledge handshake, with each control bit entering a two-flop
@@ -460,6 +470,22 @@ interface*, section Resets.
 
 The constraints bound each crossing with a maximum delay and exclude it from
 hold checks, with the reason written beside them.
+
+Clock tree
+----------
+
+``clk`` reaches the registers directly and through the eight region clock
+gates, one for each stall copy. The nine SRAM clock pins are taken off
+``clk`` before the tree is built, because the tree builder would otherwise
+give them a tree of their own, clocked well apart from the registers around
+them. After the tree is built, each macro clock pin is fed by a chain of
+buffers of its own from an ungated tree net of true polarity that drives no
+clock gate. The buffers stand at most 100 um apart, with the last one beside
+the pin. Of the candidate nets, the one at which the macro is clocked closest
+to 40 ps ahead of the registers is kept. The macros therefore sample early,
+which meets most of the 50 ps of hold at their inputs without delay cells.
+The chains are kept out of the timing repairs so that the lead is not lost.
+The constraints are read again with propagated clocks once the tree exists.
 
 Core reset
 ----------
@@ -642,9 +668,10 @@ The die is a rectangle 1.6 times as wide as it is high, sized for 54%
 utilization of cells and macros over the core area at the floorplan, before
 scan flops, buffers and the clock tree. The outline was derived once from the
 synthesized area at RTL freeze and is now fixed in the layout settings as the
-die and core boxes, so later changes in synthesis do not move it. Placement
-adds scan flops, taps and repair buffers, and the placed utilization (57.3%
-in run place-7) is reported rather than held to 54%.
+die and core boxes, so later changes in synthesis do not move it. The scan
+flops, taps and repair buffers added after the floorplan raise the figure,
+and the placed utilization (57.3% in run place-7) is reported rather than
+held to 54%.
 
 .. list-table:: Frozen outline
    :header-rows: 1
@@ -694,13 +721,13 @@ tap cells from the standard tap insertion, its nearest tap is then over 30 um
 away, and its rails are cut off from the grid. Taps in the channels are
 placed by script, and each channel has a VDD and VSS strap pair.
 
-Each macro input needs about 50 ps of hold at each corner. The registers that
-drive the macro pins are set back from them, and room is kept for hold
-buffers.
+Each macro input needs about 50 ps of hold at each corner. The macro clocks
+lead the registers (see Clock tree), and the placement density of 0.62 leaves
+room for the hold buffers that repair the rest.
 
-The frame buffer stands near the west edge in MY, with its pins facing east.
-It is placed away from the middle of the encoder pins, which leaves room for
-the skid and input registers next to the pins.
+The frame buffer stands in the south-west corner of the core in MY, with its
+pins facing east. It is placed away from the middle of the encoder pins, which
+leaves room for the skid and input registers next to the pins.
 
 Keep-out
 --------
@@ -724,49 +751,60 @@ of M9 straps, whose via stacks reach every layer. Its 78 M7 tracks cross the
 block's horizontal wiring on M6 and below, and the block's north pins, which
 are on M5, do not meet it.
 
-The lane array is a column between the frame buffer and the macro wall, with
-lane k in a horizontal slice, the weights entering from the east and the
-operand from the west. The keep-out falls inside this column. The lanes
-split around it, and the gather, operand and stall nets route around it or on
-M5 to M7. ``requant``, ``lstm_cell`` and ``logit_unit`` sit west of the array,
-and ``sym_egress`` and ``ahb_slave`` at the north edge.
+The flow fences no unit, so timing-driven placement decides where each unit
+lies between the frame buffer and the macro wall. The keep-out lies in that
+area. The gather, operand and stall nets that cross it run above M4, on M5
+and M6 clear of the corridor where it crosses the square and on M7 clear of
+the whole corridor, and the others route around it.
 
 Pins
 ----
 
 .. list-table:: Pin placement
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 14 52 17 17
 
    * - Edge
      - Ports
      - Count
+     - Layer
    * - West
      - ``enc_*``
      - 260
+     - M4
    * - North
      - ``sym_*``, ``ahb_*``, ``hclk``, ``hresetn``
      - 135
+     - M5
    * - South
      - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
      - 20
+     - M5
    * - East
      - none (macro wall)
      - 0
+     -
 
 Power grid
 ----------
 
-Signal routing uses M1 to M7. The power grid uses straps on M8 and M9 that
-reach the M1 and M2 rails through via stacks, and the supply pins are on M9.
+Signals are routed on M2 to M7. The core grid has rails on M1 and M2 along
+the rows and VDD and VSS straps on M9, 1.6 um wide and 2.0 um apart, joined
+to the rails by via stacks. The M9 pitch is a third of the 80.5 um pitch of
+the macro channels, 26.8 um, so that one strap pair lies over each channel,
+and the core holds twelve pairs. Over the macros, M5 straps take the macros'
+M4 supply pins up to M8 straps, which join the M9 straps. The supply pins are
+the twelve M9 straps of each rail.
+
 The static IR drop must stay within 3% of 0.63 V, which is 18.9 mV on each
-rail. The block is signed off flat against this figure. In the chip its drop
-adds to that of the chip's grid, so it counts against the chip's own 3%
-budget (see *Ascoli-RNNT integration notes*, section Power). The load counts
-each weight macro at 4 mW and the frame buffer at 2 mW, 34 mW or 54 mA
-together, plus the logic's power from the workload's activity. The strap
-pitch is derived from this budget in the power grid script, and sign-off
-measures the drop. Figures that rest on the abstract SRAM
+rail, at the SS corner, where sign-off judges power and the drop. The block
+is signed off flat against this figure. In the chip its drop adds to that of
+the chip's grid, so it counts against the chip's own 3% budget (see
+*Ascoli-RNNT integration notes*, section Power). The load counts each weight
+macro at 4 mW and the frame buffer at 2 mW, 34 mW or 54 mA together, plus the
+logic's power from the workload's activity. The strap pitch follows from the
+channels rather than from this budget, and sign-off measures the drop with
+every M9 pin strap held at the supply. Figures that rest on the abstract SRAM
 models are estimates.
 
 LVT is the base threshold voltage. SLVT cells must stay at or below 28% of the

@@ -17,7 +17,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan held off
-# Scan shift is timed in its own mode, so the scan enable and the reset bypass stay low here.
+# Scan shift is timed in its own mode, so the scan enable and the test mode stay low here.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Hold the design in shift
-# scan_en selects the scan inputs and opens every clock gate, and test_mode hands the core reset to rst_n.
+# scan_en selects the scan inputs and opens every clock gate, and test_mode holds the core reset register clear.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -70,7 +70,7 @@ set_output_delay {*}$fabric -max $port_budget $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Core reset
-# In shift, test_mode passes rst_n straight to the core reset register, which takes it asynchronously to clk.
+# rst_n enters the first stage of the reset synchronizer, asynchronously to clk.
 # The path is bounded to one shift period and has no hold check, as in functional mode.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -218,15 +218,18 @@ to M7.
 
 The specification allows 3% of static IR drop on each rail at the slow
 corner (0.63 V), where sign-off judges power and the drop, and the drops of
-the block and of the chip's grid add. The block takes 2.0% (12.6 mV) of that
-and leaves 1.0% (6.3 mV) to the chip's grid up to the block's pins. Its own
-drop is measured from its M9 pins with every pin strip held at the supply
-over its full length, so your grid must reach each of the twelve strips of
-each rail along its length, with straps or bumps no further apart than the
-block's strap pitch. A grid that feeds the strips only at their ends adds
-drop inside the block that its own figure does not hold. The README gives the measured drop with its run, in
-section Targets and results. It is an estimate, because each weight macro
-is counted at the stated 4 mW and the frame buffer at 2 mW.
+the block and of the chip's grid add. The block's own drop in run signoff-5
+is 2.4% (15.0 mV on VSS, 13.1 mV on VDD), so the block takes 2.4% of the
+budget and leaves 0.6% (3.9 mV) to the chip's grid up to the block's pins.
+The worst drop lies at the dead end of the rails that the keep-out cuts,
+just west of its top corner (x = 119 um, y = 126 um), where a clock buffer
+sits 17 um (VDD) and 20 um (VSS) from the nearest via stacks. The drop is measured from the M9
+pins with every pin strip held at the supply over its full length, so your
+grid must reach each of the twelve strips of each rail along its length,
+with straps or bumps no further apart than the block's strap pitch. A grid
+that feeds the strips only at their ends adds drop inside the block that its
+own figure does not hold. The figure is an estimate, because each weight
+macro is counted at the stated 4 mW and the frame buffer at 2 mW.
 
 Keep-out for the process-monitor site
 =====================================
@@ -425,8 +428,10 @@ Open items
 - Only a stand-in parent has read the views (runs parent-trial-1 and
   parent-trial-2). It had no power grid and did not time shift mode, for
   which there is no Liberty view.
-- The share of the chip's 3% IR-drop budget that this block takes (2.0%) is
-  the block's proposal, and the chip's grid has not been checked against it.
+- The block takes 2.4% of the chip's 3% IR-drop budget, which leaves 0.6% to
+  the chip's grid. The chip's grid has not been checked against it. A strap
+  or via stack beside the keep-out's west edge would shorten the dead-end
+  rails where the worst drop lies, and was not tried.
 - The site's supply needs wide wires in the corridor, and its current was not
   stated, so the corridor's width was not checked against it.
 - ``ahb_hburst`` and ``ahb_hprot`` are not read, and you can tie them off.

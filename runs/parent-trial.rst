@@ -245,3 +245,58 @@ Not checked
   tried, and the parent's routing was not checked beyond the router's own
   count.
 - How the site's signals and supply leave the square is still open.
+
+Run parent-trial-2: the monitor corridor
+----------------------------------------
+
+Parent-trial-1 showed that no net of the site could leave the square: the
+block surrounded it below M5 and covered it above, and a net from a cell in
+the square to a parent pin stopped global routing (GRT-0116). The block now
+keeps a 5 um corridor free on M7 from the square to the north edge, and M5
+and M6 free where the corridor crosses the square (route-5). The abstract
+opens those boxes too, and the stand-in parent checks every layer against
+the openings that the specification gives, adds an output ``site_out`` on
+its north edge above the corridor, and checks that each site net stays in
+the square and the corridor while it lies inside the block.
+
+Run parent-trial-2 read the views of the signoff-5 build (``make -o
+build/final/ascoli_rnnt.odb parent-trial``, with the sign-off tables of
+signoff-5):
+
+.. code-block:: text
+
+   trial: corridor 139.248 101.580 144.248 207.418 um in the block
+   trial: M5 has 4 obstructions around its opening
+   trial: M7 has 3 obstructions around its opening
+   trial: M8 has 1 obstructions around its opening
+   trial: 0 routing violations
+   trial: 419 of 419 nets routed
+   trial: net site_out routed on M1 M2 M3 M4 M5 M6 M7, inside the block only in the square and the corridor
+   trial: floorplan and routing PASS
+
+The parent's default global router laid ``site_out`` over the block on M3,
+where it has no room, rather than climbing to M7 in the corridor, and
+stopped with GRT-0116 even with M7 left unobstructed over the whole block.
+The trial therefore routes with the CUGR global router, which follows the
+corridor. With the LEF of parent-trial-1 the trial fails on every opening
+above M4 (``M5 obstruction 0 0 331869 207418 overlaps its opening``).
+
+The port figures through the views, against the block timed in the layout
+tool and in the sign-off timer:
+
+.. code-block:: text
+
+   slow  layout tool    setup_slack  within 2 ps 286, 2 to 5 ps 97, over 5 ps 3, largest -6.6 ps (ahb_haddr[15])
+   slow  layout tool    hold_slack   within 2 ps 313, 2 to 5 ps 70, over 5 ps 3, largest +5.8 ps (ahb_haddr[15])
+   slow  sign-off timer setup_slack  within 2 ps 285, 2 to 5 ps 97, over 5 ps 4, largest -10.1 ps (ahb_hwdata[0])
+   slow  sign-off timer hold_slack   within 2 ps 325, 2 to 5 ps 54, over 5 ps 7, largest -9.0 ps (ahb_hwdata[14])
+   fast  sign-off timer setup_slack  within 2 ps 279, 2 to 5 ps 107, over 5 ps 0, largest -4.8 ps (enc_data[250])
+
+Against the sign-off tables of signoff-5 the parent read ``enc_valid``'s setup
+slack 5.4 ps lower (156.6 against 162.0 ps) and ``sym_data[0]``'s 7.9 ps
+higher (197.0 against 189.1 ps). The views rest on the flow's SPEF, and the
+sign-off command extracts its own, as for parent-trial-1.
+
+Not checked in this run: the site's supply through the corridor, whose
+current is not stated, and everything listed for parent-trial-1 above except
+the way out of the square.

@@ -231,6 +231,16 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - not recorded
      - stall-release.rst
+   * - place-8
+     - ``34fccf9``, monitor corridor (``faa64d1``)
+     - detailed placement
+     - +8.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - signoff-5.rst
    * - route-5
      - ``34fccf9``, monitor corridor (``faa64d1``)
      - GDS, flow figures only
@@ -240,4 +250,24 @@ decided. The RTL is frozen at ``34fccf9``.
      - 11 tracks
      - 0 router, deck not run
      - not recorded
-     - the signoff-5 record
+     - signoff-5.rst
+   * - signoff-5
+     - ``af3df4f``, clean checkout, layout of route-5
+     - everything rebuilt, SIGNOFF PASS, figures recorded
+     - +52.1 (sign-off SS)
+     - 0
+     - +9.8 (sign-off FF)
+     - 11 tracks
+     - 0 router, 0 deck
+     - 38,237 (cells 14,337, macros 23,900)
+     - signoff-5.rst
+   * - parent-trial-2
+     - ``af3df4f``, layout of route-5
+     - views read by a stand-in parent, a site net routed through the corridor
+     - within 6.6 ps of the block's own port timing (slow)
+     - not timed
+     - not run
+     - not run
+     - 0 router (parent)
+     - not recorded
+     - parent-trial.rst

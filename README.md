@@ -89,6 +89,8 @@ Open:
   chip's grid. Its worst point lies at the dead end of the rails that the
   keep-out cuts, and a strap beside the keep-out, which would lower it, was
   not tried.
+- The monitor corridor and the frozen outline came after the design review
+  and have had no review of their own.
 - The requirements accept 16 lanes with doubled cycle bounds, but the locked
   goals keep 1,900 and 560 cycles. With 32 lanes built, the goals are right
   for the design.

@@ -12,7 +12,7 @@ specification* and *Ascoli-RNNT interface*.
 Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
 ``core_reset``, ``fabric_reset``, ``row_reset``, ``dry``, ``ahb``, ``reload``,
 ``limit``, ``saturation``, ``stop``). The state of each row names the commit
-or run in which the test was last seen to pass. Run signoff-3 ran every
+or run in which the test was last seen to pass. Run signoff-6, the release run, ran every
 bench run on the RTL and on the synthesized and final netlists.
 
 .. list-table::
@@ -36,7 +36,7 @@ bench run on the RTL and on the synthesized and final netlists.
        last cycle, with encoder writes held off in that cycle. A stall lasts
        at least two cycles.
      - ``stalls`` (seeds 1 and 2), on RTL and netlist
-     - passes on the RTL and on the synthesized and final netlists (signoff-3)
+     - passes on the RTL and on the synthesized and final netlists (signoff-6)
    * - D2
      - During a blank frame the joint operand is built from the frame-buffer
        output while the NPU writes the next frame into the single-port macro.
@@ -117,7 +117,7 @@ bench run on the RTL and on the synthesized and final netlists.
        strap pair over each channel, and a placement blockage on any strip
        under 14 um.
      - ``signoff run --early`` on the placed DEF, ``make check-floorplan``
-     - passes: early run, floorplan check and the grid check (signoff-3)
+     - passes: early run, floorplan check and the grid check (signoff-6)
    * - D10
      - An AHB transfer in the first ``hclk`` cycle after ``hresetn`` rises
        meets a slave still held by an internal synchronizer and gets OKAY
@@ -197,7 +197,7 @@ bench run on the RTL and on the synthesized and final netlists.
      - The macro clocks lead the registers by about 40 ps, which meets most
        of the hold, and placement leaves room for the buffers.
      - FF hold report after the clock tree
-     - passes: hold +8.1 ps at FF over every endpoint, macro inputs included (signoff-3)
+     - passes: hold +9.8 ps at FF over every endpoint, macro inputs included (signoff-6)
    * - D19
      - The predictor output register that the joint operand needs is missing
        from the unit list and the flop count.

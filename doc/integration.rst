@@ -195,7 +195,7 @@ from its inverted output, so a bit is inverted once at every stage, and
      - ``scan_in[7]``, ``scan_out[7]``, south edge
 
 The chain lengths are those that the floorplan check counted on the placed
-layout in run signoff-3. The flop count is fixed by the frozen RTL.
+layout in run signoff-6. The flop count is fixed by the frozen RTL.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both
 clocks at up to 100 MHz. ``scan_en`` opens the clock gates through their

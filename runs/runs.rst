@@ -271,3 +271,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router (parent)
      - not recorded
      - parent-trial.rst
+   * - signoff-6
+     - ``f919dff`` (release 1.0), clean checkout
+     - everything rebuilt, SIGNOFF PASS with the release bars and the record check
+     - +52.1 (sign-off SS)
+     - 0
+     - +9.8 (sign-off FF)
+     - 11 tracks
+     - 0 router, 0 deck
+     - 38,237 (cells 14,337, macros 23,900)
+     - signoff-6.rst

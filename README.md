@@ -19,15 +19,16 @@ corridor to the north edge.
 
 ## Release 1.0
 
-Release 1.0 is the commit at which `make signoff` from a clean checkout, with
-the release bars (run signoff-6), ends SIGNOFF PASS and CI passes. The
-figures below come from run signoff-5, `make signoff` from a clean checkout
-of `af3df4f`, which rebuilt the same layout and whose sign-off run wrote the
-record of figures with `--record` (SIGNOFF PASS, 28 checks passed, six not
-applicable). The project's own checks (scan flush through all eight chains,
-the four-state reset check on the RTL and the final netlist, the floorplan
-check, the keep-out and corridor wiring check and the plain constraints
-check) passed on the same build. signoff/pending is empty. The runs are
+Release 1.0 is commit `f919dff`. `make signoff` from a clean checkout of it
+(run signoff-6) ended **SIGNOFF PASS** with the release bars, nothing open
+and signoff/pending empty, and CI passed on it. Later commits add only the
+run's record and these lines. The figures below come from run signoff-5,
+`make signoff` from a clean checkout of `af3df4f`, which built the same
+layout and wrote the record of figures with `--record`; signoff-6 rebuilt it
+and matched the record in all 17 figures. The project's own checks (scan
+flush through all eight chains, the four-state reset check on the RTL and
+the final netlist, the floorplan check, the keep-out and corridor wiring
+check and the plain constraints check) passed on both builds. The runs are
 listed in runs/, one table of all runs and a record of each. The RTL has
 been frozen since commit `34fccf9`.
 

@@ -21,8 +21,8 @@ corridor to the north edge.
 
 Release 1.0 is commit `f919dff`. `make signoff` from a clean checkout of it
 (run signoff-6) ended **SIGNOFF PASS** with the release bars, nothing open
-and signoff/pending empty, and CI passed on it. Later commits add only the
-run's record and these lines. The figures below come from run signoff-5,
+and signoff/pending empty, and CI passed on it. Later commits change only
+run records and the run names in the documents. The figures below come from run signoff-5,
 `make signoff` from a clean checkout of `af3df4f`, which built the same
 layout and wrote the record of figures with `--record`; signoff-6 rebuilt it
 and matched the record in all 17 figures. The project's own checks (scan

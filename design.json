@@ -8,6 +8,7 @@
     "rtl/sync_2ff.v",
     "rtl/reset_sync.v",
     "rtl/clock_gate.v",
+    "rtl/group_gate.v",
     "rtl/sram_weight.v",
     "rtl/sram_frame.v",
     "rtl/stall_gen.v",

@@ -3,6 +3,7 @@
 module ahb_slave (
   input              hclk,
   input              hresetn,
+  input              scan_en,
 
   input              ahb_hsel,
   input      [16:0]  ahb_haddr,

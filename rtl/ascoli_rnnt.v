@@ -147,6 +147,7 @@ module ascoli_rnnt (
   wire         link_fabric_reset_ack;
 
   ahb_slave u_ahb_slave (
+    .scan_en               (scan_en),
     .hclk                  (hclk),
     .hresetn               (hresetn),
     .ahb_hsel              (ahb_hsel),
@@ -214,6 +215,7 @@ module ascoli_rnnt (
   assign host_idle = eng_idle & ~stall_q;
 
   host_port u_host_port (
+    .scan_en               (scan_en),
     .clk                   (clk),
     .rst                   (rst),
     .link_req              (link_req),
@@ -299,6 +301,8 @@ module ascoli_rnnt (
   wire         word_last;
 
   seq_ctrl u_seq_ctrl (
+    .scan_en       (scan_en),
+    .region_stall  (stall_control_q),
     .clk           (clk_control),
     .rst           (rst),
     .eng_start     (eng_start),
@@ -353,6 +357,7 @@ module ascoli_rnnt (
   wire [255:0] fb_rd_data;
 
   enc_ingress u_enc_ingress (
+    .scan_en       (scan_en),
     .clk           (clk),
     .rst           (rst),
     .rst_next      (rst_next),
@@ -374,6 +379,7 @@ module ascoli_rnnt (
   );
 
   sym_egress u_sym_egress (
+    .scan_en       (scan_en),
     .clk           (clk),
     .rst           (rst),
     .rst_next      (rst_next),
@@ -390,6 +396,7 @@ module ascoli_rnnt (
 
   // Fetch rows and operands
   weight_store u_weight_store (
+    .scan_en       (scan_en),
     .clk           (clk_gather),
     .clk_free      (clk),
     .rst           (rst),
@@ -417,6 +424,8 @@ module ascoli_rnnt (
   wire [7:0]  h_wr_data;
 
   operand_unit u_operand_unit (
+    .scan_en       (scan_en),
+    .region_stall  (stall_operand_q),
     .clk           (clk_operand),
     .rst           (rst),
     .iss_valid     (iss_valid),
@@ -450,6 +459,8 @@ module ascoli_rnnt (
   wire [1023:0] cap_acc;
 
   mac_array u_mac_array (
+    .scan_en      (scan_en),
+    .region_stall (stall_lane_q),
     .clk_group  (clk_lane),
     .rst        (rst),
     .row_data   (row_data),
@@ -467,6 +478,8 @@ module ascoli_rnnt (
 
   // Requantize, update the cell and score
   requant u_requant (
+    .scan_en      (scan_en),
+    .region_stall (stall_cell_q),
     .clk         (clk_cell),
     .rst         (rst),
     .cap_valid   (cap_valid),
@@ -492,6 +505,8 @@ module ascoli_rnnt (
   );
 
   lstm_cell u_lstm_cell (
+    .scan_en      (scan_en),
+    .region_stall (stall_cell_q),
     .clk        (clk_cell),
     .rst        (rst),
     .rq_valid   (rq_valid),
@@ -508,6 +523,8 @@ module ascoli_rnnt (
   );
 
   logit_unit u_logit_unit (
+    .scan_en      (scan_en),
+    .region_stall (stall_cell_q),
     .clk        (clk_cell),
     .rst        (rst),
     .rq_valid   (rq_valid),

@@ -3,6 +3,7 @@
 module enc_ingress (
   input          clk,
   input          rst,
+  input          scan_en,
   input          rst_next,
   input          stall_q,
   input          stall_release,

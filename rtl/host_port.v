@@ -3,6 +3,7 @@
 module host_port (
   input              clk,
   input              rst,
+  input              scan_en,
 
   input              link_req,
   input      [1:0]   link_op,

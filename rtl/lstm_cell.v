@@ -3,6 +3,8 @@
 module lstm_cell (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
+    input  wire        region_stall,
     input  wire        rq_valid,
     input  wire [2:0]  rq_matrix,
     input  wire [6:0]  rq_index,

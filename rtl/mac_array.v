@@ -5,6 +5,8 @@ module mac_array #(
 ) (
     input  wire [LANES/8-1:0]    clk_group,
     input  wire                  rst,
+    input  wire                  scan_en,
+    input  wire [LANES/8-1:0]    region_stall,
     input  wire [LANES*8-1:0]    row_data,
     input  wire [LANES/8*8-1:0]  op_data,
     input  wire                  mac_valid,

@@ -3,6 +3,8 @@
 module operand_unit (
   input             clk,
   input             rst,
+  input             scan_en,
+  input             region_stall,
 
   input             iss_valid,
   input      [1:0]  iss_kind,

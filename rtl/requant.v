@@ -5,6 +5,8 @@ module requant #(
 ) (
     input  wire                 clk,
     input  wire                 rst,
+    input  wire                 scan_en,
+    input  wire                 region_stall,
     input  wire                 cap_valid,
     input  wire [2:0]           cap_matrix,
     input  wire [1:0]           cap_group,

@@ -3,6 +3,8 @@
 module seq_ctrl (
   input             clk,
   input             rst,
+  input             scan_en,
+  input             region_stall,
 
   input             eng_start,
   input             eng_stop,

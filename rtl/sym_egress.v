@@ -3,6 +3,7 @@
 module sym_egress (
   input         clk,
   input         rst,
+  input         scan_en,
   input         rst_next,
   input         stall_q,
   input         push,

@@ -5,6 +5,7 @@ module weight_store (
   input          clk_free,
   input          rst,
   input          stall_q,
+  input          scan_en,
   input          stall_release,
   input          iss_valid,
   input  [2:0]   iss_macro,

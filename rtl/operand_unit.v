@@ -49,36 +49,62 @@ module operand_unit (
   reg  [1023:0] pred_start_q;
 
   // Capture the frame beats
-  // Each beat, row and element has its own enable, so no write goes through
-  // a variable part-select.
+  // Each beat, embedding half and h element has a gate of its own and writes
+  // through a fixed part-select.
   genvar beat;
   generate
     for (beat = 0; beat < 4; beat = beat + 1) begin : frame_beats
-      always @(posedge clk) begin
-        if (frame_capture & (frame_beat == beat))
-          frame_q[256*beat +: 256] <= fb_rd_data;
-      end
+      wire clk_frame;
+
+      group_gate u_gate_frame (
+        .clk         (clk),
+        .enable      (frame_capture & (frame_beat == beat)),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_frame)
+      );
+
+      always @(posedge clk_frame)
+        frame_q[256*beat +: 256] <= fb_rd_data;
     end
   endgenerate
 
   // Capture the embedding rows
-  always @(posedge clk) begin
-    if (emb_capture & ~emb_half)
-      emb_q[255:0] <= row_data;
-  end
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : emb_halves
+      wire clk_emb;
 
-  always @(posedge clk) begin
-    if (emb_capture & emb_half)
-      emb_q[511:256] <= row_data;
-  end
+      group_gate u_gate_emb (
+        .clk         (clk),
+        .enable      (emb_capture & (emb_half == half)),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_emb)
+      );
+
+      always @(posedge clk_emb)
+        emb_q[256*half +: 256] <= row_data;
+    end
+  endgenerate
 
   // Load h_cur
-  always @(posedge clk) begin
+  wire clk_h_cur;
+
+  group_gate u_gate_h_cur (
+    .clk         (clk),
+    .enable      (zero_state | load_start | h_swap),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_h_cur)
+  );
+
+  always @(posedge clk_h_cur) begin
     if (zero_state)
       h_cur_q <= 512'd0;
     else if (load_start)
       h_cur_q <= h_start_q;
-    else if (h_swap)
+    else
       h_cur_q <= h_new_q;
   end
 
@@ -86,10 +112,18 @@ module operand_unit (
   genvar element;
   generate
     for (element = 0; element < 64; element = element + 1) begin : h_new_elements
-      always @(posedge clk) begin
-        if (h_wr_valid & (h_wr_index == element))
-          h_new_q[8*element +: 8] <= h_wr_data;
-      end
+      wire clk_h_new;
+
+      group_gate u_gate_h_new (
+        .clk         (clk),
+        .enable      (h_wr_valid & (h_wr_index == element)),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_h_new)
+      );
+
+      always @(posedge clk_h_new)
+        h_new_q[8*element +: 8] <= h_wr_data;
     end
   endgenerate
 
@@ -101,22 +135,50 @@ module operand_unit (
   genvar q;
   generate
     for (q = 0; q < 32; q = q + 1) begin : pred_quad
-      always @(posedge clk) begin
+      wire clk_pred;
+
+      group_gate u_gate_pred (
+        .clk         (clk),
+        .enable      (load_start | (pred_write & (rq_index[6:2] == q))),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_pred)
+      );
+
+      always @(posedge clk_pred) begin
         if (load_start)
           pred_q[32*q +: 32] <= pred_start_q[32*q +: 32];
-        else if (pred_write & (rq_index[6:2] == q))
+        else
           pred_q[32*q +: 32] <= {rq_data[55:48], rq_data[39:32], rq_data[23:16], rq_data[7:0]};
       end
     end
   endgenerate
 
   // Save the start state
-  always @(posedge clk) begin
-    if (save_start) begin
-      h_start_q    <= h_cur_q;
-      pred_start_q <= pred_q;
-    end
-  end
+  wire clk_h_start;
+  wire clk_pred_start;
+
+  group_gate u_gate_h_start (
+    .clk         (clk),
+    .enable      (save_start),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_h_start)
+  );
+
+  group_gate u_gate_pred_start (
+    .clk         (clk),
+    .enable      (save_start),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_pred_start)
+  );
+
+  always @(posedge clk_h_start)
+    h_start_q <= h_cur_q;
+
+  always @(posedge clk_pred_start)
+    pred_start_q <= pred_q;
 
   // Select the element
   reg       select_valid_q;

@@ -64,24 +64,66 @@ module lstm_cell (
     wire sweep_start = rq_valid & (rq_matrix == MATRIX_O) & (rq_index[4:2] == 3'd0);
     wire sweep_end = sweeping & (element == 5'd31);
 
-    integer u;
-    integer e;
     integer n;
 
     // store pre-activations, four per cycle
-    always @(posedge clk) begin
-        if (rq_valid) begin
-            for (u = 0; u < 4; u = u + 1) begin
-                case (rq_matrix)
-                    MATRIX_I: pre_i[4*rq_index[4:2] + u] <= rq_data[16*u +: 8];
-                    MATRIX_F: pre_f[4*rq_index[4:2] + u] <= rq_data[16*u +: 8];
-                    MATRIX_G: pre_g[4*rq_index[4:2] + u] <= rq_data[16*u +: 8];
-                    MATRIX_O: pre_o[4*rq_index[4:2] + u] <= rq_data[16*u +: 8];
-                    default: ;
-                endcase
+    genvar quad;
+    genvar slot;
+    generate
+        for (quad = 0; quad < 8; quad = quad + 1) begin : pre_quads
+            wire quad_write = rq_valid & (rq_index[4:2] == quad);
+            wire clk_pre_i;
+            wire clk_pre_f;
+            wire clk_pre_g;
+            wire clk_pre_o;
+
+            group_gate u_gate_pre_i (
+                .clk         (clk),
+                .enable      (quad_write & (rq_matrix == MATRIX_I)),
+                .scan_enable (scan_en),
+                .stall       (region_stall),
+                .gated_clk   (clk_pre_i)
+            );
+
+            group_gate u_gate_pre_f (
+                .clk         (clk),
+                .enable      (quad_write & (rq_matrix == MATRIX_F)),
+                .scan_enable (scan_en),
+                .stall       (region_stall),
+                .gated_clk   (clk_pre_f)
+            );
+
+            group_gate u_gate_pre_g (
+                .clk         (clk),
+                .enable      (quad_write & (rq_matrix == MATRIX_G)),
+                .scan_enable (scan_en),
+                .stall       (region_stall),
+                .gated_clk   (clk_pre_g)
+            );
+
+            group_gate u_gate_pre_o (
+                .clk         (clk),
+                .enable      (quad_write & (rq_matrix == MATRIX_O)),
+                .scan_enable (scan_en),
+                .stall       (region_stall),
+                .gated_clk   (clk_pre_o)
+            );
+
+            for (slot = 0; slot < 4; slot = slot + 1) begin : slots
+                always @(posedge clk_pre_i)
+                    pre_i[4*quad + slot] <= rq_data[16*slot +: 8];
+
+                always @(posedge clk_pre_f)
+                    pre_f[4*quad + slot] <= rq_data[16*slot +: 8];
+
+                always @(posedge clk_pre_g)
+                    pre_g[4*quad + slot] <= rq_data[16*slot +: 8];
+
+                always @(posedge clk_pre_o)
+                    pre_o[4*quad + slot] <= rq_data[16*slot +: 8];
             end
         end
-    end
+    endgenerate
 
     // sweep the group once its o values start to arrive
     // Element k is read k + 1 cycles after the first o values, never before its own o value is stored.
@@ -215,22 +257,45 @@ module lstm_cell (
         s5_o <= s4_o;
     end
 
-    always @(posedge clk) begin
-        for (e = 0; e < 64; e = e + 1) begin
-            if (zero_state)
-                cell_state[e] <= 16'd0;
-            else if (load_start)
-                cell_state[e] <= cell_start[e];
-            else if (valid[3] && (index[4] == e[5:0]))
-                cell_state[e] <= cell_next;
-        end
-    end
+    // update c, one gate per element
+    genvar entry;
+    generate
+        for (entry = 0; entry < 64; entry = entry + 1) begin : cell_entries
+            wire clk_cell_state;
 
-    always @(posedge clk) begin
-        if (save_start) begin
-            for (n = 0; n < 64; n = n + 1)
-                cell_start[n] <= cell_state[n];
+            group_gate u_gate_cell_state (
+                .clk         (clk),
+                .enable      (zero_state | load_start | (valid[3] & (index[4] == entry))),
+                .scan_enable (scan_en),
+                .stall       (region_stall),
+                .gated_clk   (clk_cell_state)
+            );
+
+            always @(posedge clk_cell_state) begin
+                if (zero_state)
+                    cell_state[entry] <= 16'd0;
+                else if (load_start)
+                    cell_state[entry] <= cell_start[entry];
+                else
+                    cell_state[entry] <= cell_next;
+            end
         end
+    endgenerate
+
+    // save the start copy of c
+    wire clk_cell_start;
+
+    group_gate u_gate_cell_start (
+        .clk         (clk),
+        .enable      (save_start),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_cell_start)
+    );
+
+    always @(posedge clk_cell_start) begin
+        for (n = 0; n < 64; n = n + 1)
+            cell_start[n] <= cell_state[n];
     end
 
     // stage 6: tanh index, c rounded to Q2.5 and saturated

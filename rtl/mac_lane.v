@@ -12,7 +12,7 @@ module mac_lane (
     reg [7:0]  weight_q;
     reg [7:0]  operand_q;
     reg [15:0] sum_q;
-    reg [15:1] carry_q;
+    reg [14:5] carry_q;
     reg [31:0] acc_q;
 
     // input registers
@@ -59,9 +59,12 @@ module mac_lane (
     // The rows total w*x + 2^15, which fits in 16 bits, so no carry leaves bit 15.
     // Inverting bit 15 takes off the 2^15: sum_q read as signed plus carry_q read
     // as unsigned is then exactly w*x.
+    // Only carry bits 5 to 14 are stored, because the others are always 0. Below
+    // bit 5 the last stage has a single nonzero input. A carry into bit 15 needs
+    // w[7:6] and x[7:6] all set, and then both inverted sign terms of bit 13 are 0.
     always @(posedge clk) begin
         sum_q <= sum_g ^ 16'h8000;
-        carry_q <= carry_g[15:1];
+        carry_q <= carry_g[14:5];
     end
 
     // add the pair to the accumulator, or to zero on the first row of a pass
@@ -69,7 +72,7 @@ module mac_lane (
     wire [31:0] acc_term = acc_q & {32{~first}};
     wire [32:0] add_a = {acc_term[31], acc_term};
     wire [32:0] add_b = {{17{sum_q[15]}}, sum_q};
-    wire [32:0] add_c = {17'd0, carry_q, 1'b0};
+    wire [32:0] add_c = {18'd0, carry_q, 5'd0};
     wire [32:0] merge_sum = add_a ^ add_b ^ add_c;
     wire [32:0] merge_carry = ((add_a & add_b) | (add_a & add_c) | (add_b & add_c)) << 1;
 

@@ -25,7 +25,7 @@ module requant #(
     input  wire [4:0]           cfg_shift_v,
     output reg                  rq_valid,
     output reg  [2:0]           rq_matrix,
-    output reg  [6:0]           rq_index,
+    output wire [6:0]           rq_index,
     output wire [4*16-1:0]      rq_data
 );
 
@@ -118,12 +118,18 @@ module requant #(
     drain_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(cap_valid && (draining || (|stage_valid))));
 
+    // The index is that of the first of four elements, so its low two bits are
+    // always 0 and are not stored.
+    reg [4:0] rq_quad;
+
     always @(posedge clk) begin
         stage_step[0] <= step;
         stage_step[1] <= stage_step[0];
         stage_step[2] <= stage_step[1];
-        rq_index <= {group, stage_step[2], 2'b00};
+        rq_quad <= {group, stage_step[2]};
     end
+
+    assign rq_index = {rq_quad, 2'b00};
 
     // lane select
     wire [31:0] lane_acc [0:LANES-1];

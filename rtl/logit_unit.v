@@ -25,14 +25,23 @@ module logit_unit (
     wire logit_write = rq_valid & (rq_matrix == MATRIX_V);
 
     // store logits, four per cycle
-    // Each group of four decodes its own enable from the drain index, so no
-    // write goes through a variable index.
+    // Each group of four has its own clock gate, opened by a decode of the drain
+    // index, so no write goes through a variable index.
     genvar quad;
     generate
         for (quad = 0; quad < 32; quad = quad + 1) begin : logit_quad
-            always @(posedge clk) begin
-                if (logit_write & (rq_index[6:2] == quad))
-                    logit_q[64*quad +: 64] <= rq_data;
+            wire clk_logit_q;
+
+            group_gate u_gate_logit_q (
+                .clk         (clk),
+                .enable      (logit_write & (rq_index[6:2] == quad)),
+                .scan_enable (scan_en),
+                .stall       (region_stall),
+                .gated_clk   (clk_logit_q)
+            );
+
+            always @(posedge clk_logit_q) begin
+                logit_q[64*quad +: 64] <= rq_data;
             end
         end
     endgenerate
@@ -81,12 +90,19 @@ module logit_unit (
     wire low_wins = low_value > max_value;
     wire high_wins = high_value > max_value;
     wire update = pair_first | (take_high ? high_wins : low_wins);
+    wire clk_argmax;
 
-    always @(posedge clk) begin
-        if (pair_valid && update) begin
-            max_value <= take_high ? high_value : low_value;
-            dec_symbol <= {pair_base, take_high, take_high ? high_offset : low_offset};
-        end
+    group_gate u_gate_argmax (
+        .clk         (clk),
+        .enable      (pair_valid & update),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_argmax)
+    );
+
+    always @(posedge clk_argmax) begin
+        max_value <= take_high ? high_value : low_value;
+        dec_symbol <= {pair_base, take_high, take_high ? high_offset : low_offset};
     end
 
     always @(posedge clk) begin
@@ -176,11 +192,20 @@ module logit_unit (
 
     // sum of 128 terms, at least EXP[0] from the winner itself
     reg [22:0] sum;
+    wire       clk_sum;
 
-    always @(posedge clk) begin
+    group_gate u_gate_sum (
+        .clk         (clk),
+        .enable      (lsm_start | read_valid[2]),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_sum)
+    );
+
+    always @(posedge clk_sum) begin
         if (lsm_start)
             sum <= 23'd0;
-        else if (read_valid[2])
+        else
             sum <= sum + {7'd0, exp_value};
     end
 
@@ -242,10 +267,18 @@ module logit_unit (
 
     // logp = -((p - 15) * ln 2 + LOG[f]) in Q5.10
     wire [15:0] ln_sum = log_power * LN2_Q10 + {6'd0, log_value};
+    wire        clk_lsm_logp;
 
-    always @(posedge clk) begin
-        if (finish[1])
-            lsm_logp <= -ln_sum;
+    group_gate u_gate_lsm_logp (
+        .clk         (clk),
+        .enable      (finish[1]),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_lsm_logp)
+    );
+
+    always @(posedge clk_lsm_logp) begin
+        lsm_logp <= -ln_sum;
     end
 
 endmodule

@@ -100,12 +100,14 @@ module mac_array #(
     generate
         for (k = 0; k < LANES; k = k + 1) begin : lane
             mac_lane u_lane (
-                .clk         (clk_group[k/8]),
-                .weight      (row_data[8*k +: 8]),
-                .operand     (op_data[8*(k/8) +: 8]),
-                .first       (first_b[k/8]),
-                .capture     (capture_c[k/8]),
-                .capture_acc (cap_acc[32*k +: 32])
+                .clk          (clk_group[k/8]),
+                .scan_en      (scan_en),
+                .region_stall (region_stall[k/8]),
+                .weight       (row_data[8*k +: 8]),
+                .operand      (op_data[8*(k/8) +: 8]),
+                .first        (first_b[k/8]),
+                .capture      (capture_c[k/8]),
+                .capture_acc  (cap_acc[32*k +: 32])
             );
         end
     endgenerate

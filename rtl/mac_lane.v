@@ -2,6 +2,8 @@
 
 module mac_lane (
     input  wire        clk,
+    input  wire        scan_en,
+    input  wire        region_stall,
     input  wire [7:0]  weight,
     input  wire [7:0]  operand,
     input  wire        first,
@@ -94,9 +96,18 @@ module mac_lane (
     end
 
     // capture at the end of a pass
-    always @(posedge clk) begin
-        if (capture)
-            capture_acc <= acc_q;
+    wire clk_capture_acc;
+
+    group_gate u_gate_capture_acc (
+        .clk         (clk),
+        .enable      (capture),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_capture_acc)
+    );
+
+    always @(posedge clk_capture_acc) begin
+        capture_acc <= acc_q;
     end
 
 endmodule

@@ -146,13 +146,15 @@ module requant #(
     generate
         for (u = 0; u < 4; u = u + 1) begin : unit
             requant_unit u_unit (
-                .clk        (clk),
-                .load       (cap_valid),
-                .load_scale (select_scale),
-                .load_shift (select_shift),
-                .load_wide  (cap_matrix == MATRIX_V),
-                .acc        (lane_acc[4*step + u]),
-                .result     (rq_data[16*u +: 16])
+                .clk          (clk),
+                .scan_en      (scan_en),
+                .region_stall (region_stall),
+                .load         (cap_valid),
+                .load_scale   (select_scale),
+                .load_shift   (select_shift),
+                .load_wide    (cap_matrix == MATRIX_V),
+                .acc          (lane_acc[4*step + u]),
+                .result       (rq_data[16*u +: 16])
             );
         end
     endgenerate

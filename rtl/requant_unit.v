@@ -2,6 +2,8 @@
 
 module requant_unit (
     input  wire        clk,
+    input  wire        scan_en,
+    input  wire        region_stall,
     input  wire        load,
     input  wire [15:0] load_scale,
     input  wire [4:0]  load_shift,
@@ -30,12 +32,20 @@ module requant_unit (
     wire fits_half = &shifted[47:15] | ~|shifted[47:15];
 
     // own copy of the matrix settings, to keep the fanout of the multiplier inputs low
-    always @(posedge clk) begin
-        if (load) begin
-            scale <= load_scale;
-            shift <= load_shift;
-            wide <= load_wide;
-        end
+    wire clk_settings;
+
+    group_gate u_gate_settings (
+        .clk         (clk),
+        .enable      (load),
+        .scan_enable (scan_en),
+        .stall       (region_stall),
+        .gated_clk   (clk_settings)
+    );
+
+    always @(posedge clk_settings) begin
+        scale <= load_scale;
+        shift <= load_shift;
+        wide <= load_wide;
     end
 
     // selected accumulator

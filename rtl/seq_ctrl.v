@@ -449,10 +449,20 @@ module seq_ctrl (
       emitted_q <= emitted_q + 4'd1;
   end
 
-  always @(posedge clk) begin
+  wire clk_frame_index;
+
+  group_gate u_gate_frame_index (
+    .clk         (clk),
+    .enable      (utterance_go | frame_go),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_frame_index)
+  );
+
+  always @(posedge clk_frame_index) begin
     if (utterance_go)
       frame_index_q <= 9'd0;
-    else if (frame_go)
+    else
       frame_index_q <= frame_index_q + 9'd1;
   end
 
@@ -490,11 +500,19 @@ module seq_ctrl (
       pending_q <= 1'b0;
   end
 
-  always @(posedge clk) begin
-    if (symbol_go) begin
-      word_frame_q  <= frame_index_q;
-      word_symbol_q <= dec_symbol;
-    end
+  wire clk_word_tag;
+
+  group_gate u_gate_word_tag (
+    .clk         (clk),
+    .enable      (symbol_go),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_word_tag)
+  );
+
+  always @(posedge clk_word_tag) begin
+    word_frame_q  <= frame_index_q;
+    word_symbol_q <= dec_symbol;
   end
 
   always @(posedge clk) begin
@@ -504,11 +522,21 @@ module seq_ctrl (
       word_push <= (lsm_valid & pending_q) | finish_go;
   end
 
-  always @(posedge clk) begin
+  wire clk_word_data;
+
+  group_gate u_gate_word_data (
+    .clk         (clk),
+    .enable      (finish_go | lsm_valid),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_word_data)
+  );
+
+  always @(posedge clk_word_data) begin
     if (finish_go) begin
       word_data <= {frame_index_q, 7'd0, 16'd0};
       word_last <= 1'b1;
-    end else if (lsm_valid) begin
+    end else begin
       word_data <= {word_frame_q, word_symbol_q, lsm_logp};
       word_last <= 1'b0;
     end
@@ -532,17 +560,36 @@ module seq_ctrl (
   // Measure the decision intervals
   assign counted = (state_q == S_ISSUE) | (state_q == S_LOAD) | (state_q == S_DECIDE);
 
-  always @(posedge clk) begin
+  wire clk_symbol_interval;
+  wire clk_blank_interval;
+
+  group_gate u_gate_symbol_interval (
+    .clk         (clk),
+    .enable      (symbol_go | blank_go | counted),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_symbol_interval)
+  );
+
+  always @(posedge clk_symbol_interval) begin
     if (symbol_go | blank_go)
       symbol_interval_q <= 16'd1;
-    else if (counted)
+    else
       symbol_interval_q <= symbol_interval_q + 16'd1;
   end
 
-  always @(posedge clk) begin
+  group_gate u_gate_blank_interval (
+    .clk         (clk),
+    .enable      (symbol_go | blank_go | advance_go | frame_go | counted),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_blank_interval)
+  );
+
+  always @(posedge clk_blank_interval) begin
     if (symbol_go | blank_go | advance_go | frame_go)
       blank_interval_q <= 16'd1;
-    else if (counted)
+    else
       blank_interval_q <= blank_interval_q + 16'd1;
   end
 
@@ -553,22 +600,76 @@ module seq_ctrl (
       after_symbol_q <= symbol_go;
   end
 
-  always @(posedge clk) begin
-    if (rst | start_go) begin
-      perf_symbol   <= 16'd0;
-      perf_blank    <= 16'd0;
+  // Gate each counter on its own load condition
+  // Every enable carries the reset and START terms, so that a core reset still
+  // clears the counters.
+  wire clear_counts = rst | start_go;
+  wire symbol_longer = (symbol_go | blank_go) & after_symbol_q & (symbol_interval_q > perf_symbol);
+  wire blank_longer = blank_go & (emitted_q == 4'd0) & (blank_interval_q > perf_blank);
+  wire frame_done = blank_go | (symbol_go & limit_hit);
+  wire clk_perf_symbol;
+  wire clk_perf_blank;
+  wire clk_count_symbols;
+  wire clk_count_frames;
+
+  group_gate u_gate_perf_symbol (
+    .clk         (clk),
+    .enable      (clear_counts | symbol_longer),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_perf_symbol)
+  );
+
+  group_gate u_gate_perf_blank (
+    .clk         (clk),
+    .enable      (clear_counts | blank_longer),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_perf_blank)
+  );
+
+  group_gate u_gate_count_symbols (
+    .clk         (clk),
+    .enable      (clear_counts | symbol_go),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_count_symbols)
+  );
+
+  group_gate u_gate_count_frames (
+    .clk         (clk),
+    .enable      (clear_counts | frame_done),
+    .scan_enable (scan_en),
+    .stall       (region_stall),
+    .gated_clk   (clk_count_frames)
+  );
+
+  always @(posedge clk_perf_symbol) begin
+    if (clear_counts)
+      perf_symbol <= 16'd0;
+    else
+      perf_symbol <= symbol_interval_q;
+  end
+
+  always @(posedge clk_perf_blank) begin
+    if (clear_counts)
+      perf_blank <= 16'd0;
+    else
+      perf_blank <= blank_interval_q;
+  end
+
+  always @(posedge clk_count_symbols) begin
+    if (clear_counts)
       count_symbols <= 16'd0;
-      count_frames  <= 16'd0;
-    end else begin
-      if ((symbol_go | blank_go) & after_symbol_q & (symbol_interval_q > perf_symbol))
-        perf_symbol <= symbol_interval_q;
-      if (blank_go & (emitted_q == 4'd0) & (blank_interval_q > perf_blank))
-        perf_blank <= blank_interval_q;
-      if (symbol_go)
-        count_symbols <= count_symbols + 16'd1;
-      if (blank_go | (symbol_go & limit_hit))
-        count_frames <= count_frames + 16'd1;
-    end
+    else
+      count_symbols <= count_symbols + 16'd1;
+  end
+
+  always @(posedge clk_count_frames) begin
+    if (clear_counts)
+      count_frames <= 16'd0;
+    else
+      count_frames <= count_frames + 16'd1;
   end
 
   // Check the handshakes

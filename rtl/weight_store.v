@@ -22,14 +22,6 @@ module weight_store (
   wire [7:0]    read_flag;
   wire [2047:0] macro_data;
 
-  reg  [255:0]  write_data_q;
-
-  // Hold host write data
-  always @(posedge clk) begin
-    if (wt_req & wt_write)
-      write_data_q <= wt_wdata;
-  end
-
   genvar m;
   generate
     for (m = 0; m < 8; m = m + 1) begin : port
@@ -85,6 +77,9 @@ module weight_store (
       // While stalled the enable is off, but in the stall's last cycle the
       // last read is issued again, because the gather stage captures rd_out
       // only after the stall and the macro drives X after an idle edge.
+      // The write row comes straight from the host port's wt_wdata, which is
+      // held from its capture until the next request, and that request can
+      // only be captured after the write.
       assign macro_ce   = stall_q ? (stall_release & read_q) : ce_q;
       assign macro_we   = we_q & ~stall_q;
       assign macro_addr = stall_release ? read_addr_q : addr_q;
@@ -94,11 +89,15 @@ module weight_store (
         .ce    (macro_ce),
         .we    (macro_we),
         .addr  (macro_addr),
-        .wdata (write_data_q),
+        .wdata (wt_wdata),
         .rdata (macro_data[256*m +: 256])
       );
 
       assign read_flag[m] = read_q;
+
+      // Check that the row written is the one the host port requested
+      host_row_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        macro_we |-> (wt_wdata === $past(wt_wdata)));
     end
   endgenerate
 

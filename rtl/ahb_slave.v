@@ -106,12 +106,20 @@ module ahb_slave (
   // Address phase
   assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
 
-  always @(posedge hclk) begin
-    if (address_phase) begin
-      write_q   <= ahb_hwrite;
-      size_ok_q <= (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
-      addr_q    <= ahb_haddr[16:2];
-    end
+  wire clk_address;
+
+  group_gate u_gate_address (
+    .clk         (hclk),
+    .enable      (address_phase),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_address)
+  );
+
+  always @(posedge clk_address) begin
+    write_q   <= ahb_hwrite;
+    size_ok_q <= (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
+    addr_q    <= ahb_haddr[16:2];
   end
 
   // Address decode
@@ -188,7 +196,6 @@ module ahb_slave (
       state_q       <= S_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;
-      ahb_hrdata    <= 32'd0;
     end else begin
       case (state_q)
         S_IDLE: begin
@@ -203,9 +210,7 @@ module ahb_slave (
           case (result)
             R_OKAY: begin
               ahb_hreadyout <= 1'b1;
-              if (~write_q)
-                ahb_hrdata <= read_value;
-              state_q <= S_IDLE;
+              state_q       <= S_IDLE;
             end
             R_ERROR: begin
               ahb_hresp <= 1'b1;
@@ -240,6 +245,21 @@ module ahb_slave (
     end
   end
 
+  // Register the read data
+  wire clk_hrdata;
+
+  group_gate u_gate_hrdata (
+    .clk         (hclk),
+    .enable      (fabric_reset | ((state_q == S_EVAL) & (result == R_OKAY) & ~write_q)),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_hrdata)
+  );
+
+  always @(posedge clk_hrdata) begin
+    ahb_hrdata <= fabric_reset ? 32'd0 : read_value;
+  end
+
   // Registers
   assign register_write = (state_q == S_EVAL) & (result == R_OKAY) & write_q & ~weight;
 
@@ -260,11 +280,18 @@ module ahb_slave (
   genvar k;
   generate
     for (k = 0; k < 6; k = k + 1) begin : scale
-      always @(posedge hclk) begin
-        if (fabric_reset)
-          scale_q[21 * k +: 21] <= 21'd1;
-        else if (register_write & (index == 6'd4 + k))
-          scale_q[21 * k +: 21] <= ahb_hwdata[20:0];
+      wire clk_scale;
+
+      group_gate u_gate_scale (
+        .clk         (hclk),
+        .enable      (fabric_reset | (register_write & (index == 6'd4 + k))),
+        .scan_enable (scan_en),
+        .stall       (1'b0),
+        .gated_clk   (clk_scale)
+      );
+
+      always @(posedge clk_scale) begin
+        scale_q[21 * k +: 21] <= fabric_reset ? 21'd1 : ahb_hwdata[20:0];
       end
     end
   endgenerate
@@ -275,9 +302,18 @@ module ahb_slave (
   genvar staged;
   generate
     for (staged = 0; staged < 7; staged = staged + 1) begin : staging
-      always @(posedge hclk) begin
-        if ((state_q == S_EVAL) & (result == R_OKAY) & write_q & weight & (word == staged))
-          stage_q[32 * staged +: 32] <= ahb_hwdata;
+      wire clk_stage;
+
+      group_gate u_gate_stage (
+        .clk         (hclk),
+        .enable      ((state_q == S_EVAL) & (result == R_OKAY) & write_q & weight & (word == staged)),
+        .scan_enable (scan_en),
+        .stall       (1'b0),
+        .gated_clk   (clk_stage)
+      );
+
+      always @(posedge clk_stage) begin
+        stage_q[32 * staged +: 32] <= ahb_hwdata;
       end
     end
   endgenerate
@@ -286,19 +322,49 @@ module ahb_slave (
 
   // Request payload
   // The payload has no reset, so that a fabric reset cannot change it while the core still reads it.
-  always @(posedge hclk) begin
-    if (request_start) begin
-      link_macro  <= addr_q[15:13];
-      link_row    <= addr_q[12:5];
-      if (weight & write_q)
-        last_word_q <= ahb_hwdata;
-      if (weight)
-        link_op <= write_q ? OP_WRITE : OP_READ;
-      else
-        link_op <= {1'b1, ahb_hwdata[0]};
-      if (~weight)
-        link_config <= {limit_q, scale_q};
-    end
+  wire clk_request;
+  wire clk_last_word;
+  wire clk_config;
+
+  group_gate u_gate_request (
+    .clk         (hclk),
+    .enable      (request_start),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_request)
+  );
+
+  always @(posedge clk_request) begin
+    link_macro <= addr_q[15:13];
+    link_row   <= addr_q[12:5];
+    if (weight)
+      link_op <= write_q ? OP_WRITE : OP_READ;
+    else
+      link_op <= {1'b1, ahb_hwdata[0]};
+  end
+
+  group_gate u_gate_last_word (
+    .clk         (hclk),
+    .enable      (request_start & weight & write_q),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_last_word)
+  );
+
+  always @(posedge clk_last_word) begin
+    last_word_q <= ahb_hwdata;
+  end
+
+  group_gate u_gate_config (
+    .clk         (hclk),
+    .enable      (request_start & ~weight),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_config)
+  );
+
+  always @(posedge clk_config) begin
+    link_config <= {limit_q, scale_q};
   end
 
   assign request_start   = (state_q == S_EVAL) & (result == R_LAUNCH);
@@ -326,12 +392,20 @@ module ahb_slave (
       buffer_valid_q <= 1'b1;
   end
 
-  always @(posedge hclk) begin
-    if ((state_q == S_CORE) & request_done & ~link_error & (link_op == OP_READ)) begin
-      buffer_q       <= link_rdata;
-      buffer_macro_q <= link_macro;
-      buffer_row_q   <= link_row;
-    end
+  wire clk_buffer;
+
+  group_gate u_gate_buffer (
+    .clk         (hclk),
+    .enable      ((state_q == S_CORE) & request_done & ~link_error & (link_op == OP_READ)),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_buffer)
+  );
+
+  always @(posedge clk_buffer) begin
+    buffer_q       <= link_rdata;
+    buffer_macro_q <= link_macro;
+    buffer_row_q   <= link_row;
   end
 
   // Status channel
@@ -345,12 +419,20 @@ module ahb_slave (
     .pending (status_pending)
   );
 
-  always @(posedge hclk) begin
-    if (status_pending & ~core_reset) begin
-      status_enabled_q <= link_status[0];
-      status_busy_q    <= link_status[1];
-      status_perf_q    <= link_status[65:2];
-    end
+  wire clk_status;
+
+  group_gate u_gate_status (
+    .clk         (hclk),
+    .enable      (status_pending & ~core_reset),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_status)
+  );
+
+  always @(posedge clk_status) begin
+    status_enabled_q <= link_status[0];
+    status_busy_q    <= link_status[1];
+    status_perf_q    <= link_status[65:2];
   end
 
   // Status freshness

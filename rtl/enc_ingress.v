@@ -103,10 +103,24 @@ module enc_ingress (
   // Fill and drain the skid
   assign skid_count_next = skid_count_q + {1'b0, push} - {1'b0, pop};
 
-  always @(posedge clk) begin
-    if (push)
-      skid_q[skid_write_q] <= {enc_last, enc_first, enc_data};
-  end
+  genvar entry;
+  generate
+    for (entry = 0; entry < 2; entry = entry + 1) begin : skid_entry
+      wire clk_skid;
+
+      group_gate u_gate_skid (
+        .clk         (clk),
+        .enable      (push & (skid_write_q == entry)),
+        .scan_enable (scan_en),
+        .stall       (1'b0),
+        .gated_clk   (clk_skid)
+      );
+
+      always @(posedge clk_skid) begin
+        skid_q[entry] <= {enc_last, enc_first, enc_data};
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin

@@ -126,14 +126,22 @@ module host_port (
   assign start_now    = (state_q == R_SETTLE) & request & ~fabric_reset & eng_idle;
 
   // Request payload
-  always @(posedge clk) begin
-    if (capture) begin
-      op_q     <= link_op;
-      wt_write <= link_op == OP_WRITE;
-      wt_macro <= link_macro;
-      wt_row   <= link_row;
-      wt_wdata <= link_wdata;
-    end
+  wire clk_request;
+
+  group_gate u_gate_request (
+    .clk         (clk),
+    .enable      (capture),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_request)
+  );
+
+  always @(posedge clk_request) begin
+    op_q     <= link_op;
+    wt_write <= link_op == OP_WRITE;
+    wt_macro <= link_macro;
+    wt_row   <= link_row;
+    wt_wdata <= link_wdata;
   end
 
   // Request sequence
@@ -203,12 +211,34 @@ module host_port (
   always @(posedge clk) begin
     if (state_q == R_DECIDE)
       link_error <= ~op_q[1] & ~eng_idle;
-    if ((state_q == R_READ) & wt_rvalid)
-      link_rdata <= wt_rdata;
+  end
+
+  wire clk_link_rdata;
+
+  group_gate u_gate_link_rdata (
+    .clk         (clk),
+    .enable      ((state_q == R_READ) & wt_rvalid),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_link_rdata)
+  );
+
+  always @(posedge clk_link_rdata) begin
+    link_rdata <= wt_rdata;
   end
 
   // Configuration copy
-  always @(posedge clk) begin
+  wire clk_config;
+
+  group_gate u_gate_config (
+    .clk         (clk),
+    .enable      (rst | start_now),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_config)
+  );
+
+  always @(posedge clk_config) begin
     if (rst) begin
       cfg_scale_i <= 16'd0;
       cfg_scale_f <= 16'd0;
@@ -223,7 +253,7 @@ module host_port (
       cfg_shift_p <= 5'd0;
       cfg_shift_v <= 5'd0;
       cfg_limit   <= 4'd0;
-    end else if (start_now) begin
+    end else begin
       {cfg_shift_i, cfg_scale_i} <= link_config[20:0];
       {cfg_shift_f, cfg_scale_f} <= link_config[41:21];
       {cfg_shift_g, cfg_scale_g} <= link_config[62:42];
@@ -237,9 +267,18 @@ module host_port (
   // Status snapshots
   assign status_start = status_ready & link_up;
 
-  always @(posedge clk) begin
-    if (status_start)
-      link_status <= {count_frames, count_symbols, perf_blank, perf_symbol, ~eng_idle, eng_enabled};
+  wire clk_status;
+
+  group_gate u_gate_status (
+    .clk         (clk),
+    .enable      (status_start),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_status)
+  );
+
+  always @(posedge clk_status) begin
+    link_status <= {count_frames, count_symbols, perf_blank, perf_symbol, ~eng_idle, eng_enabled};
   end
 
   cdc_send u_status (

@@ -41,14 +41,24 @@ module sym_egress (
   assign head_word   = (head_q == 2'd0) ? store_q[0] : ((head_q == 2'd1) ? store_q[1] : store_q[2]);
 
   // Load the output register
-  // sym_ready comes late from across the die, so it only selects the
-  // output register's next word and moves the ring pointers.
-  always @(posedge clk) begin
+  // sym_ready comes late from across the die, so it only opens the output
+  // register's gate, selects its next word and moves the ring pointers.
+  wire clk_out;
+
+  group_gate u_gate_out (
+    .clk         (clk),
+    .enable      (rst | pop | (push_accept & (count_q == 3'd0))),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_out)
+  );
+
+  always @(posedge clk_out) begin
     if (rst)
       out_q <= 33'd0;
-    else if (pop)
-      out_q <= store_empty ? word : head_word;
-    else if (push_accept & (count_q == 3'd0))
+    else if (pop & ~store_empty)
+      out_q <= head_word;
+    else
       out_q <= word;
   end
 
@@ -56,10 +66,24 @@ module sym_egress (
   // A push into a nonempty FIFO always writes the ring. When the output
   // register takes that word directly, the tail stays and the entry is
   // written again by the next push.
-  always @(posedge clk) begin
-    if (push_accept & (count_q != 3'd0))
-      store_q[tail_q] <= word;
-  end
+  genvar entry;
+  generate
+    for (entry = 0; entry < 3; entry = entry + 1) begin : ring
+      wire clk_store;
+
+      group_gate u_gate_store (
+        .clk         (clk),
+        .enable      (push_accept & (count_q != 3'd0) & (tail_q == entry)),
+        .scan_enable (scan_en),
+        .stall       (stall_q),
+        .gated_clk   (clk_store)
+      );
+
+      always @(posedge clk_store) begin
+        store_q[entry] <= word;
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst) begin

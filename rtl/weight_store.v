@@ -53,11 +53,18 @@ module weight_store (
         end
       end
 
-      always @(posedge clk) begin
-        if (engine_hit)
-          addr_q <= iss_row;
-        else if (host_hit)
-          addr_q <= wt_row;
+      wire clk_addr;
+
+      group_gate u_gate_addr (
+        .clk         (clk),
+        .enable      (engine_hit | host_hit),
+        .scan_enable (scan_en),
+        .stall       (stall_q),
+        .gated_clk   (clk_addr)
+      );
+
+      always @(posedge clk_addr) begin
+        addr_q <= engine_hit ? iss_row : wt_row;
       end
 
       // Remember the read issued at the last edge
@@ -68,9 +75,18 @@ module weight_store (
           read_q <= ce_q & ~we_q;
       end
 
-      always @(posedge clk) begin
-        if (ce_q & ~we_q)
-          read_addr_q <= addr_q;
+      wire clk_read_addr;
+
+      group_gate u_gate_read_addr (
+        .clk         (clk),
+        .enable      (ce_q & ~we_q),
+        .scan_enable (scan_en),
+        .stall       (stall_q),
+        .gated_clk   (clk_read_addr)
+      );
+
+      always @(posedge clk_read_addr) begin
+        read_addr_q <= addr_q;
       end
 
       // Drive the macro pins

@@ -120,27 +120,6 @@ foreach flop $flops {
     dict lappend units $clock [list $x $y $members]
 }
 
-# Order one chain's units by place
-# The units are cut into columns of equal count, walked north in even columns and south in odd ones, so
-# that a chain starts and ends at the south edge, where its pins are.
-proc serpentine {units columns} {
-    set units [lsort -integer -index 0 $units]
-    set per_column [expr {int(ceil([llength $units] / double($columns)))}]
-    set order {}
-    for {set column 0} {$column < $columns} {incr column} {
-        set slice [lrange $units [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
-        if {$column % 2} {
-            set slice [lsort -integer -decreasing -index 1 $slice]
-        } else {
-            set slice [lsort -integer -index 1 $slice]
-        }
-        foreach unit $slice {
-            lappend order {*}[lindex $unit 2]
-        }
-    }
-    return $order
-}
-
 proc stitch {chain flops} {
     set block [ord::get_db_block]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -166,13 +145,123 @@ proc stitch {chain flops} {
     utl::info FLW 934 "chain $chain: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
-# Cut the core clock's units into balanced bands from west to east
-set core_units [lsort -integer -index 0 [dict get $units clk]]
-set per_chain [expr {int(ceil([llength $core_units] / double($core_chains)))}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set band [lrange $core_units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    stitch $chain [serpentine $band 4]
+# Gather the core units by their clock net
+# Each group of registers behind a clock gate of its own gets its own subtree, and the timer counts the
+# derate on each subtree below the point where two registers' clocks part. A scan hop between two groups
+# then needs a hold buffer far more often than one inside a group, so each group's units stay together in
+# a chain and a chain crosses from group to group as seldom as it can.
+set groups [dict create]
+foreach unit [dict get $units clk] {
+    set net [[[lindex [lindex $unit 2] 0] findITerm CLK] getNet]
+    dict lappend groups [$net getName] $unit
 }
 
-# Put every fabric flop on the last chain
-stitch $core_chains [serpentine [dict get $units hclk] 4]
+proc centre {units} {
+    set x 0.0
+    set y 0.0
+    foreach unit $units {
+        set x [expr {$x + [lindex $unit 0]}]
+        set y [expr {$y + [lindex $unit 1]}]
+    }
+    return [list [expr {$x / [llength $units]}] [expr {$y / [llength $units]}]]
+}
+
+# Order a group's units by place, from the south end when walking north and from the north end when walking
+# south, in columns of about 10 um
+proc group_order {units north} {
+    set units [lsort -integer -index 0 $units]
+    set width [expr {([lindex $units end 0] - [lindex $units 0 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set columns [expr {max(1, int(ceil($width / 10.0)))}]
+    set per_column [expr {int(ceil([llength $units] / double($columns)))}]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+        set slice [lrange $units [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+        if {($column % 2 == 0) == $north} {
+            set slice [lsort -integer -index 1 $slice]
+        } else {
+            set slice [lsort -integer -decreasing -index 1 $slice]
+        }
+        foreach unit $slice {
+            lappend order {*}[lindex $unit 2]
+        }
+    }
+    return $order
+}
+
+# Cut the groups into balanced bands from west to east
+# Groups are taken in the order of their centres, and a band ends inside a group where its count is full.
+set ordered_groups {}
+dict for {net members} $groups {
+    lappend ordered_groups [list [lindex [centre $members] 0] $net]
+}
+set core_count [llength [dict get $units clk]]
+set per_chain [expr {int(ceil($core_count / double($core_chains)))}]
+set bands {}
+set band {}
+set band_count 0
+foreach entry [lsort -real -index 0 $ordered_groups] {
+    set members [lsort -integer -index 0 [dict get $groups [lindex $entry 1]]]
+    while {[llength $members] > 0} {
+        set room [expr {$per_chain - $band_count}]
+        set piece [lrange $members 0 [expr {$room - 1}]]
+        set members [lrange $members $room end]
+        lappend band $piece
+        incr band_count [llength $piece]
+        if {$band_count >= $per_chain} {
+            lappend bands $band
+            set band {}
+            set band_count 0
+        }
+    }
+}
+if {$band ne {}} {
+    lappend bands $band
+}
+
+# Walk a band's pieces in four columns
+# The pieces are cut into columns of about equal count by their centres, walked north in even columns and
+# south in odd ones, so that a chain starts and ends at the south edge, where its pins are.
+proc walk_band {band} {
+    set placed {}
+    set count 0
+    foreach piece $band {
+        lappend placed [list {*}[centre $piece] $piece]
+        incr count [llength $piece]
+    }
+    set placed [lsort -real -index 0 $placed]
+    set per_column [expr {$count / 4.0}]
+    set columns [list {} {} {} {}]
+    set taken 0
+    foreach entry $placed {
+        set column [expr {min(3, int(($taken + [llength [lindex $entry 2]] / 2.0) / $per_column))}]
+        lset columns $column [concat [lindex $columns $column] [list $entry]]
+        incr taken [llength [lindex $entry 2]]
+    }
+    set order {}
+    for {set column 0} {$column < 4} {incr column} {
+        set north [expr {$column % 2 == 0}]
+        if {$north} {
+            set walk [lsort -real -index 1 [lindex $columns $column]]
+        } else {
+            set walk [lsort -real -decreasing -index 1 [lindex $columns $column]]
+        }
+        foreach entry $walk {
+            lappend order {*}[group_order [lindex $entry 2] $north]
+        }
+    }
+    return $order
+}
+
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    stitch $chain [walk_band [lindex $bands $chain]]
+    utl::info FLW 935 "chain $chain: [llength [lindex $bands $chain]] clock groups"
+}
+
+# Put every fabric flop on the last chain, by clock group
+set fabric_groups [dict create]
+foreach unit [dict get $units hclk] {
+    set net [[[lindex [lindex $unit 2] 0] findITerm CLK] getNet]
+    dict lappend fabric_groups [$net getName] $unit
+}
+stitch $core_chains [walk_band [dict values $fabric_groups]]
+utl::info FLW 935 "chain $core_chains: [dict size $fabric_groups] clock groups"

@@ -34,3 +34,10 @@ export DETAILED_ROUTE_END_ITERATION = 64
 # Finishing
 export USE_FILL = 0
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
+
+# Static IR drop
+# The final report's own analysis is turned off, and the sign-off run alone measures the drop. The flow has
+# neither the workload's activity nor the macros' stated power, and with its default sources and power it
+# read 21% and 26% where the sign-off reads 2.38% at SS.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -191,6 +191,15 @@ update-views: $(VIEWS_DIR)/MANIFEST
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 	@echo "update views: copied $(words $(COMMITTED_VIEWS)) files from $(VIEWS_DIR) into views/"
 
+# Abstract against release 1.0
+# Release 1.1 replaces 1.0 in a parent, so its pins and openings must be those of the abstract of 1.0.
+ABSTRACT_REFERENCE := views/release-1.0/ascoli_rnnt.lef
+CHECKED_ABSTRACT ?= $(VIEWS_DIR)/ascoli_rnnt.lef
+
+.PHONY: check-abstract
+check-abstract: $(CHECKED_ABSTRACT)
+	tclsh scripts/check_abstract.tcl $(ABSTRACT_REFERENCE) $(CHECKED_ABSTRACT)
+
 # Plain constraints against the project's
 # Each plain file is read in OpenSTA with the handed-off netlist and parasitics, without the sign-off command,
 # and must give every port the slacks and output arrivals of the project's constraints within 2 ps.
@@ -281,5 +290,5 @@ hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
-signoff: final views check-plain-sdc scan-flush reset-xcheck check-floorplan check-keepout
+signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan check-keepout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)

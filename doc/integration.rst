@@ -280,11 +280,29 @@ Hand-off views
 ==============
 
 ``make views`` builds the views into ``build/views`` from the routed layout
-in ``build/final``. Every view says in its header which script made it, from
-which run and commit. You name the run with ``RUN_NAME`` on the make command
-line (``local`` if you don't). GDS has no comments, so ``build/views/MANIFEST``
-holds the run, the commit and the SHA-256 of every view and of the final DEF
-and database.
+in ``build/final``. Every view says in its header that it is generated and by
+which script. The run and the commit that made the views stand only in
+``build/views/MANIFEST``, with the SHA-256 of every view and of the final DEF
+and database, so the views of one layout are the same in every build. You
+name the run with ``RUN_NAME`` on the make command line (``local`` if you
+don't).
+
+The repository keeps the abstract, the three Liberty views, the six plain
+constraint files and the manifest in ``views/``. ``make update-views`` copies
+a fresh build there, and the sign-off compares each committed view with the
+one just built, Liberty figures within 1% or 0.5 ps and the other views token
+for token. The GDS, the SPEF and the netlist are not committed. You get them
+from the release build, and their checksums in ``views/MANIFEST`` identify
+them. ``make views`` rebuilds all three from a checkout of the release. The
+GDS's checksum changes with every run of the final stage, even on the same
+routed layout, because its library and structure records carry the date of
+the run.
+
+``views/release-1.0/ascoli_rnnt.lef`` is the abstract of release 1.0.
+``make check-abstract`` compares the pins (names, direction, use, layers and
+shapes), the outline and the obstruction of each layer in ``build/views``
+with it, so a later release can take the place of 1.0 in your floorplan.
+``make signoff`` runs it.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,26 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Committed views against a fresh build
+# make update-views copies them from build/views. The manifest is left out, because it names the run and
+# the commit and holds the checksum of the GDS, whose library and structure records carry the date of the
+# build.
+[[rebuilt]]
+committed = "views/ascoli_rnnt.lef"
+built = "build/views/ascoli_rnnt.lef"
+
+[[rebuilt]]
+committed = "views/ascoli_rnnt_*.lib"
+built = "build/views/ascoli_rnnt_*.lib"
+
+[[rebuilt]]
+committed = "views/func_*.sdc"
+built = "build/views/func_*.sdc"
+
+[[rebuilt]]
+committed = "views/shift_*.sdc"
+built = "build/views/shift_*.sdc"
+
 # Macros with the project's own models
 [[macro]]
 name = "fakeram7_256x256"

@@ -281,3 +281,33 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 38,237 (cells 14,337, macros 23,900)
      - signoff-6.rst
+   * - views-1
+     - ``1ae27e8``, layout of route-5
+     - hand-off views, copied into views/
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views.rst
+   * - views-2
+     - ``952b63d``, layout of route-5
+     - views rebuilt from scratch, rebuild check and abstract check PASS
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views.rst
+   * - final-1
+     - ``211130b``, routed database of route-5
+     - final report and GDS, without the flow's own IR drop analysis
+     - +46.5 (flow SS)
+     - 0
+     - +9.7 (flow FF)
+     - not run
+     - not run
+     - not recorded
+     - views.rst

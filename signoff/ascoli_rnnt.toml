@@ -108,3 +108,10 @@ reason = "handshake payloads, held by the sender from request to acknowledge and
 module = "mac_lane"
 text = ["if (sum_above)", "else if (sum_below)"]
 reason = "a pass has at most 128 products of at most 2^14, so the accumulator stays within 2^21 and never saturates"
+
+# Faults special to this design
+# A group gate clocked from the free clock with its load condition alone (design review finding A1) must
+# trip the gate wrapper's stall assertion in the stall runs.
+[[fault]]
+patch = "faults/interval_gate_free_clock.patch"
+fails = "bench"

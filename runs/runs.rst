@@ -181,6 +181,16 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - 35,384 (cells 11,851)
      - cells.rst
+   * - inverters-1
+     - ``cb37287`` (function of ``34fccf9``)
+     - synthesis in five variants, 77,068 cells with the register policy change
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 35,348
+     - inverters.rst
    * - place-7
      - ``34fccf9``, outline frozen (``702a650``)
      - detailed placement, DEF identical to place-6

@@ -175,11 +175,14 @@ Recommendation
 --------------
 
 The polarity rule stays, because it costs nothing here and keeps a later
-build from storing a complement that the checks would have to follow. The
-register policy change of the third row is taken into the synthesis script
-(commit ``bc56bac``). The grouped synthesis of ``make cell-report`` has to
-take the same setting, or its netlist no longer matches the main one. With
-that setting it matched the 77,068 cells, cell for cell.
+build from storing a complement that the checks would have to follow.
+
+The register policy change of the third row was then tried on the RTL of
+release 1.1 at commit ``ac79735``, with its load-enable clock gates (same
+script, six threads). There it gave 61,494 cells against 60,641 with the
+script as it stands, 853 more, with the same 19,370 flops, so the saving
+seen on release 1.0's RTL came from the enable multiplexers that the clock
+gates have since removed. The synthesis script keeps its register policy.
 
 The inverters themselves follow from the QN-only flop and the barred
 fractional drives, so no setting of synthesis removes them. The load-enable
@@ -195,5 +198,5 @@ Not run
 
 No layout, gate-level simulation, timing after layout, full sign-off or
 testbench run was made with any variant. The trial rows were not checked for
-equivalence, and the cell report was not rerun on the committed script
-through ``make cell-report``.
+equivalence, and the register policy change was not run through ``make
+cell-report``.

@@ -102,3 +102,119 @@ puts "delayed pins by group:"
 dict for {group count} $endpoint_counts {
     puts [format "  %-9s %6d" $group $count]
 }
+
+# Clock group of a register
+# The group is the clock gate or port that its clock comes from through buffers and inverters.
+proc clock_group {inst} {
+    global group_of_net
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    set group ""
+    while {$net ne "NULL"} {
+        if {[info exists group_of_net($net)]} {
+            set group $group_of_net($net)
+            break
+        }
+        lappend path $net
+        if {[llength [$net getBTerms]] > 0} {
+            set group [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            set group "undriven"
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set group [$driver getName]
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set group [$driver getName]
+            break
+        }
+        set net [$input getNet]
+    }
+    foreach visited $path {
+        set group_of_net($visited) $group
+    }
+    return $group
+}
+
+# The register that drives a pin through buffers and inverters alone, and whether a hold buffer is on the way
+proc driving_register {iterm} {
+    set net [$iterm getNet]
+    set delayed 0
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return {}
+        }
+        if {[string match SDF* [[$driver getMaster] getName]]} {
+            return [list $driver $delayed]
+        }
+        if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+            return {}
+        }
+        if {[is_hold_buffer $driver]} {
+            set delayed 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return {}
+        }
+        set net [$input getNet]
+    }
+    return {}
+}
+
+# Count register-to-register hops by clock group
+# A scan hop runs from QN to SI. A copy is a D pin that a register drives through buffers and inverters
+# alone. Hops between two clock groups see the derate of both subtrees below the point where the clocks
+# part.
+set hops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach pin {SI D} kind {scan copy} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set found [driving_register $iterm]
+        if {$found eq {}} {
+            continue
+        }
+        lassign $found source delayed
+        set where [expr {[clock_group $source] eq [clock_group $inst] ? "inside" : "between"}]
+        dict incr hops "$kind $where $delayed"
+    }
+}
+puts "register-to-register hops by clock group (all, with a hold buffer):"
+foreach kind {scan copy} {
+    foreach where {inside between} {
+        set all 0
+        set delayed 0
+        foreach flag {0 1} {
+            if {[dict exists $hops "$kind $where $flag"]} {
+                incr all [dict get $hops "$kind $where $flag"]
+                if {$flag} {
+                    incr delayed [dict get $hops "$kind $where $flag"]
+                }
+            }
+        }
+        puts [format "  %-5s %-8s group %6d %6d" $kind $where $all $delayed]
+    }
+}

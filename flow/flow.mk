@@ -17,7 +17,7 @@ EXPORT_DEF = ODB=$(1) DEF=$(2) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/wr
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/parasitics.tcl flow/floorplan.tcl \
 	flow/taps.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl
-PLACE_INPUTS := $(FLOORPLAN_DIR)/ascoli_rnnt.odb flow/config.mk flow/parasitics.tcl flow/pins.tcl \
+PLACE_INPUTS := $(FLOORPLAN_DIR)/ascoli_rnnt.odb flow/config.mk flow/parasitics.tcl flow/pins.tcl views/release-1.0/ascoli_rnnt.lef \
 	flow/scan_stitch.tcl flow/scan_enable.tcl flow/report_place.tcl
 
 # Keep a checksum of each stage's inputs

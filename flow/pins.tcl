@@ -37,15 +37,11 @@ proc macro_box {master_name} {
     return $box
 }
 
-# Keep pins off the macros
-# North and south pins end short of the weight wall, and south pins start east of the frame buffer.
+# Keep the west pins off the frame buffer
 set margin 5.0
 set die_top [expr {[$die yMax] / double($dbu)}]
 lassign [macro_box fakeram7_64x256] frame_left frame_bottom frame_right frame_top
-lassign [macro_box fakeram7_256x256] wall_left
 set west_from [expr {$frame_top + $margin}]
-set north_to [format %.2f [expr {$wall_left - $margin}]]
-set south_from [format %.2f [expr {$frame_right + $margin}]]
 
 # Encoder stream across the middle of the west edge
 # The NPU abuts here, so the pins are fixed in bit order at an even pitch, with the handshake in the
@@ -66,8 +62,47 @@ for {set index 0} {$index < [llength $encoder_pins]} {incr index} {
         -force_to_die_boundary
 }
 
-# Symbol stream and AHB-Lite on the north edge
-set_io_pin_constraint -pin_names [ports_matching {sym_* ahb_* hclk hresetn}] -region top:$margin-$north_to
+# North and south pins as released
+# A parent puts a later release where release 1.0 stood, so the symbol stream, the AHB-Lite port, the clocks,
+# the resets and scan keep the places that release 1.0's layout gave them on the north and south edges. They
+# are read from release 1.0's abstract.
+set reference_path $::env(PROJECT_ROOT)/views/release-1.0/ascoli_rnnt.lef
+set reference [open $reference_path]
+set shapes [dict create]
+set pin ""
+while {[gets $reference line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        PIN {
+            set pin [lindex $words 1]
+            set layer ""
+        }
+        LAYER {
+            set layer [lindex $words 1]
+        }
+        RECT {
+            if {$pin ne "" && ![dict exists $shapes $pin]} {
+                dict set shapes $pin [list $layer {*}[lrange $words 1 4]]
+            }
+        }
+        END {
+            if {[lindex $words 1] eq $pin} {
+                set pin ""
+            }
+        }
+    }
+}
+close $reference
 
-# Clock, reset and scan on the south edge
-set_io_pin_constraint -pin_names [ports_matching {clk rst_n scan_* test_mode}] -region bottom:$south_from-$north_to
+set placed 0
+foreach name [ports_matching {sym_* ahb_* hclk hresetn clk rst_n scan_* test_mode}] {
+    if {![dict exists $shapes $name]} {
+        utl::error FLW 941 "$name has no pin in $reference_path"
+    }
+    lassign [dict get $shapes $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -force_to_die_boundary
+    incr placed
+}
+utl::info FLW 942 "placed $placed north and south pins as in $reference_path"

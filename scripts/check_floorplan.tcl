@@ -104,8 +104,13 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set floorplan_utilization [expr {100.0 * $synthesized_area / $core_area}]
-result floorplan_utilization [expr {abs($floorplan_utilization - 54.0) <= 1.0 && $unknown eq {}}] \
-    [format "%.2f%% (%.0f um2 over a core of %.0f um2), target 54 +-1" $floorplan_utilization $synthesized_area $core_area]
+
+# Hold the starting utilization at most to the frozen outline's
+# The outline was fixed at 54% for the netlist at RTL freeze and stays, so a later netlist may start lower
+# but never above 54% + 1.
+result floorplan_utilization [expr {$floorplan_utilization <= 55.0 && $unknown eq {}}] \
+    [format "%.2f%% (%.0f um2 over a core of %.0f um2), at most 55 (54 +-1 at RTL freeze)" \
+    $floorplan_utilization $synthesized_area $core_area]
 
 # Utilization as placed
 set placed_area 0.0

@@ -136,3 +136,31 @@ was dropped, and the macro rule moved into the macro model. In silicon the
 early drop would let the snapshot payload change while the fabric captures
 it. The crossing check looks at the structure of each crossing, not at the
 order of its handshake, so the four-phase rule is left unchecked by any run.
+
+Release 1.1 (run mutants-5)
+---------------------------
+
+Run mutants-5 is ``make bench`` on commit ``5ca41fa``, the RTL of release 1.1
+with its group clock gates. The sign-off command drew a new set of mutants
+from the changed RTL, and the locked testbench caught 28 of 30 and 20 of 20
+in control logic (the bars are 85% and 70%). The run took 5 minutes.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 308 s
+     survivor 6 (all): rtl/cdc_send.v:32: the value after 'req <= 1'b0;' stuck at 0,
+       in the logic of u_host_port.u_status.req
+     survivor 28 (all): rtl/mac_lane.v:58: bit 0 of 'sum_f & carry_e' stuck at 1,
+       in the logic of u_mac_array.lane[8].u_lane.carry_g
+
+Survivor 6 is the status request of the section above, and no rule that the
+testbench may hold can see it.
+
+Survivor 28 is new. Bit 0 of ``sum_f & carry_e`` reaches only bit 1 of
+``carry_g``, and release 1.1 stores bits 5 to 14 of ``carry_g`` alone,
+because bits 0 to 4 and 15 are always 0. The mutated bit therefore reaches no
+register and no output, and no test can catch it. The command could not try
+the survivors for equivalence, since its prover cannot model the design's
+macros (``$mem_v2``), so the mutant counts as a survivor. The testbench is
+locked for release 1.1, so no test was added, and the RTL keeps the unread
+bits of the carry row as written.

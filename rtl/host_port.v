@@ -292,4 +292,10 @@ module host_port (
     .done    ()
   );
 
+  // Check that a core reset clears the configuration copy
+  // Its group gate opens for the reset only because the reset is part of the enable.
+  reset_clears_config: assert property (@(posedge clk) $fell(rst) |->
+    {cfg_scale_i, cfg_scale_f, cfg_scale_g, cfg_scale_o, cfg_scale_p, cfg_scale_v} == 96'd0 &&
+    {cfg_shift_i, cfg_shift_f, cfg_shift_g, cfg_shift_o, cfg_shift_p, cfg_shift_v, cfg_limit} == 34'd0);
+
 endmodule

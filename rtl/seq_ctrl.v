@@ -682,4 +682,9 @@ module seq_ctrl (
     end
   end
 
+  // Check that a core reset clears the performance registers
+  // Their group gates open for the reset only because it is part of each enable.
+  reset_clears_counters: assert property (@(posedge clk) $fell(rst) |->
+    perf_symbol == 16'd0 && perf_blank == 16'd0 && count_symbols == 16'd0 && count_frames == 16'd0);
+
 endmodule

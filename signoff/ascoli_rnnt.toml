@@ -115,3 +115,9 @@ reason = "a pass has at most 128 products of at most 2^14, so the accumulator st
 [[fault]]
 patch = "faults/interval_gate_free_clock.patch"
 fails = "bench"
+
+# Group gates of the configuration copy and the performance registers whose enables lack the core reset
+# (design review finding A4) must trip the reset assertions of host_port and seq_ctrl.
+[[fault]]
+patch = "faults/reset_out_of_gate_enables.patch"
+fails = "bench"

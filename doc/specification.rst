@@ -50,7 +50,8 @@ to the unit that needs it.
    * - ``weight_store``
      - gather region
      - Eight weight macros behind ``sram_weight``, per-macro pin registers,
-       the two-stage gather and the host's row reads and writes
+       the two-stage gather and the host's row reads and writes (the write
+       row comes from ``host_port``)
    * - ``operand_unit``
      - operand region
      - Current frame (1,024 bits), embedding (512 bits), h in two buffers,
@@ -91,9 +92,10 @@ to the unit that needs it.
    * - ``cdc_*``, ``sync_2ff``, ``reset_sync``
      - both
      - Handshakes, two-flop synchronizers, core reset synchronizer
-   * - ``clock_gate``, ``sram_weight``, ``sram_frame``
+   * - ``clock_gate``, ``group_gate``, ``sram_weight``, ``sram_frame``
      - both
-     - Wrappers around the kit's clock gate cell and the SRAM macros
+     - Wrappers around the kit's clock gate cells (region gates and register
+       group gates) and the SRAM macros
    * - ``table_sigmoid``, ``table_tanh``, ``table_exp``, ``table_log``
      - none
      - Constant tables generated from the model by ``model/gen_tables.py``
@@ -397,6 +399,33 @@ over encoder writes, and the two-entry skid absorbs a write that is held off.
 the registered complete flag of the read slot is set, and the stall condition
 is raised from that wait.
 
+Clock gating
+============
+
+Every stored register group of 8 bits or more that loads under an enable is
+clocked through a gate of its own (``group_gate``, an ICGx1) instead of
+holding its value through an enable multiplexer. The groups are the operand
+stores (frame, embedding, h, pred and the start state), the cell's
+pre-activation buffers, cell state and start copy, the logit and
+requantizer captures, the sequencer's word, interval and performance
+registers, the weight port address registers and the fabric's staging,
+request, status and read buffers. There are 328 group gates.
+
+A group gate in a core region takes its clock from the region's gated clock.
+A stall therefore closes it whatever its enable holds, because the frozen
+sequencer can hold a load condition at 1 as firmly as at 0. The groups on the
+ungated clock that a stall freezes (the output FIFO's ring entries) carry
+the stall term in their enables. Groups that the stall must not freeze (the
+encoder skid, the symbol output register, ``host_port`` and ``ahb_slave``)
+keep their own enables. A gate's enable is every condition under which the
+group loads, its synchronous reset included, so that a core or fabric reset
+still clears the configuration and performance registers. The test enable of
+every gate is ``scan_en``.
+
+Each gate wrapper checks in simulation that no edge passes while its
+region's stall copy is set (``group_closed_in_stall``). Groups that the stall
+must not freeze tie that input low.
+
 Clocks, resets and crossings
 ============================
 
@@ -474,8 +503,9 @@ hold checks, with the reason written beside them.
 Clock tree
 ----------
 
-``clk`` reaches the registers directly and through the eight region clock
-gates, one for each stall copy. The nine SRAM clock pins are taken off
+``clk`` reaches the registers directly, through the eight region clock
+gates, one for each stall copy, and through the group gates behind them or on
+the ungated clock. The nine SRAM clock pins are taken off
 ``clk`` before the tree is built, because the tree builder would otherwise
 give them a tree of their own, clocked well apart from the registers around
 them. After the tree is built, each macro clock pin is fed by a chain of
@@ -530,8 +560,12 @@ Test
 ====
 
 The block has full scan in eight chains. Chains 0 to 6 are on ``clk`` and
-chain 7 on ``hclk``. The chains are stitched by location after global
-placement, and ``scan_out`` is tied to 0 in the RTL.
+chain 7 on ``hclk``. The chains are stitched after global placement, and
+``scan_out`` is tied to 0 in the RTL. A chain takes the registers of one
+clock net (one gate's group) together, walked by place, and the groups in the
+order of their centres. A hop between two groups sees the derate of both
+subtrees below the point where their clocks part and needs a hold buffer far
+more often than a hop inside a group.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -555,111 +589,140 @@ Size
 ====
 
 The requirements estimated about 48,000 cells plus the nine SRAM macros. The
-frozen RTL synthesizes to 77,794 standard cells and the nine macros at the
-slow corner with LVT cells (run cells-1, ``make cell-report``). 19,788 of
-the cells are flops, and the standard cells take 11,851 um2. The planned
-size of the block is therefore about 78,000 cells plus nine SRAM macros, and
-the outline below is derived from it. The lane count stays at 32, because 16
-lanes would double every decision interval.
+RTL of release 1.1 synthesizes to 60,632 standard cells and the nine macros at
+the slow corner with LVT cells (run cells-2, ``make cell-report``). 19,370 of
+the cells are flops and 336 are clock gates, and the standard cells take
+9,955 um2. Release 1.0's RTL gave 77,794 cells and 11,851 um2 (run cells-1),
+and the outline below was derived from that size at RTL freeze, so it stays.
+The lane count stays at 32, because 16 lanes would double every decision
+interval.
 
 .. list-table:: Synthesized cells by class
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Class
-     - Cells
-     - Share
+     - Release 1.0
+     - Release 1.1
+     - Share in 1.1
    * - Flops
      - 19,788
-     - 25.4%
+     - 19,370
+     - 31.9%
    * - Inverters on flop outputs
      - 9,310
-     - 12.0%
+     - 7,219
+     - 11.9%
    * - Inverters on flop inputs
      - 3,243
-     - 4.2%
+     - 614
+     - 1.0%
    * - Enable multiplexers (at least)
      - 13,746
-     - 17.7%
+     - 217
+     - 0.4%
    * - Other multiplexers
      - 2,041
-     - 2.6%
+     - 1,934
+     - 3.2%
    * - Adders (full adders and majority gates)
      - 3,964
-     - 5.1%
+     - 3,738
+     - 6.2%
    * - Table logic
      - 1,212
-     - 1.6%
+     - 1,230
+     - 2.0%
    * - Buffers
      - 287
-     - 0.4%
+     - 191
+     - 0.3%
    * - Clock gates
      - 8
-     -
+     - 336
+     - 0.6%
    * - Other logic
      - 24,195
-     - 31.1%
+     - 25,783
+     - 42.5%
 
 .. list-table:: Synthesized cells by unit
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Unit
-     - Cells
-     - Flops
+     - Release 1.0
+     - Release 1.1
+     - Flops in 1.1
    * - ``mac_array``
      - 18,162
-     - 3,583
+     - 17,668
+     - 3,423
    * - ``operand_unit``
      - 16,968
+     - 11,842
      - 5,228
    * - ``lstm_cell``
      - 11,341
+     - 8,364
      - 3,399
    * - ``requant``
      - 8,902
-     - 945
+     - 8,591
+     - 943
    * - ``logit_unit``
      - 8,502
+     - 4,386
      - 2,254
    * - ``weight_store``
      - 4,163
-     - 1,692
+     - 3,644
+     - 1,436
    * - ``ahb_slave``
      - 2,846
+     - 1,878
      - 931
    * - ``enc_ingress``
      - 2,298
+     - 1,245
      - 591
    * - ``host_port``
      - 1,653
+     - 1,212
      - 741
    * - ``seq_ctrl``
      - 1,013
+     - 931
      - 270
    * - ``sym_egress``
      - 473
+     - 325
      - 141
-   * - Clock gates, ``stall_gen``, ``reset_sync``
+   * - Region gates, ``stall_gen``, ``reset_sync``
+     - 25
      - 25
      - 13
    * - Inverters between units
      - 1,457
+     - 530
      - 0
 
-The unit counts add up to 77,803 with the macros, eight in ``weight_store``
+The unit counts add up to 60,641 with the macros, eight in ``weight_store``
 and the frame buffer in ``enc_ingress``.
 
-Most of the difference from the estimate follows from the kit's scan flop,
-which has only an inverted output and no enable, while synthesis keeps every
-register at its written polarity. Inverters restore the polarity at 12,553
-places, and at least 13,746 gates hold the enabled registers. The other
-51,495 cells are near the estimate. Run cells-1 lists the units that are
-larger than their function needs: the enable multiplexers of the wide stored
-registers (at least 8,703 cells, no clock gate), 162 flops that always load 0,
-four requantizer units where two might meet the cycle budget (about 4,400
-cells, an estimate), and the write row held twice (768 cells). Each needs an
-RTL change, and the RTL stays frozen.
+The group gates took out the enable multiplexers and the inverters that fed
+each held value back from the flop's inverted output. Release 1.1 also
+removed 162 flops that always loaded 0 (five carry bits in each lane and the
+two low bits of the requantizer's output index) and the second copy of the
+weight write row in ``weight_store``. The four requantizer units stay, since
+two would lengthen the drain past the sequencer's drain count.
+
+Most of the remaining difference from the estimate follows from the kit's
+scan flop, which has only an inverted output. Synthesis keeps every register
+at its written polarity, and the inverting multiplexer shapes exist only in
+the fractional drives, which synthesis and the layout bar (run inverters-1).
+Inverters restore the polarity at 7,833 places, mostly on register-to-register
+copies and in front of select logic.
 
 Floorplan
 =========

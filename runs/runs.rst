@@ -292,7 +292,7 @@ decided. The RTL is frozen at ``34fccf9``.
      - 38,237 (cells 14,337, macros 23,900)
      - signoff-6.rst
    * - views-1
-     - ``1ae27e8``, layout of route-5
+     - ``02a1ae2``, layout of route-5
      - hand-off views, copied into views/
      - not timed
      - not timed
@@ -302,7 +302,7 @@ decided. The RTL is frozen at ``34fccf9``.
      - not recorded
      - views.rst
    * - views-2
-     - ``952b63d``, layout of route-5
+     - ``9b50ecd``, layout of route-5
      - views rebuilt from scratch, rebuild check and abstract check PASS
      - not timed
      - not timed
@@ -312,7 +312,7 @@ decided. The RTL is frozen at ``34fccf9``.
      - not recorded
      - views.rst
    * - final-1
-     - ``211130b``, routed database of route-5
+     - ``8f333d5``, routed database of route-5
      - final report and GDS, without the flow's own IR drop analysis
      - +46.5 (flow SS)
      - 0

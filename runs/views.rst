@@ -16,9 +16,9 @@ run final-1.
 Runs views-1 and views-2
 ------------------------
 
-Run views-1 built the views at commit ``1ae27e8`` in 6.5 minutes, and
+Run views-1 built the views at commit ``02a1ae2`` in 6.5 minutes, and
 ``make update-views`` copied its eleven files into ``views/`` (commit
-``a5cccc4``):
+``b9af4f5``):
 
 .. code-block:: text
 
@@ -30,7 +30,7 @@ constraint files are equal to release 1.0's views of the same layout, which
 run parent-trial-2 read.
 
 Run views-2 removed ``build/views`` and ``build/views-work``, built the views
-again at commit ``952b63d`` (6 minutes) and ran the rebuild check alone. The
+again at commit ``9b50ecd`` (6 minutes) and ran the rebuild check alone. The
 two manifests differ only in the line that names the run and the commit.
 Every checksum, the GDS's included, is equal, since both builds copied the
 same final files.
@@ -108,7 +108,7 @@ SS. Setting it up as the sign-off does would need the workload's activity
 from the testbench and the macros' stated power, which the layout flow does
 not have, so the analysis is now turned off (``PWR_NETS_VOLTAGES`` and
 ``GND_NETS_VOLTAGES`` set empty in ``flow/config_route.mk``, commit
-``211130b``). Run final-1 ran the final report and the GDS merge again on the
+``8f333d5``). Run final-1 ran the final report and the GDS merge again on the
 routed database of route-5, in a scratch work folder:
 
 .. list-table::
@@ -134,3 +134,37 @@ records.
 Not run: the layout flow before the final stage, the whole sign-off,
 ``make check-plain-sdc`` and ``make parent-trial`` on the new views, whose
 bodies are those of release 1.0's views.
+
+Release 1.1's abstract (runs route-7, route-8 and views-3)
+----------------------------------------------------------
+
+Release 1.1 must drop in where release 1.0 stood, so ``make check-abstract``
+compared the abstract of each 1.1 layout with release 1.0's
+(``views/release-1.0/ascoli_rnnt.lef``).
+
+On route-7 (commit ``5ca41fa``) the check failed. The pin placer had placed
+the north and south pins from the new placement, and 144 of them had moved:
+
+.. code-block:: text
+
+   check abstract: differs: pin sym_valid on M5: 98.880 207.334 98.904 207.418 is missing
+   check abstract: differs: pin sym_valid on M5: 119.040 207.334 119.064 207.418 is new
+   check abstract: differs: pin test_mode on M5: 98.400 0.000 98.424 0.084 is missing
+   check abstract: differs: pin test_mode on M5: 118.368 0.000 118.392 0.084 is new
+   check abstract: FAIL 288 differences between build/views/ascoli_rnnt.lef and views/release-1.0/ascoli_rnnt.lef
+
+The pin script now places the 155 north and south pins where release 1.0's
+abstract has them (commit ``47271b0``), and the west pins keep their
+derived places, which were already equal. On route-8, the layout rebuilt
+with that script, the check passed:
+
+.. code-block:: text
+
+   check abstract: compared 417 pins
+   check abstract: compared the obstructions on 11 layers
+   check abstract: PASS pins and obstructions of build/views/ascoli_rnnt.lef equal those of views/release-1.0/ascoli_rnnt.lef
+
+Run views-3 built every view of route-8 (8 minutes, the manifest names it
+views-2 by a slip of the run name) and copied them into ``views/``. The
+abstract came out equal to release 1.0's in full, not only in its pins and
+openings. The Liberty views and the plain constraints follow the new layout.

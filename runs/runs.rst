@@ -321,3 +321,63 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - not recorded
      - views.rst
+   * - route-6
+     - ``127e9d7`` (release 1.1, part of the group gates)
+     - GDS, flow figures only; 15,466 hold buffers
+     - +19.9 (flow SS)
+     - 0
+     - +5.9 (flow FF)
+     - not recorded
+     - not recorded
+     - not recorded
+     - route-7.rst
+   * - route-7
+     - ``5ca41fa`` (every group gate), chains by clock group
+     - GDS; slack, clocks, electrical and power checks PASS
+     - +54.9 (sign-off SS)
+     - 0
+     - +4.2 (sign-off FF)
+     - 13 tracks
+     - 0 router, deck not run
+     - not recorded
+     - route-7.rst
+   * - cells-2
+     - ``d727c70``
+     - synthesis grouped by unit, cells by unit and class
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 33,488 (cells 9,955)
+     - cells-2.rst
+   * - mutants-5
+     - ``5ca41fa``
+     - testbench, coverage and mutants, 28 of 30 and 20 of 20
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - mutants.rst
+   * - route-8
+     - ``47271b0``, north and south pins as in release 1.0
+     - GDS, abstract check PASS
+     - +36.6 (flow SS)
+     - 0
+     - +7.7 (flow FF)
+     - 10 tracks
+     - 0 router
+     - 36,667 (flow)
+     - views.rst
+   * - views-3
+     - ``47271b0``, layout of route-8
+     - hand-off views, copied into views/
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views.rst

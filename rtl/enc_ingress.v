@@ -23,7 +23,9 @@ module enc_ingress (
 );
 
   // Skid entries
-  reg  [257:0] skid_q [0:1];
+  // Each entry loads on a clock of its own, so the entries share a flat vector
+  // rather than an array, which a reader would take for a memory.
+  reg  [515:0] skid_q;
   reg  [1:0]   skid_count_q;
   reg          skid_write_q;
   reg          skid_read_q;
@@ -63,9 +65,9 @@ module enc_ingress (
 
   assign push       = enc_valid & enc_ready_q;
   assign head_valid = (skid_count_q != 2'd0);
-  assign head_data  = skid_q[skid_select_q][255:0];
-  assign head_first = skid_q[skid_read_q][256];
-  assign head_last  = skid_q[skid_read_q][257];
+  assign head_data  = skid_q[258*skid_select_q +: 256];
+  assign head_first = skid_q[258*skid_read_q + 256];
+  assign head_last  = skid_q[258*skid_read_q + 257];
 
   // Arbitrate the frame buffer port
   // Encoder writes wait in the stall's last cycle, because that cycle
@@ -117,7 +119,7 @@ module enc_ingress (
       );
 
       always @(posedge clk_skid) begin
-        skid_q[entry] <= {enc_last, enc_first, enc_data};
+        skid_q[258*entry +: 258] <= {enc_last, enc_first, enc_data};
       end
     end
   endgenerate

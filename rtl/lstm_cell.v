@@ -24,12 +24,14 @@ module lstm_cell (
     localparam [2:0] MATRIX_O = 3'd3;
 
     // gate pre-activations of the current group, cell state and its start copy
-    reg [7:0]  pre_i [0:31];
-    reg [7:0]  pre_f [0:31];
-    reg [7:0]  pre_g [0:31];
-    reg [7:0]  pre_o [0:31];
-    reg [15:0] cell_state [0:63];
-    reg [15:0] cell_start [0:63];
+    // The words that load on clocks of their own are flat vectors, not arrays, so
+    // that no reader takes them for a memory with several write clocks.
+    reg [255:0]  pre_i;
+    reg [255:0]  pre_f;
+    reg [255:0]  pre_g;
+    reg [255:0]  pre_o;
+    reg [1023:0] cell_state;
+    reg [15:0]   cell_start [0:63];
 
     reg        sweeping;
     reg [4:0]  element;
@@ -111,16 +113,16 @@ module lstm_cell (
 
             for (slot = 0; slot < 4; slot = slot + 1) begin : slots
                 always @(posedge clk_pre_i)
-                    pre_i[4*quad + slot] <= rq_data[16*slot +: 8];
+                    pre_i[8*(4*quad + slot) +: 8] <= rq_data[16*slot +: 8];
 
                 always @(posedge clk_pre_f)
-                    pre_f[4*quad + slot] <= rq_data[16*slot +: 8];
+                    pre_f[8*(4*quad + slot) +: 8] <= rq_data[16*slot +: 8];
 
                 always @(posedge clk_pre_g)
-                    pre_g[4*quad + slot] <= rq_data[16*slot +: 8];
+                    pre_g[8*(4*quad + slot) +: 8] <= rq_data[16*slot +: 8];
 
                 always @(posedge clk_pre_o)
-                    pre_o[4*quad + slot] <= rq_data[16*slot +: 8];
+                    pre_o[8*(4*quad + slot) +: 8] <= rq_data[16*slot +: 8];
             end
         end
     endgenerate
@@ -189,11 +191,11 @@ module lstm_cell (
 
     // stage 1: read the element
     always @(posedge clk) begin
-        s1_i <= pre_i[element];
-        s1_f <= pre_f[element];
-        s1_g <= pre_g[element];
-        s1_o <= pre_o[element];
-        s1_c <= cell_state[{sweep_group, element}];
+        s1_i <= pre_i[8*element +: 8];
+        s1_f <= pre_f[8*element +: 8];
+        s1_g <= pre_g[8*element +: 8];
+        s1_o <= pre_o[8*element +: 8];
+        s1_c <= cell_state[16*{sweep_group, element} +: 16];
     end
 
     // stage 2: activations
@@ -273,11 +275,11 @@ module lstm_cell (
 
             always @(posedge clk_cell_state) begin
                 if (zero_state)
-                    cell_state[entry] <= 16'd0;
+                    cell_state[16*entry +: 16] <= 16'd0;
                 else if (load_start)
-                    cell_state[entry] <= cell_start[entry];
+                    cell_state[16*entry +: 16] <= cell_start[entry];
                 else
-                    cell_state[entry] <= cell_next;
+                    cell_state[16*entry +: 16] <= cell_next;
             end
         end
     endgenerate
@@ -295,7 +297,7 @@ module lstm_cell (
 
     always @(posedge clk_cell_start) begin
         for (n = 0; n < 64; n = n + 1)
-            cell_start[n] <= cell_state[n];
+            cell_start[n] <= cell_state[16*n +: 16];
     end
 
     // stage 6: tanh index, c rounded to Q2.5 and saturated

@@ -17,8 +17,9 @@ module sym_egress (
 );
 
   // Output register and a ring of three behind it
+  // The ring entries load on clocks of their own and share a flat vector.
   reg  [32:0] out_q;
-  reg  [32:0] store_q [0:2];
+  reg  [98:0] store_q;
   reg  [1:0]  head_q;
   reg  [1:0]  tail_q;
   reg  [2:0]  count_q;
@@ -38,7 +39,7 @@ module sym_egress (
   assign bypass      = pop & store_empty;
   assign count_next  = count_q + {2'd0, push_accept} - {2'd0, pop};
   assign word        = {push_last, push_data};
-  assign head_word   = (head_q == 2'd0) ? store_q[0] : ((head_q == 2'd1) ? store_q[1] : store_q[2]);
+  assign head_word   = (head_q == 2'd0) ? store_q[32:0] : ((head_q == 2'd1) ? store_q[65:33] : store_q[98:66]);
 
   // Load the output register
   // sym_ready comes late from across the die, so it only opens the output
@@ -80,7 +81,7 @@ module sym_egress (
       );
 
       always @(posedge clk_store) begin
-        store_q[entry] <= word;
+        store_q[33*entry +: 33] <= word;
       end
     end
   endgenerate

@@ -381,3 +381,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - not recorded
      - views.rst
+   * - signoff-7
+     - ``f762a6d``, layout of route-8
+     - whole sign-off run, SIGNOFF FAIL: rtl (memories in the RTL reader), rebuilt (stale file)
+     - +47.6 (sign-off SS)
+     - 0
+     - +8.9 (sign-off FF)
+     - 13 tracks
+     - 0 router, 0 deck
+     - 36,452 (cells 12,553, macros 23,900)
+     - signoff-7.rst

@@ -156,3 +156,64 @@ straight from ``host_port.wt_wdata`` with the macro's 50 ps of hold.
 
 Not run on these layouts: DRC, LVS, the IR drop, the netlist simulations and
 the formal checks. Those ran in the whole sign-off run of release 1.1.
+
+The release 1.1 layout (run route-9)
+------------------------------------
+
+Run signoff-7 found that the sign-off's RTL reader took five arrays for
+memories (``runs/signoff-7.rst``), and they became flat vectors (commit
+``d12cd46``). The netlist then kept its 60,641 cells but its register names
+changed, so route-9 rebuilt the layout from the floorplan on, with the pins
+of release 1.0 (commit ``47271b0``). It is the layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-3
+     - route-5 (1.0)
+     - route-9 (1.1)
+   * - placed and routed standard cells, without fill and taps
+     - not recorded
+     - 88,802
+     - 71,479
+   * - hold buffers
+     - 4,863
+     - 4,743
+     - 5,686
+   * - of these on scan inputs, register D pins, macro pins
+     - 4,198 on scan inputs
+     - 3,931, 154, 616
+     - 532, 4,645, 436
+   * - clock tree buffers
+     - not recorded
+     - 828
+     - 1,281
+   * - timing repair buffers
+     - not recorded
+     - 5,392
+     - 3,858
+   * - flow setup at SS, hold at FF
+     - not recorded
+     - +46.5 ps, +9.7 ps
+     - +70.7 ps, +9.1 ps
+   * - tree latency (tree builder)
+     - not recorded
+     - 258 ps (sign-off)
+     - 293 to 322 ps
+   * - global route overflow, router DRC
+     - not recorded
+     - 11 tracks, 0
+     - 13 tracks, 0
+
+.. code-block:: text
+
+   register-to-register hops by clock group (all, with a hold buffer):
+     scan  inside   group  19026    361
+     scan  between  group    336    168
+     copy  inside   group   1146      6
+     copy  between  group   9828   3139
+
+The layout holds 17,323 fewer standard cells than route-5, against the
+target of at least 8,000 fewer. Its hold buffers are 943 more than
+route-5's, all on copies between clock groups, as on route-7.

@@ -391,3 +391,23 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 36,452 (cells 12,553, macros 23,900)
      - signoff-7.rst
+   * - route-9
+     - ``d12cd46``, flat vectors for the words on clocks of their own
+     - GDS, the layout of release 1.1
+     - +70.7 (flow SS)
+     - 0
+     - +9.1 (flow FF)
+     - 13 tracks
+     - 0 router
+     - not recorded
+     - route-7.rst
+   * - views-4
+     - ``d12cd46``, layout of route-9
+     - hand-off views, copied into views/, abstract check PASS
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views.rst

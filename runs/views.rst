@@ -168,3 +168,8 @@ Run views-3 built every view of route-8 (8 minutes, the manifest names it
 views-2 by a slip of the run name) and copied them into ``views/``. The
 abstract came out equal to release 1.0's in full, not only in its pins and
 openings. The Liberty views and the plain constraints follow the new layout.
+
+Run views-4 built every view of route-9, the layout of release 1.1, after the
+flat vectors of commit ``d12cd46`` (7 minutes), and ``make update-views``
+copied them into ``views/``. The abstract check passed again, and the
+abstract is again equal to release 1.0's in full.

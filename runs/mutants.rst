@@ -164,3 +164,8 @@ the survivors for equivalence, since its prover cannot model the design's
 macros (``$mem_v2``), so the mutant counts as a survivor. The testbench is
 locked for release 1.1, so no test was added, and the RTL keeps the unread
 bits of the carry row as written.
+
+In run signoff-8, on the RTL with flat vectors in place of the arrays that
+load on several clocks (commit ``d12cd46``), the command drew its mutants
+again. It caught 29 of 30 and 20 of 20, and proved one more equivalent. The
+status request (survivor 6) is the only survivor.

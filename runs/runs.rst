@@ -411,3 +411,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - not recorded
      - views.rst
+   * - signoff-8
+     - ``09acdd6``, layout of route-9
+     - whole sign-off run, SIGNOFF PASS, figures recorded
+     - +75.0 (sign-off SS)
+     - 0
+     - +6.4 (sign-off FF)
+     - 13 tracks
+     - 0 router, 0 deck
+     - 36,281 (cells 12,381, macros 23,900)
+     - signoff-8.rst

@@ -247,3 +247,87 @@ bench run on the RTL and on the synthesized and final netlists.
        disabled until ENABLE is written again.
      - ``fabric_reset``, ``core_reset``
      - passes (f1b64b8)
+
+Release 1.1 review
+==================
+
+The area and power recovery of release 1.1 was reviewed by reading alone,
+given the requirements, the whole plan and release 1.0's documents and RTL.
+The review reported A1 to A6. The fixes are part of *Ascoli-RNNT
+specification*, section "Clock gating".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - A1
+     - A FIFO push brings the output FIFO to three words during a gate pass,
+       so the stall starts while the sequencer counts. The frozen state holds
+       the performance counters' load condition at 1, so a group gate enabled
+       by that condition alone advances them on every stall edge, and the
+       frame register reloads from the frame buffer during a stall in its
+       capture window.
+     - serious
+     - Every group gate of a core region takes its clock from the region's
+       gated clock, so a stall closes it whatever its enable holds. The
+       groups on the free clock that a stall freezes carry the stall term in
+       their enables.
+     - The gate wrapper's assertion ``group_closed_in_stall``, in every bench
+       run on the RTL; ``stalls`` (seeds 1 and 2) and ``dry`` on the RTL and
+       on the synthesized and final netlists, with PERF_SYMBOL 1,817 and
+       PERF_BLANK 534 after the stalls; the fault
+       ``faults/interval_gate_free_clock.patch``, which the stall run catches
+     - passes: no assertion failed in any RTL run, the stall runs pass bit-exact on the RTL and both netlists with PERF_SYMBOL 1,817 and PERF_BLANK 534, and the sign-off caught the planted fault (signoff-8)
+   * - A2
+     - Two requantizer units instead of four lengthen the drain by 8 cycles,
+       past the sequencer's drain count of 24, so the start state is saved
+       before the last four predictor elements are written, and every
+       utterance's first frame is scored with a wrong predictor output. Every
+       decision also moves 8 cycles later.
+     - serious
+     - The four requantizer units stay.
+     - ``workload``, ``limit`` and ``stop`` (the cut case) bit-exact; 1,817 and
+       534 cycles
+     - passes: bit-exact, 1,817 and 534 cycles (signoff-8)
+   * - A3
+     - The plan traced the scan hops' hold buffers to clock arrival
+       differences between neighbours and counted on removing them. Release
+       1.0's hold record shows a mean skew of 0.9 ps on those hops and their
+       own slack of 0 to 10 ps, so reordering would remove few buffers.
+     - serious
+     - Hold buffers are not a target. The routed-cell target is derived from
+       the synthesized saving (at least 8,000 fewer routed cells).
+     - ``make hold-report`` on the release 1.1 layout beside route-3's, and
+       the routed cells in the run record
+     - done: 5,686 hold buffers on the 1.1 layout against route-5's 4,743 and route-3's 4,863; the rise lies on copies between clock groups (route-7, route-9)
+   * - A4
+     - A group gate whose enable lacks the group's synchronous reset leaves
+       the configuration and performance registers uncleared by a core
+       reset.
+     - minor
+     - Each gate's enable carries the group's reset terms, and the next value
+       keeps the reset first.
+     - ``core_reset``, ``fabric_reset``
+     - passes: the reset assertions of ``host_port`` and ``seq_ctrl`` hold in every RTL run, and the sign-off caught the planted fault that leaves the reset out of the enables (signoff-8)
+   * - A5
+     - A 16-bit threshold leaves the cell's new h elements and gate buffers on
+       enable multiplexers.
+     - minor
+     - The threshold is 8 bits.
+     - run cells-2 (enable multiplexers by register)
+     - done: 217 enable multiplexers left, none on a group of 8 bits or more (cells-2)
+   * - A6
+     - With the testbench locked, a check of the change cannot go into the
+       bench.
+     - minor
+     - A check of the change is an assertion in the gate wrapper or a run of
+       its own.
+     - ``group_closed_in_stall``; the sign-off fault above; the abstract
+       comparison (``make check-abstract``)
+     - done (signoff-8)

@@ -166,14 +166,17 @@ BUFx4_ASAP7_75t_L and that every output drives 5 fF. The encoder pins are
 spread evenly over the middle of the west edge in bit order from the bottom,
 ``enc_data[0]`` to ``enc_data[127]``, then ``enc_valid``, ``enc_ready``,
 ``enc_first``, ``enc_last`` and ``enc_data[128]`` to ``enc_data[255]``, so
-that the NPU can abut in the same order. The north and south pins are placed
-by the layout flow within their edges, and their positions come with the LEF.
+that the NPU can abut in the same order. The north and south pins stand
+where release 1.0's layout placed them, and their positions come with the
+LEF. Release 1.1 has the same pins and openings as release 1.0, so it takes
+1.0's place in your floorplan unchanged.
 
 Test and scan
 =============
 
 The block has full scan. Every flop is a scan flop, and the chains are
-stitched by location after placement. Each stage drives the next scan input
+stitched after placement, the registers of each clock gate together and by
+location within them. Each stage drives the next scan input
 from its inverted output, so a bit is inverted once at every stage, and
 ``make scan-flush`` prints the resulting polarity of each chain's output.
 
@@ -187,7 +190,7 @@ from its inverted output, so a bit is inverted once at every stage, and
      - Ports
    * - 0 to 6
      - ``clk``
-     - 2,692 to 2,695
+     - 2,630 to 2,639
      - ``scan_in[6:0]``, ``scan_out[6:0]``, south edge
    * - 7
      - ``hclk``
@@ -195,7 +198,8 @@ from its inverted output, so a bit is inverted once at every stage, and
      - ``scan_in[7]``, ``scan_out[7]``, south edge
 
 The chain lengths are those that the floorplan check counted on the placed
-layout in run signoff-6. The flop count is fixed by the frozen RTL.
+layout of release 1.1 in run signoff-8, 19,370 flops in all. They depend on
+the placement, and the flop count on the RTL.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both
 clocks at up to 100 MHz. ``scan_en`` opens the clock gates through their
@@ -218,12 +222,12 @@ to M7.
 
 The specification allows 3% of static IR drop on each rail at the slow
 corner (0.63 V), where sign-off judges power and the drop, and the drops of
-the block and of the chip's grid add. The block's own drop in run signoff-5
-is 2.4% (15.0 mV on VSS, 13.1 mV on VDD), so the block takes 2.4% of the
-budget and leaves 0.6% (3.9 mV) to the chip's grid up to the block's pins.
-The worst drop lies at the dead end of the rails that the keep-out cuts,
-just west of its top corner (x = 119 um, y = 126 um), where a clock buffer
-sits 17 um (VDD) and 20 um (VSS) from the nearest via stacks. The drop is measured from the M9
+the block and of the chip's grid add. The block's own drop in run signoff-8
+(release 1.1) is 2.55% (16.0 mV on VSS, 12.5 mV on VDD), so the block takes
+2.55% of the budget and leaves 0.45% (2.9 mV) to the chip's grid up to the
+block's pins. Release 1.0's drop was 2.4% (run signoff-5). The worst drop
+lies at the dead end of the rails that the keep-out cuts, just west of it
+(x = 119 um, y = 121 um). The drop is measured from the M9
 pins with every pin strip held at the supply over its full length, so your
 grid must reach each of the twelve strips of each rail along its length,
 with straps or bumps no further apart than the block's strap pitch. A grid

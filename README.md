@@ -9,95 +9,145 @@ log-probabilities to the chip's DMA. It is one flat ASAP7 hard macro,
 port, one array of 32 INT8 multiply-accumulate lanes, eight 256x256 weight
 macros and a 64x256 frame buffer.
 
-![Routed layout of release 1.0](doc/images/ascoli_rnnt_final.png)
+![Routed layout of release 1.1](doc/images/ascoli_rnnt_final.png)
 
-The picture is the routed layout of release 1.0 (run route-5, drawn by `make
+The picture is the routed layout of release 1.1 (run route-9, drawn by `make
 final` and scaled by `make layout-picture`). The weight macros form the east
 wall in two rows, the frame buffer sits at the south-west corner, and the
 keep-out for the die's monitor site lies left of the wall's middle, with its
 corridor to the north edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `f919dff`. `make signoff` from a clean checkout of it
-(run signoff-6) ended **SIGNOFF PASS** with the release bars, nothing open
-and signoff/pending empty, and CI passed on it. Later commits change only
-run records and the run names in the documents. The figures below come from run signoff-5,
-`make signoff` from a clean checkout of `af3df4f`, which built the same
-layout and wrote the record of figures with `--record`; signoff-6 rebuilt it
-and matched the record in all 17 figures. The project's own checks (scan
-flush through all eight chains, the four-state reset check on the RTL and
-the final netlist, the floorplan check, the keep-out and corridor wiring
-check and the plain constraints check) passed on both builds. The runs are
-listed in runs/, one table of all runs and a record of each. The RTL has
-been frozen since commit `34fccf9`.
+Release 1.1 takes the excess area and clock power out
+of release 1.0 without changing what the block does or how a parent sees
+it: every stored register group of 8 bits or more that loads under an enable
+is clocked through a gate of its own (328 group gates), 162 flops that
+always loaded 0 and the second copy of the weight write row are gone, and
+the scan chains take each gate's registers together. The function is the same
+cycle for cycle at the ports, and the ports, pins, abstract openings,
+outline, keep-out, corridor, macros, power grid, constraints, modes and
+corners are those of release 1.0.
+
+`make signoff` on these sources (run signoff-8) ended **SIGNOFF PASS** with
+nothing open and both pending lists empty, and wrote the record of figures
+with `--record`. The figures below come from it. The project's own checks
+(scan flush through all eight chains, the four-state reset check on the RTL
+and the final netlist, the floorplan check, the keep-out and corridor wiring
+check, the plain constraints check and the abstract check against release
+1.0) passed on the same build. The release run, `make signoff` with the
+release bars from a clean checkout, follows on this commit.
+
+| figure | release 1.0 (`f919dff`) | release 1.1 target | release 1.1 | run |
+|---|---|---|---|---|
+| synthesized standard cells | 77,794 | at most 68,000 | 60,632 | cells-2, signoff-8 |
+| placed and routed standard cells, without fill and taps | 88,802 (route-5) | at least 8,000 fewer | 71,479 (17,323 fewer) | route-9, signoff-8 |
+| power at SS, same workload | 97.7 mW | at most 88 mW | 77.3 mW | signoff-8 |
+| of it clock | 9.9 mW | | 4.2 mW | signoff-8 |
+| of it sequential | 22.4 mW | | 7.9 mW | signoff-8 |
+| of it combinational | 3.6 mW | | 3.4 mW | signoff-8 |
+| of it macros (stated) | 61.8 mW | | 61.8 mW | signoff-8 |
+| setup slack at SS | +52.1 ps | at least +25 ps | +75.0 ps | signoff-8 |
+| hold slack at FF | +9.8 ps | met | +6.4 ps | signoff-8 |
+| cycles per symbol and per blank frame | 1,817 and 534 | unchanged | 1,817 and 534 | signoff-8, workload |
+| die area | 68,836 um2 | 68,830 to 68,840 um2 | 68,836 um2 | signoff-8 |
+
+The baseline of release 1.0 is recorded in runs/baseline-1.0.rst. Release
+1.0 stays buildable from commit `f919dff`.
+
+Every limit of the specification, with the figures of release 1.1:
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 909 ps (1.1 GHz) | setup slack +52.1 ps, extracted | signoff-5 |
-| fabric clock | 2.5 ns (400 MHz) | met at every corner | signoff-5 |
-| hold, FF corner | 8 ps uncertainty | hold slack +9.8 ps | signoff-5 |
-| scan shift mode | 100 MHz | setup +5.32 ns, hold +9.8 ps | signoff-5 |
-| port budgets, skew at port registers | 365, 500 and 1,250 ps | met, port skew 16.1 ps | signoff-5 |
-| clock tree | slew at most 60 ps (typical) | 25.2 ps, skew 33.5 ps, latency 258 ps | signoff-5 |
-| symbol to next decision | at most 1,900 cycles | 1,817 | signoff-5, workload |
-| blank frame | at most 560 cycles | 534 | signoff-5, workload |
-| random-stall test, both streams | bit-exact against the model | passes on the RTL, the synthesized and the final netlist | signoff-5, stalls |
-| cells | about 78,000 plus nine SRAM macros (corrected planned size) | 77,794 synthesized, 19,788 of them flops, nine macros | cells-1, signoff-5 |
-| outline, frozen | 68,830 to 68,840 um2, 1.6:1, 54% at the floorplan | 331.869 x 207.418 um = 68,836 um2, 54.1% at the floorplan, 57.3% placed | signoff-5, floorplan check |
-| keep-out 25 x 25 um at 40% / 55% | no cells, no routing below M5 | none inside; corridor to the north edge free on M7 | signoff-5, keep-out check |
-| routing layers | signal M1 to M7, supply M8 and M9 | signals on M2 to M7, straps on M8 and M9, pins on M9 | signoff-5 |
-| static IR drop at SS | 3% per rail | 2.38% (15.0 mV) on VSS, 2.07% on VDD | signoff-5 |
-| power at SS | (reported) | 97.7 mW, 61.8 mW of it macros | signoff-5 |
+| core clock at SS 0.63 V 100 C, 5% OCV | 909 ps (1.1 GHz) | setup slack +75.0 ps, extracted | signoff-8 |
+| fabric clock | 2.5 ns (400 MHz) | met at every corner | signoff-8 |
+| hold, FF corner | 8 ps uncertainty | hold slack +6.4 ps | signoff-8 |
+| scan shift mode | 100 MHz | setup +5.38 ns | signoff-8 |
+| port budgets, skew at port registers | 365, 500 and 1,250 ps | met, port skew 24.2 ps | signoff-8 |
+| clock tree | slew at most 60 ps (typical) | 28.1 ps, skew 43.6 ps, latency 282 ps | signoff-8 |
+| enables of the clock gates | timed by the gating check | worst +161.1 ps at SS | signoff-8 |
+| symbol to next decision | at most 1,900 cycles | 1,817 | signoff-8, workload |
+| blank frame | at most 560 cycles | 534 | signoff-8, workload |
+| random-stall test, both streams | bit-exact against the model | passes on the RTL, the synthesized and the final netlist | signoff-8, stalls |
+| stall and gates | no group gate opens in a stall | the gate wrapper's assertion holds in every RTL run; a gate on the free clock is caught | signoff-8, faults |
+| cells | twice the planned 48,000 at most | 60,632 synthesized, 19,370 of them flops, nine macros | cells-2 |
+| outline, frozen | 68,830 to 68,840 um2, 1.6:1 | 331.869 x 207.418 um, 51.2% at the floorplan, 54.3% placed | signoff-8, floorplan check |
+| keep-out 25 x 25 um at 40% / 55% | no cells, no routing below M5 | none inside; corridor to the north edge free on M7 | signoff-8, keep-out check |
+| pins and abstract openings | those of release 1.0 | equal (417 pins, 11 layers) | signoff-8, abstract check |
+| routing layers | signal M1 to M7, supply M8 and M9 | signals on M2 to M7, straps on M8 and M9, pins on M9 | signoff-8 |
+| static IR drop at SS | 3% per rail | 2.55% on VSS (16.0 mV), 1.98% on VDD (12.5 mV) | signoff-8 |
 | SLVT share | at most 28% of cells | 0% (all LVT) | floorplan check |
-| DRC, LVS | no marker beyond a stock block's | 0 markers judged, LVS clean | signoff-5 |
-| coverage | 90% of lines and branches | 98.9% lines, 99.3% branches | signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff-5 |
+| DRC, LVS | no marker beyond a stock block's | 0 markers judged, LVS clean | signoff-8 |
+| coverage | 90% of lines and branches | 98.8% lines, 99.2% branches | signoff-8 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | signoff-8 |
 
 Figures that rest on the SRAMs' typical-only timing views and stated power
 (paths into and out of the macros, power, IR drop) are estimates. The DRC
-deck judged 143 of the die's 714 windows; LVS traces metal to the cells' and macros' pins,
-with no device extraction; ASAP7 has no antenna rules; 303 of 61,834 compare points of the RTL check rest on 20,000 random cycles
-rather than a proof.
+deck judged 143 of the die's 714 windows; LVS traces metal to the cells' and
+macros' pins, with no device extraction; ASAP7 has no antenna rules; 303 of
+60,580 compare points of the RTL check rest on 20,000 random cycles rather
+than a proof.
 
 ## Closed and open
 
-Closed in this release: the frozen outline held by the settings and the
-floorplan check; the synthesized cells by unit and class and the corrected
-planned size (about 78,000 cells plus nine macros, run cells-1); a rule in
-the weight macro model that catches the held-on enable; the hold buffers
-grouped by the pins they mend, with one flow alternative weighed
-(runs route-3 and route-4); views that a parent can read (an abstract open for the
-monitor site, plain SDC for each mode and corner, origin headers and a
-manifest), read by a stand-in parent (runs parent-trial-1 and parent-trial-2); a corridor that
-lets the monitor site's nets leave the block; and the integration notes.
+Closed in release 1.1: the load-enable clock gates with their stall and
+reset rules (design review findings A1 and A4, each with an assertion in the
+RTL and a planted fault that the sign-off catches); the constant flops and
+the second write row; the trace of the inverters around the QN-only flops
+(run inverters-1: no setting of synthesis removes them, and the one that
+saved cells on release 1.0's RTL costs 853 on 1.1's); scan chains stitched by
+clock group, which keeps the hold buffers near release 1.0's (runs route-6
+and route-7); pins held where release 1.0 put them; committed hand-off views
+that the sign-off compares with a fresh build; the layout flow's own IR drop
+analysis left out, since only the sign-off has the workload's power.
 
 Open:
 
-- The synthesized netlist holds 77,794 cells against the requirements'
-  estimate of about 48,000. Run cells-1 lists the units larger than their
-  function needs (enable multiplexers without clock gates, 162 constant flops,
-  four requantizer units, the write row held twice). Each needs an RTL change,
-  and the RTL stays frozen.
-- One mutant survives (mutants-4): the core's status request dropped a cycle
-  early. No port or macro pin shows it, and the bench may not reach inside the
-  design, so no bench rule can catch it.
+- The synthesized netlist holds 60,632 cells against the requirements'
+  estimate of about 48,000. The rest of the difference lies in the inverters
+  that the QN-only scan flops need (7,833, run inverters-1); the inverting
+  multiplexer cells that would take them in exist only in the barred
+  fractional drives.
+- One mutant survives (signoff-8): the core's status request dropped a cycle
+  early. No port or macro pin shows it, and the bench may not reach inside
+  the design, so no bench rule can catch it.
 - Finding D14 stays open. No stimulus at the ports starts a stall in a
   frame slot's release cycle or an egress push cycle, so no run exercises the
   stall qualification of those pulses (run stall-release).
-- Only a stand-in parent has read the views.
-- The block's own IR drop (2.38% at SS) leaves 0.6% of the chip's 3% to the
-  chip's grid. Its worst point lies at the dead end of the rails that the
-  keep-out cuts, and a strap beside the keep-out, which would lower it, was
-  not tried.
+- The final netlist is handed over but not committed, because the
+  requirements keep netlists out of the repository; its checksum is in
+  views/MANIFEST.
+- Only a stand-in parent has read the views, and only those of release 1.0
+  (runs parent-trial-1 and parent-trial-2). The abstract of 1.1 equals 1.0's.
+- The block's own IR drop leaves the rest of the chip's 3% to the chip's
+  grid. Its worst point lies at the dead end of the rails that the keep-out
+  cuts, and a strap beside the keep-out, which would lower it, was not tried.
 - The monitor corridor and the frozen outline came after the design review
   and have had no review of their own.
 - The requirements accept 16 lanes with doubled cycle bounds, but the locked
   goals keep 1,900 and 560 cycles. With 32 lanes built, the goals are right
   for the design.
+- The requirements ask for a 54% starting utilization. The outline was fixed
+  at 54% for release 1.0's netlist and stays, so release 1.1 starts at 51.2%
+  in it, and the floorplan check holds it to at most 55%.
 - The plan's test_mode "bypasses the core reset synchronizer". With every
   reset synchronous the bypass is not needed and fails the crossing check, so
   test_mode holds the core reset register clear instead.
+
+## Hand-off
+
+The abstract, the Liberty views of the three corners, the plain constraints
+of each mode and corner and the manifest are committed in views/, and the
+sign-off compares each with a fresh build. The GDS, the SPEF and the final
+netlist are not kept in the repository. They are handed over from the
+release build as `build/views/ascoli_rnnt.gds`, `ascoli_rnnt.spef` and
+`ascoli_rnnt.v`, and views/MANIFEST gives the SHA-256 of each with the run
+and commit that built them. `make views` rebuilds all three from a checkout
+of the release; a rebuilt GDS differs from the handed-over file only in the
+dates of its library and structure records, so its checksum differs too.
+views/release-1.0/ascoli_rnnt.lef is release 1.0's abstract, against which
+`make check-abstract` holds every later one. The integration notes are in
+doc/integration.rst.
 
 ## Using the repository
 
@@ -112,8 +162,10 @@ constraint check and the floorplan check. `make signoff` builds everything
 to GDS and the hand-off views, runs the project's own checks and then the
 whole sign-off run; it takes about an hour and runs outside CI. `make views`
 builds the hand-off views, `make parent-trial` reads them as a stand-in
-parent, and `make cell-report` and `make hold-report` give the cell and hold
-buffer breakdowns.
+parent, `make update-views` copies a fresh build of the views into views/,
+`make check-abstract` compares the abstract with release 1.0's, and `make
+cell-report` and `make hold-report` give the cell and hold buffer
+breakdowns.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,
 OpenSTA, Verilator, KLayout and the machine's `signoff` command, which is the
@@ -129,6 +181,8 @@ runs each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | constraints/ | one SDC for each mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and view scripts and settings |
 | integration/ | the stand-in parent that reads the views |
+| views/ | the committed hand-off views and release 1.0's abstract |
+| faults/ | deliberate faults that the sign-off plants to show that the gate and reset assertions catch them |
 | tools/ | tool-specific make include, synthesis scripts and notes |
 | scripts/ | the project's own checks and reports |
 | signoff/ | the sign-off configuration and the locked limits |

@@ -421,3 +421,23 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 36,281 (cells 12,381, macros 23,900)
      - signoff-8.rst
+   * - signoff-9
+     - ``eb56129`` (release 1.1), clean checkout
+     - everything rebuilt, SIGNOFF PASS with the release bars and the record check
+     - +75.0 (sign-off SS)
+     - 0
+     - +6.4 (sign-off FF)
+     - 13 tracks
+     - 0 router, 0 deck
+     - 36,281 (cells 12,381, macros 23,900)
+     - signoff-9.rst
+   * - signoff-10
+     - ``eb56129``, build of signoff-9
+     - sign-off command with --record on the release build
+     - +75.0 (sign-off SS)
+     - 0
+     - +6.4 (sign-off FF)
+     - 13 tracks
+     - 0 router, 0 deck
+     - 36,281 (cells 12,381, macros 23,900)
+     - signoff-9.rst

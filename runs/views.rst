@@ -164,7 +164,7 @@ with that script, the check passed:
    check abstract: compared the obstructions on 11 layers
    check abstract: PASS pins and obstructions of build/views/ascoli_rnnt.lef equal those of views/release-1.0/ascoli_rnnt.lef
 
-Run views-3 built every view of route-8 (8 minutes, the manifest names it
+Run views-3 built every view of route-8 (8 minutes; its manifest named it
 views-2 by a slip of the run name) and copied them into ``views/``. The
 abstract came out equal to release 1.0's in full, not only in its pins and
 openings. The Liberty views and the plain constraints follow the new layout.
@@ -173,3 +173,7 @@ Run views-4 built every view of route-9, the layout of release 1.1, after the
 flat vectors of commit ``d12cd46`` (7 minutes), and ``make update-views``
 copied them into ``views/``. The abstract check passed again, and the
 abstract is again equal to release 1.0's in full.
+
+The committed manifest is now the one of the release run signoff-9, which
+names that run and commit ``eb56129`` and holds the checksum of the GDS that
+is handed over.

@@ -29,14 +29,19 @@ cycle for cycle at the ports, and the ports, pins, abstract openings,
 outline, keep-out, corridor, macros, power grid, constraints, modes and
 corners are those of release 1.0.
 
-`make signoff` on these sources (run signoff-8) ended **SIGNOFF PASS** with
-nothing open and both pending lists empty, and wrote the record of figures
-with `--record`. The figures below come from it. The project's own checks
-(scan flush through all eight chains, the four-state reset check on the RTL
-and the final netlist, the floorplan check, the keep-out and corridor wiring
+Release 1.1 is commit `eb56129`. `make signoff` from a clean checkout of it
+(run signoff-9) ended **SIGNOFF PASS** with the release bars, nothing open
+and both pending lists empty, and its figures were then recorded with
+`--record` on the same build (run signoff-10). The CI script passed on a
+clean clone of it in 9 minutes. The figures
+below come from run signoff-8, `make signoff` on the same sources, whose
+build equals signoff-9's (the same synthesized netlist and final DEF) and
+whose figures signoff-9 matched in all 17. The project's own checks (scan
+flush through all eight chains, the four-state reset check on the RTL and
+the final netlist, the floorplan check, the keep-out and corridor wiring
 check, the plain constraints check and the abstract check against release
-1.0) passed on the same build. The release run, `make signoff` with the
-release bars from a clean checkout, follows on this commit.
+1.0) passed on both builds. Later commits change only run records, the
+manifest of the views, the README and the tools notes.
 
 | figure | release 1.0 (`f919dff`) | release 1.1 target | release 1.1 | run |
 |---|---|---|---|---|

@@ -40,4 +40,12 @@ signoff-8's only in the dates of its records, and its checksum in
 
 Run signoff-10 then ran the sign-off command with ``--record`` on this same
 build, ``signoff run signoff/ascoli_rnnt.toml -j 8 --record --out
-build/signoff-10``, and wrote ``runs/signoff.csv`` from it.
+build/signoff-10``, in 50 minutes. It ended SIGNOFF PASS (30 checks passed,
+the record written rather than compared) and wrote ``runs/signoff.csv``
+from the release build. The file came out equal, byte for byte, to the one
+that signoff-8 had written and commit ``eb56129`` holds.
+
+.. code-block:: text
+
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ascoli_rnnt: 30 passed; not applicable: frozen, antenna, levels, record

@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/backend-tools.mk
 include flow/backend.mk
+include flow/eco.mk
 
 # Constraints and taps on the placed design
 early: place

@@ -569,13 +569,30 @@ repair_timing -hold -hold_margin 10
 legalize
 global_route -end_incremental
 
-set added 0
+# Count the added cells by class
+set classes [dict create function 0 registers 0 clock 0 repair 0]
+set added_names {}
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells $inst] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-        incr added
+    if {[dict exists $start_cells $inst] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    lappend added_names [string map {\\ {}} [$inst getName]]
+    if {$inst eq $penalty_gate} {
+        dict incr classes clock
+    } elseif {[lsearch -exact $new_registers $inst] >= 0} {
+        dict incr classes registers
+    } elseif {[lsearch -exact $new_cells $inst] >= 0} {
+        dict incr classes function
+    } else {
+        dict incr classes repair
     }
 }
-note "$added cells added in all, [expr {$added - [llength $new_cells]}] of them by repair"
+set file [open $::env(ECO_DIR)/added_cells.txt w]
+puts $file [join [lsort $added_names] \n]
+close $file
+note "[llength $added_names] cells added: [dict get $classes function] of penalty logic,\
+    [dict get $classes registers] scan registers, [dict get $classes clock] clock gate,\
+    [dict get $classes repair] repair buffers; the chains take the new registers with no added cell"
 
 # Route the changed nets
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/drc.rpt

@@ -9,6 +9,11 @@ AHB-Lite slave on the fabric clock ``hclk``. Every output leaves from a flop
 (``scan_out`` aside), and every input enters a flop after at most a few
 gates. The engine itself is described in *Ascoli-RNNT specification*.
 
+This document describes release 1.2, which adds the blank penalty register
+BLANK_PENALTY to release 1.1. With BLANK_PENALTY at 0, release 1.2 behaves
+at every port as release 1.1 does, cycle for cycle, except that transfers to
+0x1000C, which is unmapped in release 1.1, are served.
+
 Ports
 =====
 
@@ -315,6 +320,10 @@ Address map
      - LIMIT
      - RW
      - Symbols-per-frame limit
+   * - 0x1000C
+     - BLANK_PENALTY
+     - RW
+     - Penalty on the blank's logit
    * - 0x10010
      - SCALE_I
      - RW
@@ -356,13 +365,14 @@ Address map
      - RO
      - Frames decoded
 
-Every other address is unmapped (0x1000C, 0x10028, 0x1002C and 0x10040 to
-0x1FFFF).
+Every other address is unmapped (0x10028, 0x1002C and 0x10040 to 0x1FFFF).
 
 Registers
 ---------
 
-Unused bits read 0 and are ignored on writes.
+Unused bits read 0 and are ignored on writes. LIMIT, BLANK_PENALTY and
+SCALE_I to SCALE_V are the configuration registers. The engine works with a
+copy of them taken at START.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +404,12 @@ Unused bits read 0 and are ignored on writes.
      - [3:0]
      - 4
      - Symbols-per-frame limit, 1 to 15, and 0 acts as 1
+   * - BLANK_PENALTY
+     - [15:0]
+     - 0
+     - Blank penalty P, unsigned Q6.10 (0 to 63.999), subtracted from the
+       blank's logit before each decision (see *Ascoli-RNNT specification*,
+       section Blank penalty)
    * - SCALE_I to SCALE_V
      - [15:0]
      - 1
@@ -475,17 +491,17 @@ buffer.
 
 Weight accesses are served only while the engine is idle, with STATUS reading
 ENABLED = 0, BUSY = 0 and CORE_RESET = 0. To load weights you write CTRL = 0,
-wait until STATUS reads ENABLED = 0 and BUSY = 0, write the rows, write LIMIT
-and SCALE_*, and write CTRL = 1.
+wait until STATUS reads ENABLED = 0 and BUSY = 0, write the rows, write the
+configuration registers, and write CTRL = 1.
 
 Engine control
 --------------
 
 Writing ENABLE = 1 while the engine is idle starts it (START). The core copies
-the values of LIMIT and SCALE_* written before the CTRL write, clears the
-performance registers, computes the start state and then waits for an
-utterance. Writing ENABLE = 1 while the engine is enabled cancels a pending
-stop and has no other effect. If a stop is pending and the engine has already
+the values of the configuration registers written before the CTRL write,
+clears the performance registers, computes the start state and then waits
+for an utterance. Writing ENABLE = 1 while the engine is enabled cancels a
+pending stop and has no other effect. If a stop is pending and the engine has already
 gone idle, the write starts it again with a full START.
 
 Writing ENABLE = 0 stops the engine at the next utterance boundary, after the
@@ -524,7 +540,7 @@ Error responses
    * - Weight window write or read while STATUS shows ENABLED, BUSY or
        CORE_RESET
      - ERROR, no effect
-   * - LIMIT or SCALE_* write while STATUS shows ENABLED, BUSY or
+   * - Configuration register write while STATUS shows ENABLED, BUSY or
        CORE_RESET
      - ERROR, no effect
    * - CTRL write while STATUS shows CORE_RESET
@@ -594,16 +610,16 @@ alone does the following at the ports.
 - The frame buffer and the output FIFO are emptied.
 - After the reset, beats are accepted and dropped until a beat with
   ``enc_first`` arrives. That beat starts a frame.
-- While STATUS.CORE_RESET reads 1, weight accesses, CTRL writes and LIMIT
-  and SCALE_* writes get ERROR. STATUS reads OKAY with only CORE_RESET set,
-  and the performance registers read 0. A word 7 write, read miss or CTRL
-  write that is waiting on the core ends in ERROR, and the read buffer is
-  invalidated.
+- While STATUS.CORE_RESET reads 1, weight accesses, CTRL writes and
+  configuration register writes get ERROR. STATUS reads OKAY with only
+  CORE_RESET set, and the performance registers read 0. A word 7 write, read
+  miss or CTRL write that is waiting on the core ends in ERROR, and the read
+  buffer is invalidated.
 - When CORE_RESET clears, every access that needs the core waits, with
   ``ahb_hreadyout`` low and no ERROR, until a snapshot taken after the reset
-  has arrived. Only the reads of CTRL, LIMIT and SCALE_* and the transfers
-  refused for their size, address or a read-only register do not need the
-  core.
+  has arrived. Only the reads of CTRL and the configuration registers and
+  the transfers refused for their size, address or a read-only register do
+  not need the core.
 - A word 7 write that ended in ERROR because of the reset may or may not
   have been written, but never in part and never twice. Write the row
   again.
@@ -623,18 +639,48 @@ no request until then.
 
 A fabric reset alone does the following at the ports.
 
-- CTRL, LIMIT and SCALE_* return to their reset values. The core keeps
-  decoding with its own enable and configuration copy, so CTRL can read 0
-  while STATUS.ENABLED reads 1.
+- CTRL and the configuration registers return to their reset values. The
+  core keeps decoding with its own enable and configuration copy, so CTRL
+  can read 0 while STATUS.ENABLED reads 1.
 - The read buffer is invalidated. The staged words keep their values.
-- Reads of CTRL, LIMIT and SCALE_* are served with their one wait state.
-  Every other access that needs the core waits, with no ERROR, until the core has acknowledged
-  the notice and two fresh snapshots have arrived.
+- Reads of CTRL and the configuration registers are served with their one
+  wait state. Every other access that needs the core waits, with no ERROR,
+  until the core has acknowledged the notice and two fresh snapshots have
+  arrived.
 - A request that the reset cuts is carried out whole or not at all. A row
   write lands once or not at all, and ENABLE = 1 either starts the engine
   with all of the configuration it carried or does not start it. The AHB
   transfer itself ends with the reset, so you read STATUS or the row back to
   find out which.
+
+Configuration across resets
+---------------------------
+
+Each reset clears the configuration on its own side only. The table gives
+this for the blank penalty, and LIMIT and SCALE_* follow the same rules with
+their own reset values.
+
+.. list-table:: Blank penalty in and after reset
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Reset
+     - BLANK_PENALTY (fabric)
+     - P in the core's configuration copy
+   * - Core reset alone
+     - Kept
+     - Cleared to 0, with the engine disabled
+   * - Fabric reset alone
+     - Returns to 0
+     - Kept, and decoding goes on with it
+   * - Both, as at power-up
+     - 0
+     - 0
+
+The copy is taken only at START. After a core reset alone, the next START
+copies the kept register again, so you need not write it. After a fabric
+reset alone, the running engine keeps its P until it stops, and the next
+START copies 0 unless you write BLANK_PENALTY first.
 
 Reset windows
 -------------
@@ -691,7 +737,7 @@ resource.
      - The engine ends enabled. If it has not reached the utterance
        boundary, the stop is cancelled. If it has already gone idle, the
        write starts it again with a full START.
-   * - LIMIT or SCALE_* write just after an ENABLE = 1 write
+   * - Configuration register write just after an ENABLE = 1 write
      - START uses the values written before the CTRL write. The later write
        waits for a fresh snapshot, which shows the engine enabled, and gets
        ERROR. It never reaches the running engine.
@@ -719,13 +765,13 @@ resource.
      - The AHB transfer ends with the reset. The request is carried out
        whole or not at all, as described under Resets.
    * - Access in the first ``hclk`` cycle after ``hresetn`` rises
-     - A read of CTRL, LIMIT or SCALE_* completes after its one wait state.
-       Other accesses that need the core wait, with no ERROR, as given
-       under Reset windows.
+     - A read of CTRL or a configuration register completes after its one
+       wait state. Other accesses that need the core wait, with no ERROR, as
+       given under Reset windows.
    * - Access in the first ``hclk`` cycles after ``rst_n`` rises
-     - A weight access or a CTRL, LIMIT or SCALE_* write gets ERROR while
-       CORE_RESET reads 1. After that, accesses that need the core wait for
-       a fresh snapshot.
+     - A weight access, a CTRL write or a configuration register write gets
+       ERROR while CORE_RESET reads 1. After that, accesses that need the
+       core wait for a fresh snapshot.
    * - Frame marked first while an utterance is being decoded
      - The running utterance is cut with no end-of-utterance word, and the
        new one starts from the start state with frame index 0.

@@ -24,6 +24,18 @@ defines the sigmoid, tanh, exp and log tables, and the RTL tables in ``rtl/``
 are generated from it. Where this document and the model disagree on a value,
 the model is right and this document is corrected.
 
+Release 1.2 adds a blank penalty to release 1.1 as a functional ECO (see Blank
+penalty). Its RTL is release 1.1's RTL in ``rtl/`` with the patches in
+``eco/`` applied, and its model and testbench are release 1.1's, patched in
+the same way. make applies the patches to a copy under ``build/eco/src/``, so
+``rtl/``, ``model/``, ``tb/`` and the cases of release 1.1 stay as released
+and make still builds release 1.1's routed database, on which the ECO script
+then makes the change. With P = 0 release 1.2 is the same as release 1.1 at
+its ports, cycle for cycle, apart from transfers to 0x1000C, which is
+unmapped in release 1.1. Every case of release 1.1 therefore passes
+unchanged, and the cycle figures stay at 1,817 and 534. This document
+describes release 1.2.
+
 Ports, stream formats and registers are specified in *Ascoli-RNNT interface*.
 
 Data flow and units
@@ -70,8 +82,8 @@ to the unit that needs it.
      - Gate activations, cell state c (64 x Q4.11), the h update
    * - ``logit_unit``
      - cell region
-     - Logits (128 x Q5.10), running argmax, log-softmax of an emitted
-       symbol
+     - Logits (128 x Q5.10), blank penalty, running argmax, log-softmax of
+       an emitted symbol
    * - ``enc_ingress``
      - ``clk``, ungated
      - Two-entry skid on the encoder stream, frame buffer writes and slot
@@ -191,8 +203,9 @@ frame.
 
 Each frame t of an utterance is decoded as follows.
 
-1. The vocabulary passes compute the 128 logits from the frame and pred, and
-   the argmax k is taken, with ties going to the lower index.
+1. The vocabulary passes compute the 128 logits from the frame and pred,
+   the blank penalty is applied to logit 0, and the argmax k is taken, with
+   ties going to the lower index.
 2. If k is 0 (blank), decoding moves to frame t + 1.
 3. Otherwise the word (t mod 512, k, log-probability) is sent, one predictor
    step runs for k, and the frame is scored again from step 1.
@@ -211,6 +224,38 @@ follows a frame marked last, and with any frame marked first. A frame marked
 first while an utterance is running cuts that utterance. No end-of-utterance
 word is sent for the cut utterance, the start state is loaded and the frame
 index restarts at 0.
+
+Blank penalty
+-------------
+
+Greedy decoding drops words when blank wins by a small margin. To avoid
+this, a fixed penalty P can be subtracted from the blank's logit before each
+decision. P is set in the BLANK_PENALTY register (0x1000C, bits 15:0,
+unsigned Q6.10, 0 to 63.999, reset 0). Each time a frame is scored, the
+blank's logit is replaced before the argmax and before the logit store:
+
+.. code-block:: text
+
+   l[0] = max(-32768, l[0] - P)
+
+The decision and the log-softmax of an emitted symbol therefore both see the
+penalized value. Logit 0 is the first value that requantizer unit 0 drains
+for the vocabulary matrix (drain index 0). Unit 0 also drains logits 32, 64
+and 96 first in the later groups, and these are not changed. Ties still go to
+the lower index, so a penalized blank that ties a symbol wins. With P = 0 the
+decisions, the words and their timing are those of release 1.1.
+
+BLANK_PENALTY (``penalty_q`` in ``ahb_slave``) is written under the rules of
+LIMIT and SCALE_*, so a write gets ERROR while the engine is enabled or busy
+or its core is in reset, and a read always gets OKAY. At START the core
+copies P together with LIMIT and SCALE_*, in bits 145:130 of the
+configuration word ``link_config``, into ``cfg_penalty`` of ``host_port``,
+and the engine uses only that copy. A core reset clears ``cfg_penalty`` and
+keeps the register. A fabric reset returns the register to 0 and leaves the
+copy, with which decoding goes on. ``link_config`` belongs to the request
+payload, which has no reset, and the next START after either reset copies
+the register as it then stands. The rules at the AHB port are given in
+*Ascoli-RNNT interface*, section Configuration across resets.
 
 Pipeline timing
 ===============
@@ -336,6 +381,30 @@ cycles after a LIMIT frame as well. The registers PERF_SYMBOL and PERF_BLANK
 record the longest intervals, as defined in *Ascoli-RNNT interface*, section
 Registers.
 
+Argmax stage 1
+--------------
+
+Stage 1 of the argmax in ``logit_unit`` takes the four logits that the
+requantizer units deliver in one cycle and keeps the larger of logits 4j and
+4j+1 and the larger of 4j+2 and 4j+3, with their offsets. Logit 0 goes from
+unit 0's result register straight into this stage. A subtraction in series
+with the compare would put a second carry chain into that cycle, so the
+penalty is folded into the compare, and no cycle is added.
+
+- The compare of logit 1 (v) against the penalized blank adds v, P and the
+  inverted l[0] in one carry-save row and resolves v + P - l[0] - 1 in one
+  18-bit carry chain. Its sign bit is clear exactly when v > l[0] - P.
+- The floor flag, l[0] + 32,768 < P, is a 16-bit unsigned compare formed
+  beside it (l[0] with its sign bit inverted is l[0] + 32,768). When the
+  flag is set, v wins unless it is -32,768.
+- max(-32768, l[0] - P) is formed in parallel, as the 16-bit difference or
+  as -32,768 when the flag is set, and drives the logit store and the data
+  input of the select.
+
+The compare path gains one full-adder row and keeps one carry chain. The RTL
+patch is written in this form, so the reference synthesized from it for
+equivalence has the same structure as the ECO's netlist.
+
 Stall
 =====
 
@@ -409,7 +478,10 @@ stores (frame, embedding, h, pred and the start state), the cell's
 pre-activation buffers, cell state and start copy, the logit and
 requantizer captures, the sequencer's word, interval and performance
 registers, the weight port address registers and the fabric's staging,
-request, status and read buffers. There are 328 group gates.
+request, status and read buffers. Release 1.1 has 328 group gates, and
+release 1.2 adds one for BLANK_PENALTY. Its 16 bits in ``link_config`` load
+with the gate of the configuration word, and ``cfg_penalty`` with the gate of
+the configuration copy, whose enable holds the core reset.
 
 A group gate in a core region takes its clock from the region's gated clock.
 A stall therefore closes it whatever its enable holds, because the frozen
@@ -469,9 +541,10 @@ There are four channels.
      - Content
    * - Request
      - fabric to core
-     - Row read, row write (macro, row, 256 bits), enable with the LIMIT and
-       SCALE_* images, or disable. The core answers with an acknowledge, an
-       error flag and, for a read, the row.
+     - Row read, row write (macro, row, 256 bits), enable with the images
+       of LIMIT, BLANK_PENALTY and SCALE_* (``link_config``, 146 bits), or
+       disable. The core answers with an acknowledge, an error flag and, for
+       a read, the row.
    * - Status
      - core to fabric
      - ENABLED, BUSY and the four performance registers. A new snapshot is
@@ -536,23 +609,24 @@ that a capture cycle never resets the state that the chains have loaded.
 
 A core reset alone does the following.
 
-- The engine is disabled, and its configuration copy is cleared. It stays
-  disabled until software writes ENABLE = 1 again.
+- The engine is disabled, and its configuration copy, P included, is
+  cleared. It stays disabled until software writes ENABLE = 1 again.
 - All frame slots are emptied and the output FIFO is cleared.
 - After the reset, ``enc_ingress`` drops beats until a beat with ``enc_first``
   arrives. The cut utterance ends without an end-of-utterance word.
 - While the core is in reset, as the fabric sees it, weight accesses, CTRL
-  writes and LIMIT and SCALE_* writes get ERROR and STATUS.CORE_RESET reads
-  1. The fabric registers keep their values.
+  writes and LIMIT, BLANK_PENALTY and SCALE_* writes get ERROR and
+  STATUS.CORE_RESET reads 1. The fabric registers keep their values.
 
 Fabric reset
 ------------
 
 ``hresetn`` is released on an ``hclk`` edge by the system, as AHB-Lite
 requires. It is used directly as a synchronous reset and timed as an
-``hclk`` input. A fabric reset alone resets the fabric registers and the
-fabric ends of the handshakes. The core keeps decoding with its enable and
-configuration copy. CTRL can then read 0 while STATUS.ENABLED reads 1. A
+``hclk`` input. A fabric reset alone resets the fabric registers
+(BLANK_PENALTY to 0) and the fabric ends of the handshakes. The core keeps
+decoding with its enable and configuration copy. CTRL can then read 0 while
+STATUS.ENABLED reads 1. A
 request in flight is carried out whole or not at all, as described above. The
 rules at the AHB port are given in *Ascoli-RNNT interface*, section Resets.
 
@@ -566,6 +640,12 @@ clock net (one gate's group) together, walked by place, and the groups in the
 order of their centres. A hop between two groups sees the derate of both
 subtrees below the point where their clocks part and needs a hold buffer far
 more often than a hop inside a group.
+
+Every new flop of release 1.2 is a scan flop and joins a chain of its own
+clock next to its own group. BLANK_PENALTY and bits 145:130 of
+``link_config`` go into chain 7, and ``cfg_penalty`` into the chain that
+holds the configuration copy. A flop placed by distance alone could land in
+a chain of the other clock, which the chain check rejects.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -976,6 +1056,22 @@ Formats and ranges
      - Q5.10
      - 16
      - -32,768 to 32,767 (-32 to 32)
+   * - Blank penalty P
+     - unsigned Q6.10
+     - 16
+     - 0 to 65,535 (0 to 63.999)
+   * - l[0] - P, exact
+     - Q7.10
+     - 18
+     - -98,303 to 32,767
+   * - Penalized blank logit
+     - Q5.10
+     - 16
+     - -32,768 to 32,767
+   * - Stage-1 compare sum
+     - integer
+     - 18
+     - -65,536 to 131,069
    * - EXP output
      - unsigned Q1.15
      - 16
@@ -1103,8 +1199,35 @@ Projection, joint and logits
    l[j]    = requant16(sum over n of Wv[j][n] * z[n], S_v, H_v)
 
 enc and pred are both Q2.5, so their 9-bit sum indexes the tanh table directly
-after saturation. The decision k is the argmax of l, ties going to the lower
-index, and k = 0 is blank.
+after saturation. The decision k is the argmax of l after the blank penalty,
+ties going to the lower index, and k = 0 is blank.
+
+Penalized blank logit
+---------------------
+
+.. code-block:: text
+
+   l[0] = max(-32768, l[0] - P)              P = 0 to 65,535
+
+P is unsigned Q6.10 (UQ6.10) and l[0] is Q5.10. Both have 10 fraction bits,
+so the difference needs no alignment and no rounding, and only its range is
+at stake. The exact difference lies in -98,303 to 32,767 (-96.0 to 32.0) and
+needs 18 bits (Q7.10), two more than a logit. Section 1.3 of the thesis shows
+that an overflow error is far larger than a quantization error, and a
+difference wrapped to 16 bits would turn a heavily penalized blank into a
+large positive logit that wins. The difference is therefore saturated at the
+bottom of the Q5.10 range, as the limiter of a DSP's arithmetic unit
+saturates a wide accumulator value when it is stored in a 16-bit word
+(section 3.2.3). Because P is never negative, the upper limit is never
+reached. The logit store, the argmax and the log-softmax keep their 16-bit
+Q5.10 inputs.
+
+The stage-1 compare works in the wide format instead and needs no
+saturation. v + P - l[0] - 1, with v = l[1], lies in -65,536 to
+131,069, which needs 18 bits, so the carry-save row and its carry chain
+have two guard bits above the 16-bit formats. Like the extension bits of a
+DSP's accumulator (sections 3.2.3 and 5.2.2), they hold every sum, and the
+sign of the 18-bit result is exact.
 
 Log-softmax
 -----------
@@ -1114,7 +1237,7 @@ computed for blank.
 
 .. code-block:: text
 
-   m      = l[k]
+   m      = l[k]                             l[0] penalized
    d_j    = m - l[j]                         0 to 65,535
    idx_j  = min(255, (d_j + 32) >> 6)
    sum    = sum over j of EXP[idx_j]        23 bits
@@ -1122,6 +1245,17 @@ computed for blank.
    f      = (sum >> (p - 8)) & 255
    ln_sum = (p - 15) * 710 + LOG[f]
    logp   = -ln_sum
+
+Every l[j], the penalized blank included, is a 16-bit Q5.10 value from
+-32,768 to 32,767, and m is the largest of them, because k won the argmax
+over the penalized logits. d_j therefore lies in 0 to 65,535 and fits 16
+unsigned bits (the unsigned 16-bit integer format of section 1.3). Without
+the floor, d_0 could reach 32,767 + 98,303 = 131,070, which needs 17 bits.
+Compared with an exact subtraction, the floor changes a decision only when
+no symbol's logit is above -32,768, and blank then wins the tie. It changes
+a log-probability only when m is below -21,408 (-20.9). For any larger m
+the floored d_0 = m + 32,768 is at least 11,360, its index is at least 178,
+where EXP reads 0, and the blank adds nothing to the sum, floored or not.
 
 d_j is a Q5.10 difference, and (d_j + 32) >> 6 rounds it to the EXP step of
 1/16 (64 LSB). The winner contributes EXP[0] = 32,768, hence sum >= 2^15, and
@@ -1138,7 +1272,8 @@ References
 - Habilitation thesis on the optimization of digital signal processing
   algorithms for the architecture of signal processors (in Czech). Section 1.3,
   Přehled používaných formátů čísel (number formats). Section 1.4, Kvantování
-  v případě pevné řádové čárky (quantization in fixed point). Chapter 5, Vliv
+  v případě pevné řádové čárky (quantization in fixed point). Section 3.2.3,
+  Aritmeticko logická jednotka (arithmetic logic unit). Chapter 5, Vliv
   omezené délky slova na číslicové zpracování (effects of finite word length),
   with sections 5.1.1 and 5.2.2.
 - *Ascoli-RNNT interface*.

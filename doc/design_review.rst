@@ -331,3 +331,117 @@ specification*, section "Clock gating".
      - ``group_closed_in_stall``; the sign-off fault above; the abstract
        comparison (``make check-abstract``)
      - done (signoff-8)
+
+Release 1.2 review
+==================
+
+The blank penalty of release 1.2 and its ECO were reviewed by reading alone,
+given the requirements, the whole plan and release 1.1's documents, RTL,
+testbench, sign-off configuration and flow. The review traced the address
+decode, the configuration transfer, each reset alone, START with a live
+configuration, stalls, ties, the floor at -32,768 and P at 0 and at 65,535
+without finding a fault there. It reported E1 to E8, which lie in
+verification, timing and the ECO's mechanics. The fixes are part of
+*Ascoli-RNNT specification*, sections "Blank penalty", "Argmax stage 1" and
+"Test", and of the ECO's flow and sign-off configuration
+(``signoff/ascoli_rnnt_eco1.toml``). The ECO's bench is release 1.2's
+testbench, run on the patched RTL and on the ECO's netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - E1
+     - The bench already has twelve runs, the most that the sign-off takes,
+       and only the workload case is decoded under random stalls. A
+       thirteenth run for the penalty cases fails the ECO's design check, so
+       the ECO could never sign off.
+     - serious
+     - P travels in the eighth word of a case's configuration file, which is
+       0 in every case of release 1.1. Penalty cases are decoded inside the
+       existing runs, and the bench keeps its twelve runs.
+     - The ECO's bench with twelve runs. One ``stalls`` run and
+       ``saturation`` decode penalty cases (a blank driven to the floor, a
+       penalized blank that ties a symbol) bit-exact against the patched
+       model, and ``ahb`` covers the register.
+     - open
+   * - E2
+     - Logit 0 goes from requantizer unit 0's result register straight into
+       the logit unit's stage-1 compare and select. A subtraction in series
+       puts a second carry chain into that cycle, on a frozen placement and
+       with no cycle to spare, because P = 0 must stay cycle-exact.
+     - serious
+     - Stage 1's slack is measured on release 1.1's database before the RTL
+       patch is written. The compare takes v + P - l[0] through one
+       carry-save row with the floor as a flag beside it, and
+       max(-32768, l[0] - P) is formed in parallel for the store and the
+       select's data input. No cycle is added.
+     - Stage-1 slack at SS with extracted parasitics on release 1.1's
+       database and on the ECO's (run eco-1), and the timing of the ECO's
+       sign-off
+     - open
+   * - E3
+     - Placed near ``link_config``, the 16 ``clk`` flops of the core copy
+       would be stitched into chain 7, which is on ``hclk``, and the
+       floorplan check fails a chain with flops on two clocks. The chain
+       check and the scan flush read only release 1.1's build.
+     - serious
+     - Each new flop goes into a chain of its own clock next to its own
+       group. BLANK_PENALTY and the ``link_config`` extension go into chain
+       7, and ``cfg_penalty`` into the chain of the configuration copy.
+     - The chain check and the scan flush through all eight chains on the
+       ECO's database and netlist
+     - open
+   * - E4
+     - Unit 0 drains logits 32, 64 and 96 first in the later groups, as it
+       drains logit 0 in the first, so a penalty on unit 0's first value
+       penalizes them as well.
+     - minor
+     - Only the value that unit 0 drains first for the vocabulary matrix
+       (drain index 0) is penalized.
+     - Penalty cases bit-exact with logits 32, 64 and 96 untouched. A
+       planted fault that penalizes them too must fail the bench.
+     - open
+   * - E5
+     - The plan left open whether a read of the register gets ERROR while
+       the engine runs, as a write does, and gave no exact format and range
+       for its 16 bits.
+     - minor
+     - Reads always get OKAY, as those of LIMIT do. 16 unsigned bits with
+       10 fraction bits are unsigned Q6.10 (UQ6.10), 0 to 63.999.
+     - ``ahb``
+     - open
+   * - E6
+     - New flops that the ECO names differently from the RTL are not matched
+       by the listed qualified crossing and by equivalence.
+     - minor
+     - The new flops keep the RTL's names (``u_ahb_slave.penalty_q``,
+       ``u_ahb_slave.link_config[145:130]``, ``u_host_port.cfg_penalty``).
+     - The equivalence and crossing checks of the ECO's sign-off
+     - open
+   * - E7
+     - Release 1.1's view entries compare ``views/`` with release 1.1's
+       build, so the ECO's views cannot stand there.
+     - minor
+     - The ECO's views go in ``views-eco1/``, with their own rebuilt
+       entries in ``signoff/ascoli_rnnt_eco1.toml``.
+     - The view entries of the ECO's sign-off, and release 1.1's entries
+       unchanged
+     - open
+   * - E8
+     - The sign-off's mutant draw rarely lands in a few hundred new cells,
+       so the new logic can go untested. A repair that moves a placed start
+       cell fails the frozen placement.
+     - minor
+     - The new logic gets planted faults of its own in ``faults/eco1/`` (the
+       floor, the index-0 select, the core copy's reset). Repairs resize
+       start cells only where they stand.
+     - Each planted fault caught by the ECO's bench, and the [frozen]
+       placement check of the ECO's sign-off
+     - open

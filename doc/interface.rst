@@ -11,8 +11,9 @@ gates. The engine itself is described in *Ascoli-RNNT specification*.
 
 This document describes release 1.2, which adds the blank penalty register
 BLANK_PENALTY to release 1.1. With BLANK_PENALTY at 0, release 1.2 behaves
-at every port as release 1.1 does, cycle for cycle, except that transfers to
-0x1000C, which is unmapped in release 1.1, are served.
+in functional mode at every port as release 1.1 does, cycle for cycle,
+except that transfers to 0x1000C, which is unmapped in release 1.1, are
+served. In shift mode the chains that take the new flops are longer.
 
 Ports
 =====

@@ -31,8 +31,8 @@ the same way. make applies the patches to a copy under ``build/eco/src/``, so
 ``rtl/``, ``model/``, ``tb/`` and the cases of release 1.1 stay as released
 and make still builds release 1.1's routed database, on which the ECO script
 then makes the change. With P = 0 release 1.2 is the same as release 1.1 at
-its ports, cycle for cycle, apart from transfers to 0x1000C, which is
-unmapped in release 1.1. Every case of release 1.1 therefore passes
+its ports in functional mode, cycle for cycle, apart from transfers to
+0x1000C, which is unmapped in release 1.1. Every case of release 1.1 therefore passes
 unchanged, and the cycle figures stay at 1,817 and 534. This document
 describes release 1.2.
 

@@ -73,3 +73,69 @@ $(ECO_FINAL_DIR)/ascoli_rnnt.odb: $(ECO_FINAL_DIR)/inputs.sha256
 
 .PHONY: eco-final
 eco-final: $(ECO_FINAL_DIR)/ascoli_rnnt.odb
+
+# Hand-off views of the change
+# The rules of release 1.1's views run on the changed database, into folders of their own. The changed
+# final database is taken as built, so that those rules never remake it from release 1.1's route.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_VIEWS_ARGS := FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_WORK=$(ECO_DIR)/views-work \
+	-o $(ECO_FINAL_DIR)/ascoli_rnnt.odb
+
+.PHONY: eco-views update-eco-views
+eco-views: $(ECO_FINAL_DIR)/ascoli_rnnt.odb
+	$(MAKE) --no-print-directory views check-plain-sdc $(ECO_VIEWS_ARGS)
+
+ECO_COMMITTED_VIEWS := views-eco1
+
+update-eco-views: eco-views
+	@mkdir -p $(ECO_COMMITTED_VIEWS)
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(ECO_COMMITTED_VIEWS)/
+	@echo "update eco views: copied $(words $(COMMITTED_VIEWS)) files from $(ECO_VIEWS_DIR) into $(ECO_COMMITTED_VIEWS)/"
+
+# Checks of the design's own on the changed layout
+# The abstract must keep release 1.1's pins and openings, and the chains, the floorplan and the keep-out
+# are checked as for release 1.1, on the changed database and netlist.
+.PHONY: eco-checks eco-check-abstract eco-scan-flush eco-reset-xcheck eco-check-floorplan eco-check-keepout
+eco-check-abstract: eco-views
+	tclsh scripts/check_abstract.tcl views/ascoli_rnnt.lef $(ECO_VIEWS_DIR)/ascoli_rnnt.lef
+
+eco-scan-flush: $(ECO_FINAL_DIR)/ascoli_rnnt.odb
+	scripts/scan_flush --netlist $(ECO_FINAL_DIR)/ascoli_rnnt.v --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--work $(ECO_DIR)/scan_flush --simulator "$(NETLIST_SIMULATOR)"
+
+eco-reset-xcheck: $(ECO_FINAL_DIR)/ascoli_rnnt.odb
+	scripts/reset_xcheck --netlist $(ECO_FINAL_DIR)/ascoli_rnnt.v --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--work $(ECO_DIR)/reset_xcheck --simulator "$(NETLIST_SIMULATOR)"
+
+# The flow's final DEF leaves out the routing blockages of the keep-out and the corridor, which the database
+# keeps, so the check reads a DEF written from the database.
+eco-check-floorplan: $(ECO_FINAL_DIR)/ascoli_rnnt.odb eco-synth
+	ODB=$(ECO_FINAL_DIR)/ascoli_rnnt.odb DEF=$(ECO_FINAL_DIR)/ascoli_rnnt_blockages.def $(OPENROAD_EXE) -exit \
+		flow/write_def.tcl > $(ECO_FINAL_DIR)/write_def.log 2>&1
+	DEF=$(ECO_FINAL_DIR)/ascoli_rnnt_blockages.def NETLIST=$(ECO_DIR)/synth/ascoli_rnnt.v CONFIG=flow/config.mk \
+		LIMITS=signoff/ascoli_rnnt.limits.toml openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+eco-check-keepout: $(ECO_FINAL_DIR)/ascoli_rnnt.odb
+	$(PYTHON) scripts/check_keepout_wires.py $(ECO_FINAL_DIR)/ascoli_rnnt.def
+
+eco-checks: eco-check-abstract eco-scan-flush eco-reset-xcheck eco-check-floorplan eco-check-keepout
+
+# Picture of the change
+$(ECO_FINAL_DIR)/eco_cells.png: $(ECO_FINAL_DIR)/ascoli_rnnt.odb flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/ascoli_rnnt.def CELLS=$(ECO_LAYOUT_DIR)/added_cells.txt \
+		IMAGE=$@ openroad -exit -threads $(THREADS) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/eco_picture.log 2>&1
+	@grep "^eco picture:" $(ECO_FINAL_DIR)/eco_picture.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_DIR)/eco_cells.png
+	convert $< -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_eco1.png
+
+# Sign-off of the change
+# make signoff runs it ahead of release 1.1's own.
+ECO_SIGNOFF_CONFIG := signoff/ascoli_rnnt_eco1.toml
+
+.PHONY: signoff-eco
+signoff-eco: eco-final eco-synth eco-sources eco-views eco-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff: signoff-eco

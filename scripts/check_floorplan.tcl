@@ -429,15 +429,25 @@ set max_layer [setting $::env(CONFIG) {^export MAX_ROUTING_LAYER\s*=\s*(\S+)}]
 result signal_layers [expr {$max_layer eq $top_layer}] "flow routes signals up to $max_layer, limit $top_layer"
 set high_wires 0
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set levels [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+    dict set levels [$layer getNumber] [$layer getRoutingLevel]
+}
+
+# Walk each wire's path, short and junction records, which name the layer of the segments after them
+# The database gives a wire's encoding, not its shapes, so a routed layout is read this way.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-                incr high_wires
+        set entries [$wire length]
+        for {set index 0} {$index < $entries} {incr index} {
+            if {([$wire getOpcode $index] & 0x1f) in {0 1 2}} {
+                if {[dict get $levels [$wire getData $index]] > $top_level} {
+                    incr high_wires
+                }
             }
         }
     }

@@ -431,10 +431,10 @@ set high_wires 0
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set levels [dict create]
 foreach layer [[ord::get_db_tech] getLayers] {
-    dict set levels [$layer getNumber] [$layer getRoutingLevel]
+    dict set levels [$layer getId] [$layer getRoutingLevel]
 }
 
-# Walk each wire's path, short and junction records, which name the layer of the segments after them
+# Walk each wire's path, short and junction records, which give the layer of the segments after them by its id
 # The database gives a wire's encoding, not its shapes, so a routed layout is read this way.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

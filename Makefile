@@ -33,6 +33,9 @@ include tools/backend-tools.mk
 include flow/backend.mk
 include flow/eco.mk
 
+# Release 1.2 ECO
+include eco/eco.mk
+
 # Constraints and taps on the placed design
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/ascoli_rnnt.def --out $(BUILD)/signoff-early

@@ -1,0 +1,54 @@
+# Release 1.2 ECO sources and checks
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(sort $(shell find rtl model tb -type f ! -path '*/__pycache__/*'))
+ECO_CONFIG := signoff/ascoli_rnnt_eco1.toml
+ECO_BENCH_JOBS ?= 8
+
+.PHONY: eco-sources eco-cases eco-model-test eco-synth eco-bench
+
+# Patched copies of the RTL, the model and the testbench
+# The copy is rebuilt when a source or a patch changes in content. A patch must apply exactly, without fuzz,
+# since the sources under it are frozen. The model finds the test cases beside its own folder, so the copy
+# links the project's tests/ in.
+$(ECO_DIR)/sources.sha256: $(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk FORCE
+	$(checksum)
+
+$(ECO_SRC)/patches.sha256: $(ECO_DIR)/sources.sha256
+	@echo "eco sources: $(words $(ECO_PATCHES)) patches on copies of rtl, model and tb"
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	ln -s $(abspath tests) $(ECO_SRC)/tests
+	@for file in $(ECO_PATCHES); do \
+		echo "eco sources: applying $$file"; \
+		patch -p1 -N -s --fuzz=0 --no-backup-if-mismatch -r - -d $(ECO_SRC) -i $(abspath .)/$$file \
+			|| { echo "eco sources: $$file does not apply"; exit 1; }; \
+	done
+	sha256sum $(ECO_PATCHES) > $@
+
+eco-sources: $(ECO_SRC)/patches.sha256
+
+# Penalty cases from the patched model
+eco-cases: eco-sources
+	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --penalty
+
+# Model self-test on the patched copy
+eco-model-test: eco-sources
+	$(PYTHON) $(ECO_SRC)/model/test_model.py
+
+# Synthesis of the patched RTL
+# The project's synthesis rule runs again with its folder and RTL list pointed at the copy. This netlist is
+# the ECO's reference for equivalence.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+eco-synth: eco-sources
+	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		'RTL_FILES=$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v $(ECO_SRC)/rtl/*.sv))' $(ECO_SYNTH_DIR)/ascoli_rnnt.v
+
+# Testbench and RTL checks of the sign-off command on the patched copy
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(ECO_BENCH_JOBS) \
+		--out $(BUILD)/signoff-eco-bench

@@ -44,8 +44,8 @@ early: place
 layout-picture: final
 	convert $(BUILD)/final/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_final.png
 
-# Continuous integration: checks on the sources, then the flow through placement
-ci: model-test bench place equiv early check-floorplan
+# Continuous integration: checks on the sources of release 1.1 and of the ECO, then the flow through placement
+ci: model-test bench eco-sources eco-model-test eco-bench place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*

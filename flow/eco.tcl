@@ -510,6 +510,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Supply pins of added cells and fillers
+# The database keeps no connection rules, so they are given again here, as the grid script gives them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 proc legalize {} {
     global block start_cells fillers
     remove_fillers
@@ -593,6 +598,19 @@ close $file
 note "[llength $added_names] cells added: [dict get $classes function] of penalty logic,\
     [dict get $classes registers] scan registers, [dict get $classes clock] clock gate,\
     [dict get $classes repair] repair buffers; the chains take the new registers with no added cell"
+
+# Check the supply pins of every cell
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+        }
+    }
+}
+if {$open_supplies > 0} {
+    error "$open_supplies supply pins are on no net"
+}
 
 # Route the changed nets
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DIR)/drc.rpt

@@ -4,6 +4,43 @@ patience = 3
 
 [files]
 synth = "build/eco/synth/ascoli_rnnt.v"
+def = "build/eco/final/ascoli_rnnt.def"
+gds = "build/eco/final/ascoli_rnnt.gds"
+
+# Release 1.1's routed layout stays as it is
+# The change adds cells in free sites and moves, sizes or removes none of release 1.1's, and the ports,
+# pins and outline stay, so that the block replaces release 1.1 in a parent unchanged.
+[frozen]
+start = "build/final/ascoli_rnnt.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the blank penalty is a functional change on release 1.1's signed-off layout, which a parent already holds"
+
+# Targets of the change
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Committed views of the change against a fresh build
+# make update-eco-views copies them from build/eco/views, beside release 1.1's own in views/.
+[[rebuilt]]
+committed = "views-eco1/ascoli_rnnt.lef"
+built = "build/eco/views/ascoli_rnnt.lef"
+
+[[rebuilt]]
+committed = "views-eco1/ascoli_rnnt_*.lib"
+built = "build/eco/views/ascoli_rnnt_*.lib"
+
+[[rebuilt]]
+committed = "views-eco1/func_*.sdc"
+built = "build/eco/views/func_*.sdc"
+
+[[rebuilt]]
+committed = "views-eco1/shift_*.sdc"
+built = "build/eco/views/shift_*.sdc"
 
 # Modes
 [[mode]]

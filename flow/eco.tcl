@@ -561,7 +561,7 @@ foreach inst [dict keys $start_cells] {
     $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
-    if {![string match $prefix* [$net getName]]} {
+    if {![string match $prefix* [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
         $net setDoNotTouch 1
     }
 }
@@ -598,6 +598,14 @@ close $file
 note "[llength $added_names] cells added: [dict get $classes function] of penalty logic,\
     [dict get $classes registers] scan registers, [dict get $classes clock] clock gate,\
     [dict get $classes repair] repair buffers; the chains take the new registers with no added cell"
+
+# Release the start cells and nets
+foreach inst [dict keys $start_cells] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 
 # Check the supply pins of every cell
 set open_supplies 0

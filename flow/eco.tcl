@@ -69,6 +69,21 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+# The net behind an input port's buffer
+# Every input port drives one buffer, and new logic joins the port behind it.
+proc port_input_net {name} {
+    set buffers {}
+    foreach iterm [[port_net $name] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            lappend buffers [$iterm getInst]
+        }
+    }
+    if {[llength $buffers] != 1} {
+        error "port $name drives [llength $buffers] buffers, not one"
+    }
+    return [pin_net [lindex $buffers 0] Y]
+}
+
 # The net that drives a net through buffers
 # Hold buffers stand in front of some register inputs, and the new logic reads the signal ahead of them.
 proc source_net {net} {
@@ -193,9 +208,9 @@ foreach {port name} {
 } {
     dict set inputs $port [pin_net [register $name] QN]
 }
-dict set inputs hresetn [port_net hresetn]
+dict set inputs hresetn [port_input_net hresetn]
 for {set bit 0} {$bit < 16} {incr bit} {
-    dict set inputs "hwdata\[$bit\]" [port_net "ahb_hwdata\[$bit\]"]
+    dict set inputs "hwdata\[$bit\]" [port_input_net "ahb_hwdata\[$bit\]"]
 }
 
 # Present next-state nets, which the logic takes over
@@ -270,10 +285,11 @@ proc connect {inst pin net} {
 set penalty {}
 set config {}
 set copy {}
+# The database escapes the brackets of bus bits in instance names, and the new names follow it.
 for {set bit 0} {$bit < 16} {incr bit} {
-    lappend penalty [new_instance SDFHx1_ASAP7_75t_L "u_ahb_slave.penalty_q\[$bit\]\$_SDFF_PP0_"]
-    lappend config [new_instance SDFHx1_ASAP7_75t_L "u_ahb_slave.link_config\[[expr {130 + $bit}]\]\$_DFF_P_"]
-    lappend copy [new_instance SDFHx1_ASAP7_75t_L "u_host_port.cfg_penalty\[$bit\]\$_DFF_P_"]
+    lappend penalty [new_instance SDFHx1_ASAP7_75t_L "u_ahb_slave.penalty_q\\\[$bit\\\]\$_SDFF_PP0_"]
+    lappend config [new_instance SDFHx1_ASAP7_75t_L "u_ahb_slave.link_config\\\[[expr {130 + $bit}]\\\]\$_DFF_P_"]
+    lappend copy [new_instance SDFHx1_ASAP7_75t_L "u_host_port.cfg_penalty\\\[$bit\\\]\$_DFF_P_"]
 }
 set penalty_gate [new_instance ICGx1_ASAP7_75t_L u_ahb_slave.u_gate_penalty.u_icg]
 set new_registers [concat $penalty $config $copy]
@@ -282,7 +298,7 @@ set new_registers [concat $penalty $config $copy]
 for {set bit 0} {$bit < 16} {incr bit} {
     foreach {list port} {penalty penalty_q_n config config_q_n copy cfg_penalty_q_n} {
         set inst [lindex [set $list] $bit]
-        set net [new_net "$prefix[string map {\$ _ [ _ ] _ . _} [$inst getName]]_qn"]
+        set net [new_net "$prefix[string map {\\ {} \$ _ [ _ ] _ . _} [$inst getName]]_qn"]
         connect $inst QN $net
         dict set inputs "$port\[$bit\]" $net
     }

@@ -70,11 +70,11 @@ proc port_net {name} {
 }
 
 # The net behind an input port's buffer
-# Every input port drives one buffer, and new logic joins the port behind it.
+# Every input port drives one buffer (an input or a hold buffer), and new logic joins the port behind it.
 proc port_input_net {name} {
     set buffers {}
     foreach iterm [[port_net $name] getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             lappend buffers [$iterm getInst]
         }
     }

@@ -64,8 +64,9 @@ power-up you bring the block up as follows.
 1. Start ``clk`` and ``hclk``, and assert ``rst_n`` and ``hresetn``.
 2. Hold them for the lengths above, then release them in either order.
 3. Poll STATUS until CORE_RESET reads 0. Until it does, weight accesses and
-   writes to CTRL, LIMIT and SCALE_* get ERROR.
-4. Load the weights, eight words per row, and write LIMIT and SCALE_*.
+   writes to CTRL, LIMIT, BLANK_PENALTY and SCALE_* get ERROR.
+4. Load the weights, eight words per row, and write LIMIT, SCALE_* and, from
+   release 1.2, BLANK_PENALTY (0 keeps release 1.1's decisions).
 5. Write CTRL = 1. The engine computes its start state and then waits for
    the first frame.
 
@@ -73,9 +74,9 @@ The NPU can send frames as soon as ``enc_ready`` rises. Up to 16 frames are
 held before START and decoded after it.
 
 After a core reset alone, the engine is disabled and software must write
-CTRL = 1 again. After a fabric reset alone, decoding goes on, but LIMIT and
-SCALE_* read their reset values, so software must write them again before the
-next START.
+CTRL = 1 again. After a fabric reset alone, decoding goes on, but LIMIT,
+BLANK_PENALTY and SCALE_* read their reset values, so software must write them
+again before the next START.
 
 .. list-table:: First access after each reset
    :header-rows: 1
@@ -86,13 +87,13 @@ next START.
    * - ``rst_n`` alone
      - ``enc_ready`` can rise at the third or fourth ``clk`` edge after
        ``rst_n`` rises, and a beat can be taken at the next edge. On the
-       fabric side, weight accesses and writes to CTRL, LIMIT and SCALE_* get
-       ERROR until STATUS.CORE_RESET reads 0, within 11 ``hclk`` cycles of the
+       fabric side, weight accesses and writes to CTRL, LIMIT, BLANK_PENALTY
+       and SCALE_* get ERROR until STATUS.CORE_RESET reads 0, within 11 ``hclk`` cycles of the
        release, and are served normally within 17.
    * - ``hresetn`` alone
      - A transfer can start at the first ``hclk`` edge after ``hresetn``
-       rises. Reads of CTRL, LIMIT and SCALE_* are served after their one
-       wait state, and other accesses wait without ERROR until the core has
+       rises. Reads of CTRL, LIMIT, BLANK_PENALTY and SCALE_* are served
+       after their one wait state, and other accesses wait without ERROR until the core has
        answered the fabric's reset notice, within 30 ``hclk`` cycles.
    * - Both, at power-up
      - Poll STATUS until CORE_RESET reads 0 before the first weight access

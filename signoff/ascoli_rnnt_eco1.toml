@@ -136,3 +136,18 @@ fails = "bench"
 patch = "faults/reset_out_of_gate_enables.patch"
 build = "make eco-sources"
 fails = "bench"
+
+# Faults of the blank penalty
+# Each patch targets the patched copy under build/eco/src, so it is planted after make eco-sources and
+# needs no build of its own. The mutant draw rarely lands in the few new cells.
+[[fault]]
+patch = "faults/eco1/floor_removed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "faults/eco1/every_unit_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "faults/eco1/penalty_copy_unreset.patch"
+fails = "bench"

@@ -11,6 +11,7 @@ ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(ECO_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	$(ROUTE_TOOL_VARS)
 
+PYTHON_EXE ?= python3
 ECO_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_MACRO_LIBS := $(ECO_LIB_DIR)/fakeram7_256x256.lib $(ECO_LIB_DIR)/fakeram7_64x256.lib
 ECO_SLOW_LIBS := $(sort $(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) $(ECO_MACRO_LIBS)
@@ -121,9 +122,11 @@ eco-check-keepout: $(ECO_FINAL_DIR)/ascoli_rnnt.odb
 eco-checks: eco-check-abstract eco-scan-flush eco-reset-xcheck eco-check-floorplan eco-check-keepout
 
 # Picture of the change
-$(ECO_FINAL_DIR)/eco_cells.png: $(ECO_FINAL_DIR)/ascoli_rnnt.odb flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/ascoli_rnnt.def CELLS=$(ECO_LAYOUT_DIR)/added_cells.txt \
-		IMAGE=$@ openroad -exit -threads $(THREADS) flow/eco_picture.tcl > $(ECO_FINAL_DIR)/eco_picture.log 2>&1
+# KLayout draws the die, the macros, the keep-out and every added cell from the final DEF.
+$(ECO_FINAL_DIR)/eco_cells.png: $(ECO_FINAL_DIR)/ascoli_rnnt.odb flow/eco_picture.py
+	DEF=$(ECO_FINAL_DIR)/ascoli_rnnt.def CELLS=$(ECO_LAYOUT_DIR)/added_cells.txt IMAGE=$@ \
+		$(PYTHON_EXE) flow/eco_picture.py > $(ECO_FINAL_DIR)/eco_picture.log 2>&1 \
+		|| { cat $(ECO_FINAL_DIR)/eco_picture.log; exit 1; }
 	@grep "^eco picture:" $(ECO_FINAL_DIR)/eco_picture.log
 
 .PHONY: eco-picture

@@ -134,11 +134,13 @@ eco-picture: $(ECO_FINAL_DIR)/eco_cells.png
 	convert $< -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_eco1.png
 
 # Sign-off of the change
-# make signoff runs it ahead of release 1.1's own.
+# make signoff runs it ahead of release 1.1's own. Its flags can differ from release 1.1's, so that a run
+# can record the change's figures while release 1.1's are compared with their record.
 ECO_SIGNOFF_CONFIG := signoff/ascoli_rnnt_eco1.toml
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 .PHONY: signoff-eco
 signoff-eco: eco-final eco-synth eco-sources eco-views eco-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
 
 signoff: signoff-eco

@@ -429,9 +429,20 @@ foreach inst [$block getInsts] {
 set neighbour [nearest $limit_centre $fabric_gates]
 connect $penalty_gate CLK [pin_net $neighbour CLK]
 connect $penalty_gate SE [pin_net $neighbour SE]
-set penalty_clock [new_net ${prefix}clk_penalty]
-connect $penalty_gate GCLK $penalty_clock
+set gated_clock [new_net ${prefix}clk_penalty_gate]
+connect $penalty_gate GCLK $gated_clock
 note "penalty gate clocked beside [$neighbour getName]"
+
+# Buffer the gate's clock to its registers
+# The gate alone left 90 ps of slew at the registers' clock pins at the typical corner, where the limit
+# is 60 ps.
+set penalty_clock_buffer [new_instance BUFx4f_ASAP7_75t_L ${prefix}clkbuf_penalty]
+connect $penalty_clock_buffer A $gated_clock
+set penalty_clock [new_net ${prefix}clk_penalty]
+connect $penalty_clock_buffer Y $penalty_clock
+$penalty_clock setSigType CLOCK
+$gated_clock setSigType CLOCK
+dict set places $penalty_clock_buffer $limit_centre
 
 foreach inst $penalty {
     connect $inst CLK $penalty_clock
@@ -466,7 +477,7 @@ insert_in_chain $copy [register {u_host_port.cfg_limit[0]}]
 # Starting places of the logic's cells
 # Each cell starts at the centre of the placed pins on its nets, found over a few rounds so that cells
 # joined only to other new cells follow them. Clock, scan enable and reset trees are left out.
-set new_cells [concat $new_cells $new_registers [list $penalty_gate]]
+set new_cells [concat $new_cells $new_registers [list $penalty_gate $penalty_clock_buffer]]
 foreach inst $new_cells {
     if {![dict exists $places $inst]} {
         dict set places $inst ""
@@ -474,7 +485,7 @@ foreach inst $new_cells {
 }
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_cells {
-        if {[lsearch -exact [concat $new_registers [list $penalty_gate]] $inst] >= 0} {
+        if {[lsearch -exact [concat $new_registers [list $penalty_gate $penalty_clock_buffer]] $inst] >= 0} {
             continue
         }
         set x 0
@@ -598,7 +609,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lappend added_names [string map {\\ {}} [$inst getName]]
-    if {$inst eq $penalty_gate} {
+    if {$inst eq $penalty_gate || $inst eq $penalty_clock_buffer} {
         dict incr classes clock
     } elseif {[lsearch -exact $new_registers $inst] >= 0} {
         dict incr classes registers
@@ -612,7 +623,7 @@ set file [open $::env(ECO_DIR)/added_cells.txt w]
 puts $file [join [lsort $added_names] \n]
 close $file
 note "[llength $added_names] cells added: [dict get $classes function] of penalty logic,\
-    [dict get $classes registers] scan registers, [dict get $classes clock] clock gate,\
+    [dict get $classes registers] scan registers, [dict get $classes clock] clock gate and buffer,\
     [dict get $classes repair] repair buffers; the chains take the new registers with no added cell"
 
 # Release the start cells and nets

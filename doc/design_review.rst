@@ -370,7 +370,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        ``saturation`` decode penalty cases (a blank driven to the floor, a
        penalized blank that ties a symbol) bit-exact against the patched
        model, and ``ahb`` covers the register.
-     - open
+     - closed: twelve runs pass on the patched RTL and, in the sign-off trial of run eco-3, on the change's netlists
    * - E2
      - Logit 0 goes from requantizer unit 0's result register straight into
        the logit unit's stage-1 compare and select. A subtraction in series
@@ -385,7 +385,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
      - Stage-1 slack at SS with extracted parasitics on release 1.1's
        database and on the ECO's (run eco-1), and the timing of the ECO's
        sign-off
-     - open
+     - met in the change's own timing: +199.3 ps before, +130.3 ps after (run eco-4, runs/eco-1.rst); the sign-off's slack passed on eco-3, and eco-4's sign-off is still to run
    * - E3
      - Placed near ``link_config``, the 16 ``clk`` flops of the core copy
        would be stitched into chain 7, which is on ``hclk``, and the
@@ -397,7 +397,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        7, and ``cfg_penalty`` into the chain of the configuration copy.
      - The chain check and the scan flush through all eight chains on the
        ECO's database and netlist
-     - open
+     - partly run: the chain check passed on the changed database of eco-3 (19,418 flops, core chains of 2,630 to 2,650); the scan flush on the change's netlist is still to run
    * - E4
      - Unit 0 drains logits 32, 64 and 96 first in the later groups, as it
        drains logit 0 in the first, so a penalty on unit 0's first value
@@ -407,7 +407,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        (drain index 0) is penalized.
      - Penalty cases bit-exact with logits 32, 64 and 96 untouched. A
        planted fault that penalizes them too must fail the bench.
-     - open
+     - closed: the planted fault every_unit_first fails both stall runs
    * - E5
      - The plan left open whether a read of the register gets ERROR while
        the engine runs, as a write does, and gave no exact format and range
@@ -416,7 +416,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
      - Reads always get OKAY, as those of LIMIT do. 16 unsigned bits with
        10 fraction bits are unsigned Q6.10 (UQ6.10), 0 to 63.999.
      - ``ahb``
-     - open
+     - closed: the ahb run passes on the patched RTL
    * - E6
      - New flops that the ECO names differently from the RTL are not matched
        by the listed qualified crossing and by equivalence.
@@ -424,7 +424,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
      - The new flops keep the RTL's names (``u_ahb_slave.penalty_q``,
        ``u_ahb_slave.link_config[145:130]``, ``u_host_port.cfg_penalty``).
      - The equivalence and crossing checks of the ECO's sign-off
-     - open
+     - closed: equiv and crossings passed on eco-3 with the RTL's names
    * - E7
      - Release 1.1's view entries compare ``views/`` with release 1.1's
        build, so the ECO's views cannot stand there.
@@ -433,7 +433,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        entries in ``signoff/ascoli_rnnt_eco1.toml``.
      - The view entries of the ECO's sign-off, and release 1.1's entries
        unchanged
-     - open
+     - in place: views-eco1/ and its rebuilt entries; the rebuilt check is still to run
    * - E8
      - The sign-off's mutant draw rarely lands in a few hundred new cells,
        so the new logic can go untested. A repair that moves a placed start
@@ -444,4 +444,4 @@ testbench, run on the patched RTL and on the ECO's netlists.
        start cells only where they stand.
      - Each planted fault caught by the ECO's bench, and the [frozen]
        placement check of the ECO's sign-off
-     - open
+     - closed: the three planted faults fail the bench; frozen found no start cell resized or moved on eco-3

@@ -1,4 +1,4 @@
-Runs eco-1 to eco-3: the blank penalty as a layout change
+Runs eco-1 to eco-4: the blank penalty as a layout change
 =========================================================
 
 These runs apply the blank penalty of release 1.2 to release 1.1's routed
@@ -97,7 +97,13 @@ the database does, and joins the new logic behind each port's buffer.
      - +130.3
      - +70.2
      - +5.2
-     - see below
+     - clocks fails
+   * - eco-4
+     - 429
+     - +130.3
+     - +70.2
+     - +6.9
+     - not run to its end
 
 In eco-3 the 453 added cells are 358 of penalty logic, 48 scan registers
 (``u_ahb_slave.penalty_q[15:0]``, ``u_ahb_slave.link_config[145:130]``,
@@ -110,3 +116,17 @@ counts 19,418 scan flops on the chains, core chains of 2,630 to 2,650 flops
 and 0 signal shapes above M7. The abstract equals release 1.1's (417 pins,
 obstructions on 11 layers). New registers were placed up to 9 um from their
 starting places where the rows near their groups were full.
+
+A trial of the change's sign-off on eco-3 (``--only logic,timing,layout,decks``
+and, in a second run, the function group up to gatesim) passed every check
+that it reached but clocks::
+
+   fail slew/func/TT: 90.275 ps (at most 60), u_ahb_slave.penalty_q[5]$_SDFF_PP0_/CLK; 16 of 19418 pins over
+
+The new gate drove its sixteen registers alone. Run eco-4 puts a BUFx4f
+between the gate and the registers, beside them. With it the repairs added
+21 hold buffers in place of 46, and the flow's final report gives +70.2 ps of
+setup and +6.9 ps of hold. The sign-off of eco-4 has not run to its end: its
+DRC, mutants and faults, and the release run, are still to come. The DRC of
+eco-3 and the mutants of the patched RTL did not finish before these runs
+were stopped.

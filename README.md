@@ -17,6 +17,75 @@ wall in two rows, the frame buffer sits at the south-west corner, and the
 keep-out for the die's monitor site lies left of the wall's middle, with its
 corridor to the north edge.
 
+## Release 1.2
+
+Release 1.2 adds one function, a blank penalty register (BLANK_PENALTY,
+0x1000C), as a functional change on release 1.1's routed layout. Greedy
+decoding drops words when blank wins narrowly, so the blank's logit is
+penalized before the argmax and the log-softmax: l[0] becomes
+max(-32768, l[0] - P), with P in UQ6.10. With P = 0 the block behaves as
+release 1.1 at its ports, cycle for cycle in functional mode. The register
+and its rules are in doc/interface.rst, the arithmetic and the stage-1
+timing form in doc/specification.rst.
+
+![Cells added by the change on release 1.1's layout](doc/images/ascoli_rnnt_eco1.png)
+
+The picture shows the cells that the change added (red) on the die, with the
+weight macros, the frame buffer and the keep-out (run eco-4, drawn by `make
+eco-picture`): the penalty logic between the logit unit and the host port,
+and the fabric register beside the AHB-Lite registers near the corridor.
+
+Release 1.1's RTL, testbench, model, test cases and flow scripts stay as
+released, and `make final` still builds release 1.1's routed database from
+them. The change lives in eco/: patches of the RTL, the model and the
+testbench, which make applies to copies under build/eco/src, and the
+penalty logic that the layout change adds (eco/penalty_logic.v). `make
+eco-final` runs `flow/eco.tcl` on release 1.1's final database and the
+flow's final stage on its result. The script finds by name the registers,
+gates and ports that the change touches, adds the synthesized penalty logic,
+48 scan registers and one clock gate, hands the changed next states to their
+registers, clocks the new registers from their groups' clock leaves,
+stitches them into chains of their own clock beside their groups, places
+every new cell in free sites with every start cell held, repairs only the new
+cells and nets, routes only the changed nets, and writes the database, DEF,
+netlist, parasitics and GDS. Its sign-off configuration,
+`signoff/ascoli_rnnt_eco1.toml`, includes the same locked limits, runs the
+patched testbench on the patched RTL and on the change's netlists, proves
+the change's netlist equal to the resynthesized patched RTL, and holds a
+[frozen] table against release 1.1's routed DEF (ports, pins, pin order,
+outline and placement). Its hand-off views are in views-eco1/.
+
+Release 1.2 is not signed off yet. The layout change is run eco-4
+(commit `022124b`, see runs/eco-1.rst). Sign-off trials of the
+change's configuration on run eco-3, without the release bars and in parts,
+passed lock, design, bench (twelve runs, penalty cases among them),
+coverage, gatesim, size, structure, crossings, equiv (19,418 of 19,418
+registers against the resynthesized patched RTL), rtl, frozen, placement,
+grid, macros, routing, parasitics, electrical, corners, slack, power, ir,
+sdc, constrained and LVS, and failed one: clocks, with 90.3 ps of clock slew
+at the sixteen penalty registers against 60 ps. Run eco-4 buffers that
+clock; its sign-off, DRC and mutants of the patched RTL among it, and the
+release run of both configurations from a clean checkout (`make signoff`)
+have not run to their end. Until then release 1.1 (`eb56129`) is the signed
+-off release, and nothing of release 1.2 is handed over as signed off.
+
+| figure | release 1.1 | release 1.2 target | release 1.2 | run |
+|---|---|---|---|---|
+| sign-off, both configurations | SIGNOFF PASS (signoff-9) | SIGNOFF PASS with the release bars, from a clean checkout | not run yet | |
+| placed cells moved | | 0 | 0 (frozen: none moved, resized or removed) | trial of eco-3 |
+| cells added | | at most 1,000, by class | 429: 358 penalty logic, 48 scan registers, 1 clock gate, 1 clock buffer, 21 hold buffers | eco-4 |
+| P = 0, every 1.1 case | bit-exact | bit-exact, cycle-exact, 1,817 and 534 | bit-exact on the patched RTL and the change's netlists, 1,817 and 534 | trial of eco-3, bench and gatesim |
+| P other than 0 | | bit-exact on the new cases, random stalls included | bit-exact (cases narrow and wide in both stall runs, floor and tie in saturation) | trial of eco-3, bench and gatesim |
+| stage-1 setup slack at SS | +199.3 ps | given after, met | +130.3 ps (layout tool, extracted wires) | eco-4 |
+| setup and hold slack | +75.0 and +6.4 ps (signoff-8) | every limit met | +70.2 and +6.9 ps in the flow's final report; sign-off slack passed on eco-3 | eco-4, trial of eco-3 |
+| power at SS | 77.3 mW | every limit met, before and after | power check passed on eco-3; the figure is read in the release run | trial of eco-3 |
+| abstract pins and openings | 417 pins, 11 layers | equal to 1.1's | equal (`make eco-check-abstract`) | eco-3 |
+| planted faults of the new logic | | each caught | 3 of 3 caught by the bench, with release 1.1's 2 replanted | bench runs of the fault patches |
+| mutants of the change's RTL | 29 of 30, 20 of 20 | the limits' bars | not run to their end | |
+| CI | 9 min | at most 20 min, patched bench included | not timed | |
+
+The change's runs are recorded in runs/eco-1.rst.
+
 ## Release 1.1
 
 Release 1.1 takes the excess area and clock power out
@@ -106,7 +175,25 @@ and route-7); pins held where release 1.0 put them; committed hand-off views
 that the sign-off compares with a fresh build; the layout flow's own IR drop
 analysis left out, since only the sign-off has the workload's power.
 
-Open:
+Open in release 1.2:
+
+- Release 1.2 is not signed off: the sign-off of run eco-4 and the release
+  run of both configurations from a clean checkout are still to run, and
+  so are the scan flush and the four-state reset check on the change's
+  netlist.
+- Release 1.1's own model test (`make model-test`) reads every folder under
+  tests/cases and stops at tests/cases/penalty, whose cases take their
+  weights from release 1.1's. CI runs the patched model's test
+  (`make eco-model-test`), which holds all of its checks.
+- The floorplan check read routed wires through a call that the database
+  does not offer, which no placed layout reached; it now walks the wire
+  encoding, and was seen to fail with the limit set to M6.
+- The plan says that with P = 0 the block is the same as release 1.1 at its
+  ports cycle for cycle. That holds in functional mode only: a transfer to
+  0x1000C gets OKAY where release 1.1 gave ERROR, and chain 7 and the chain
+  of the configuration copy are 32 and 16 flops longer in shift mode.
+
+Open from release 1.1:
 
 - The synthesized netlist holds 60,632 cells against the requirements'
   estimate of about 48,000. The rest of the difference lies in the inverters
@@ -168,6 +255,8 @@ to GDS and the hand-off views, runs the project's own checks and then the
 whole sign-off run; it takes about an hour and runs outside CI. `make views`
 builds the hand-off views, `make parent-trial` reads them as a stand-in
 parent, `make update-views` copies a fresh build of the views into views/,
+`make eco-final`, `make eco-views` and `make eco-checks` build and check
+release 1.2's change, `make signoff-eco` signs it off,
 `make check-abstract` compares the abstract with release 1.0's, and `make
 cell-report` and `make hold-report` give the cell and hold buffer
 breakdowns.
@@ -187,6 +276,8 @@ runs each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and view scripts and settings |
 | integration/ | the stand-in parent that reads the views |
 | views/ | the committed hand-off views and release 1.0's abstract |
+| eco/ | release 1.2's change: patches of the RTL, model and testbench, the penalty logic and the make targets of the patched copies |
+| views-eco1/ | the committed hand-off views of release 1.2 |
 | faults/ | deliberate faults that the sign-off plants to show that the gate and reset assertions catch them |
 | tools/ | tool-specific make include, synthesis scripts and notes |
 | scripts/ | the project's own checks and reports |

@@ -441,3 +441,43 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router, 0 deck
      - 36,281 (cells 12,381, macros 23,900)
      - signoff-9.rst
+   * - eco-1
+     - patched, ``8c85904``
+     - layout change on 1.1's final database, area-mapped penalty logic
+     - -185.6 (layout tool SS)
+     - not read
+     - -32.3 (layout tool FF)
+     - not read
+     - 0 router
+     - 407 cells added
+     - eco-1.rst
+   * - eco-2
+     - patched, ``8c85904``
+     - layout change to GDS, timed penalty logic, repairs of new cells
+     - +69.9 (flow final)
+     - 0
+     - +6.0 (flow final)
+     - not read
+     - 0 router
+     - 448 cells added
+     - eco-1.rst
+   * - eco-3
+     - patched, ``404f462``
+     - layout change to GDS and views; sign-off trial
+     - +70.2 (flow final)
+     - 0
+     - +5.2 (flow final)
+     - not read
+     - 0 router
+     - 453 cells added
+     - eco-1.rst
+   * - eco-4
+     - patched, ``022124b``
+     - layout change to GDS and views, clock buffer of the penalty gate
+     - +70.2 (flow final)
+     - 0
+     - +6.9 (flow final)
+     - not read
+     - 0 router
+     - 429 cells added
+     - eco-1.rst

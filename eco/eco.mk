@@ -9,7 +9,7 @@ ECO_BENCH_JOBS ?= 8
 
 .PHONY: eco-sources eco-cases eco-model-test eco-synth eco-bench
 
-# Patched copies of the RTL, the model and the testbench
+# Copy rtl, model and tb and patch the copies
 # The copy is rebuilt when a source or a patch changes in content. A patch must apply exactly, without fuzz,
 # since the sources under it are frozen. The model finds the test cases beside its own folder, so the copy
 # links the project's tests/ in.
@@ -31,15 +31,15 @@ $(ECO_SRC)/patches.sha256: $(ECO_DIR)/sources.sha256
 
 eco-sources: $(ECO_SRC)/patches.sha256
 
-# Penalty cases from the patched model
+# Generate the penalty cases with the patched model
 eco-cases: eco-sources
 	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --penalty
 
-# Model self-test on the patched copy
+# Test the patched model
 eco-model-test: eco-sources
 	$(PYTHON) $(ECO_SRC)/model/test_model.py
 
-# Synthesis of the patched RTL
+# Synthesize the patched RTL
 # The project's synthesis rule runs again with its folder and RTL list pointed at the copy. This netlist is
 # the ECO's reference for equivalence.
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
@@ -48,7 +48,7 @@ eco-synth: eco-sources
 	$(MAKE) --no-print-directory SYNTH_DIR=$(ECO_SYNTH_DIR) \
 		'RTL_FILES=$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v $(ECO_SRC)/rtl/*.sv))' $(ECO_SYNTH_DIR)/ascoli_rnnt.v
 
-# Testbench and RTL checks of the sign-off command on the patched copy
+# Run the sign-off command's testbench and RTL checks on the patched copy
 eco-bench: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(ECO_BENCH_JOBS) \
 		--out $(BUILD)/signoff-eco-bench

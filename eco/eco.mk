@@ -7,7 +7,7 @@ ECO_SOURCES := $(sort $(shell find rtl model tb -type f ! -path '*/__pycache__/*
 ECO_CONFIG := signoff/ascoli_rnnt_eco1.toml
 ECO_BENCH_JOBS ?= 8
 
-.PHONY: eco-sources eco-cases eco-model-test eco-synth eco-bench
+.PHONY: eco-sources eco-cases eco-model-test eco-synth eco-bench release-model-test
 
 # Copy rtl, model and tb and patch the copies
 # The copy is rebuilt when a source or a patch changes in content. A patch must apply exactly, without fuzz,
@@ -38,6 +38,20 @@ eco-cases: eco-sources
 # Test the patched model
 eco-model-test: eco-sources
 	$(PYTHON) $(ECO_SRC)/model/test_model.py
+
+# Test release 1.1's model on its own cases
+# The model takes every folder of tests/cases for a case, and tests/cases/penalty holds the ECO's cases, which
+# it cannot decode. It runs as a copy beside links to the rtl/ folder and to each folder with a case of its own.
+RELEASE_TEST_DIR := $(ECO_DIR)/release
+RELEASE_CASES := $(sort $(patsubst %/weights.hex,%,$(wildcard tests/cases/*/weights.hex)))
+
+release-model-test:
+	@echo "release model test: $(notdir $(RELEASE_CASES))"
+	rm -rf $(RELEASE_TEST_DIR) && mkdir -p $(RELEASE_TEST_DIR)/tests/cases
+	cp -r model $(RELEASE_TEST_DIR)/
+	ln -s $(abspath rtl) $(RELEASE_TEST_DIR)/rtl
+	ln -s $(abspath $(RELEASE_CASES)) $(RELEASE_TEST_DIR)/tests/cases/
+	$(PYTHON) $(RELEASE_TEST_DIR)/model/test_model.py
 
 # Synthesize the patched RTL
 # The project's synthesis rule runs again with its folder and RTL list pointed at the copy. This netlist is

@@ -13,8 +13,9 @@ all: place
 # Reference model and generated files
 model: model-test
 
-model-test:
-	$(PYTHON) model/test_model.py
+# The model takes every folder of tests/cases for a case, so its test runs on a copy that sees release 1.1's
+# cases alone (release-model-test in eco/eco.mk).
+model-test: release-model-test
 
 tables:
 	$(PYTHON) model/gen_tables.py
@@ -45,10 +46,7 @@ layout-picture: final
 	convert $(BUILD)/final/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_final.png
 
 # Continuous integration: checks on the sources of release 1.1 and of the ECO, then the flow through placement
-# The model's own test of release 1.1 reads every folder under tests/cases, and the penalty cases of
-# release 1.2 hold no weights of their own, so CI runs the patched model's test, which holds all of its
-# checks.
-ci: bench eco-sources eco-model-test eco-bench place equiv early check-floorplan
+ci: model-test bench eco-sources eco-model-test eco-bench place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*

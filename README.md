@@ -181,10 +181,11 @@ Open in release 1.2:
   run of both configurations from a clean checkout are still to run, and
   so are the scan flush and the four-state reset check on the change's
   netlist.
-- Release 1.1's own model test (`make model-test`) reads every folder under
-  tests/cases and stops at tests/cases/penalty, whose cases take their
-  weights from release 1.1's. CI runs the patched model's test
-  (`make eco-model-test`), which holds all of its checks.
+- Release 1.1's model test takes every folder under tests/cases for a case
+  and stops at tests/cases/penalty, whose cases take their weights from
+  release 1.1's. `make model-test` now runs it on a copy that sees release
+  1.1's cases alone, and `make eco-model-test` runs the patched model's test
+  on all of them.
 - The floorplan check read routed wires through a call that the database
   does not offer, which no placed layout reached; it now walks the wire
   encoding, and was seen to fail with the limit set to M6.
@@ -248,7 +249,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's self-test, the sign-off command's source checks,
-testbench, coverage and mutants, synthesis, floorplan and placement, the
+testbench, coverage and mutants, then the same for release 1.2 on the
+patched copies under build/eco/src (the patched model's test and the
+patched testbench on the patched RTL), synthesis, floorplan and placement, the
 equivalence check of the placed netlist against the RTL, the early
 constraint check and the floorplan check. `make signoff` builds everything
 to GDS and the hand-off views, runs the project's own checks and then the

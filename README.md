@@ -242,6 +242,23 @@ views/release-1.0/ascoli_rnnt.lef is release 1.0's abstract, against which
 `make check-abstract` holds every later one. The integration notes are in
 doc/integration.rst.
 
+Release 1.2's views are committed in views-eco1/ in the same way, and its
+GDS, SPEF and netlist are handed over from `build/eco/views`, with their
+checksums in views-eco1/MANIFEST. Its abstract equals release 1.1's, so a
+parent that holds release 1.1 takes release 1.2 without a change of its
+floorplan.
+
+To build each release from this checkout:
+
+| release | command | result |
+|---|---|---|
+| 1.1 | `make final views` | build/final, build/views |
+| 1.2 | `make eco-final eco-views` | release 1.1's database first, then build/eco/final and build/eco/views |
+| both, signed off | `make signoff` | the change's sign-off, then release 1.1's |
+
+Release 1.0 builds from commit `f919dff` and release 1.1 from commit
+`eb56129`, each with its own `make signoff`.
+
 ## Using the repository
 
 The test command, which CI runs, is:

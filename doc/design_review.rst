@@ -370,7 +370,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        ``saturation`` decode penalty cases (a blank driven to the floor, a
        penalized blank that ties a symbol) bit-exact against the patched
        model, and ``ahb`` covers the register.
-     - closed: twelve runs pass on the patched RTL and, in the sign-off trial of run eco-3, on the change's netlists
+     - closed: twelve runs pass on the patched RTL and on the change's netlists (run signoff-11)
    * - E2
      - Logit 0 goes from requantizer unit 0's result register straight into
        the logit unit's stage-1 compare and select. A subtraction in series
@@ -385,7 +385,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
      - Stage-1 slack at SS with extracted parasitics on release 1.1's
        database and on the ECO's (run eco-1), and the timing of the ECO's
        sign-off
-     - met in the change's own timing: +199.3 ps before, +130.3 ps after (run eco-4, runs/eco-1.rst); the sign-off's slack passed on eco-3, and eco-4's sign-off is still to run
+     - closed: +199.3 ps before and +130.3 ps after in the layout tool (run eco-4, runs/eco-1.rst); the sign-off's slack passed in run signoff-11, setup +76.1 ps
    * - E3
      - Placed near ``link_config``, the 16 ``clk`` flops of the core copy
        would be stitched into chain 7, which is on ``hclk``, and the
@@ -397,7 +397,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        7, and ``cfg_penalty`` into the chain of the configuration copy.
      - The chain check and the scan flush through all eight chains on the
        ECO's database and netlist
-     - partly run: the chain check passed on the changed database of eco-3 (19,418 flops, core chains of 2,630 to 2,650); the scan flush on the change's netlist is still to run
+     - closed: the chain check (19,418 flops, core chains of 2,630 to 2,650) and the scan flush through all eight chains passed on the change's database and netlist in run signoff-11
    * - E4
      - Unit 0 drains logits 32, 64 and 96 first in the later groups, as it
        drains logit 0 in the first, so a penalty on unit 0's first value
@@ -424,7 +424,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
      - The new flops keep the RTL's names (``u_ahb_slave.penalty_q``,
        ``u_ahb_slave.link_config[145:130]``, ``u_host_port.cfg_penalty``).
      - The equivalence and crossing checks of the ECO's sign-off
-     - closed: equiv and crossings passed on eco-3 with the RTL's names
+     - closed: equiv and crossings passed with the RTL's names (run signoff-11)
    * - E7
      - Release 1.1's view entries compare ``views/`` with release 1.1's
        build, so the ECO's views cannot stand there.
@@ -433,7 +433,7 @@ testbench, run on the patched RTL and on the ECO's netlists.
        entries in ``signoff/ascoli_rnnt_eco1.toml``.
      - The view entries of the ECO's sign-off, and release 1.1's entries
        unchanged
-     - in place: views-eco1/ and its rebuilt entries; the rebuilt check is still to run
+     - closed: rebuilt passed 10 of 10 in run signoff-11
    * - E8
      - The sign-off's mutant draw rarely lands in a few hundred new cells,
        so the new logic can go untested. A repair that moves a placed start
@@ -444,4 +444,4 @@ testbench, run on the patched RTL and on the ECO's netlists.
        start cells only where they stand.
      - Each planted fault caught by the ECO's bench, and the [frozen]
        placement check of the ECO's sign-off
-     - closed: the three planted faults fail the bench; frozen found no start cell resized or moved on eco-3
+     - closed: the three planted faults fail the bench, and frozen found no start cell resized, moved or removed (run signoff-11)

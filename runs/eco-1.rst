@@ -103,7 +103,7 @@ the database does, and joins the new logic behind each port's buffer.
      - +130.3
      - +70.2
      - +6.9
-     - not run to its end
+     - signoff-11: PASS
 
 In eco-3 the 453 added cells are 358 of penalty logic, 48 scan registers
 (``u_ahb_slave.penalty_q[15:0]``, ``u_ahb_slave.link_config[145:130]``,
@@ -126,7 +126,6 @@ that it reached but clocks::
 The new gate drove its sixteen registers alone. Run eco-4 puts a BUFx4f
 between the gate and the registers, beside them. With it the repairs added
 21 hold buffers in place of 46, and the flow's final report gives +70.2 ps of
-setup and +6.9 ps of hold. The sign-off of eco-4 has not run to its end: its
-DRC, mutants and faults, and the release run, are still to come. The DRC of
-eco-3 and the mutants of the patched RTL did not finish before these runs
-were stopped.
+setup and +6.9 ps of hold. Run eco-4 is release 1.2's layout, signed off in run signoff-11 (see
+runs/signoff-11.rst). The DRC of eco-3 and the mutants of the patched RTL
+in its trial were stopped before they ended.

@@ -43,7 +43,7 @@ penalty logic that the layout change adds (eco/penalty_logic.v). `make
 eco-final` runs `flow/eco.tcl` on release 1.1's final database and the
 flow's final stage on its result. The script finds by name the registers,
 gates and ports that the change touches, adds the synthesized penalty logic,
-48 scan registers and one clock gate, hands the changed next states to their
+48 scan registers, one clock gate and its clock buffer, hands the changed next states to their
 registers, clocks the new registers from their groups' clock leaves,
 stitches them into chains of their own clock beside their groups, places
 every new cell in free sites with every start cell held, repairs only the new
@@ -55,34 +55,44 @@ the change's netlist equal to the resynthesized patched RTL, and holds a
 [frozen] table against release 1.1's routed DEF (ports, pins, pin order,
 outline and placement). Its hand-off views are in views-eco1/.
 
-Release 1.2 is not signed off yet. The layout change is run eco-4
-(commit `022124b`, see runs/eco-1.rst). Sign-off trials of the
-change's configuration on run eco-3, without the release bars and in parts,
-passed lock, design, bench (twelve runs, penalty cases among them),
-coverage, gatesim, size, structure, crossings, equiv (19,418 of 19,418
-registers against the resynthesized patched RTL), rtl, frozen, placement,
-grid, macros, routing, parasitics, electrical, corners, slack, power, ir,
-sdc, constrained and LVS, and failed one: clocks, with 90.3 ps of clock slew
-at the sixteen penalty registers against 60 ps. Run eco-4 buffers that
-clock; its sign-off, DRC and mutants of the patched RTL among it, and the
-release run of both configurations from a clean checkout (`make signoff`)
-have not run to their end. Until then release 1.1 (`eb56129`) is the signed
--off release, and nothing of release 1.2 is handed over as signed off.
+Release 1.2 is commit `6709e12`, and it is signed off: its configuration
+ended **SIGNOFF PASS** with the release bars in run signoff-11, on a clean
+checkout's build, with every figure equal to its record. Later commits
+change only the README, the run records and the review's states. The
+release runs are recorded in runs/signoff-11.rst. In
+run signoff-11, `make signoff` on a clean checkout of commit `427943e`
+rebuilt release 1.1 and the change and passed every check of the project's
+own on both (scan flush through all eight chains, four-state reset check,
+floorplan and chain check, keep-out and corridor wiring, plain constraints,
+abstract). The sign-off command refused `--release` together with
+`--record`, so the change's figures were recorded in a run of their own on
+the same build, and its release run followed on that build from commit
+`6709e12`. Release 1.1's configuration passed with the release bars from a
+clean checkout of `33abb51` (run signoff-11a), whose release 1.1 sources,
+scripts, views and record equal those of the release commit; its release
+run in the signoff-11 build was stopped to give the change's run the cores.
 
 | figure | release 1.1 | release 1.2 target | release 1.2 | run |
 |---|---|---|---|---|
-| sign-off, both configurations | SIGNOFF PASS (signoff-9) | SIGNOFF PASS with the release bars, from a clean checkout | not run yet | |
-| placed cells moved | | 0 | 0 (frozen: none moved, resized or removed) | trial of eco-3 |
-| cells added | | at most 1,000, by class | 429: 358 penalty logic, 48 scan registers, 1 clock gate, 1 clock buffer, 21 hold buffers | eco-4 |
-| P = 0, every 1.1 case | bit-exact | bit-exact, cycle-exact, 1,817 and 534 | bit-exact on the patched RTL and the change's netlists, 1,817 and 534 | trial of eco-3, bench and gatesim |
-| P other than 0 | | bit-exact on the new cases, random stalls included | bit-exact (cases narrow and wide in both stall runs, floor and tie in saturation) | trial of eco-3, bench and gatesim |
-| stage-1 setup slack at SS | +199.3 ps | given after, met | +130.3 ps (layout tool, extracted wires) | eco-4 |
-| setup and hold slack | +75.0 and +6.4 ps (signoff-8) | every limit met | +70.2 and +6.9 ps in the flow's final report; sign-off slack passed on eco-3 | eco-4, trial of eco-3 |
-| power at SS | 77.3 mW | every limit met, before and after | power check passed on eco-3; the figure is read in the release run | trial of eco-3 |
-| abstract pins and openings | 417 pins, 11 layers | equal to 1.1's | equal (`make eco-check-abstract`) | eco-3 |
-| planted faults of the new logic | | each caught | 3 of 3 caught by the bench, with release 1.1's 2 replanted | bench runs of the fault patches |
-| mutants of the change's RTL | 29 of 30, 20 of 20 | the limits' bars | not run to their end | |
-| CI | 9 min | at most 20 min, patched bench included | not timed | |
+| sign-off, both configurations | SIGNOFF PASS | SIGNOFF PASS with the release bars, from a clean checkout | SIGNOFF PASS; release 1.1 SIGNOFF PASS | signoff-11, signoff-11a |
+| placed cells moved | | 0 | 0, and none removed or resized | signoff-11, frozen |
+| cells added | | at most 1,000, by class | 429: 358 of penalty logic, 48 scan registers, 1 clock gate, 1 clock buffer, 21 hold buffers | eco-4, signoff-11 |
+| nets routed again | | | 586 | signoff-11, frozen |
+| P = 0, every 1.1 case | bit-exact | bit-exact, cycle-exact, 1,817 and 534 | bit-exact on the patched RTL and the change's netlists, 1,817 and 534 | signoff-11, bench and gatesim |
+| P other than 0 | | bit-exact on the new cases, random stalls included | bit-exact: narrow and wide in both stall runs, floor and tie in saturation | signoff-11, bench and gatesim |
+| stage-1 setup slack at SS, extracted | +199.3 ps | given after, met | +130.3 ps | eco-4 (layout tool) |
+| setup slack at SS | +75.0 ps | every limit met | +76.1 ps | signoff-11 |
+| hold slack at FF | +6.4 ps | every limit met | +6.4 ps | signoff-11 |
+| power at SS | 77.3 mW | every limit met | 77.3 mW (+0.02 mW) | signoff-11 |
+| of it clock, sequential, combinational, macros | 4.2, 7.9, 3.4, 61.8 mW | | 4.2, 7.9, 3.5, 61.8 mW | signoff-11 |
+| synthesized cells of the RTL | 60,632 | | 60,854 (patched RTL, the equivalence reference) | signoff-11 |
+| abstract pins and openings | 417 pins, 11 layers | equal to 1.1's | equal | signoff-11, abstract check |
+| IR drop at SS | 2.55% on VSS | at most 3% | 2.55% on VSS, 1.98% on VDD | signoff-11 |
+| clock slew, skew, port skew | 28.1, 43.6, 24.2 ps | limits | 29.4, 42.1, 23.1 ps | signoff-11 |
+| coverage | 98.8% lines, 99.2% branches | 90% | 98.9% lines, 99.3% branches | signoff-11 |
+| mutants of the change's RTL | 29 of 30, 20 of 20 | the limits' bars | 29 of 30, 20 of 20; the status-request survivor of 1.1 | signoff-11 |
+| planted faults | 2 caught | each caught | 5 of 5 caught: the three of the new logic and release 1.1's two | signoff-11, faults |
+| CI | 9 min | at most 20 min, patched bench included | passed in 41 min on a clean clone beside the release run, at a load of 15 to 20; not timed on an idle machine | CI script on `6709e12` |
 
 The change's runs are recorded in runs/eco-1.rst.
 
@@ -177,10 +187,19 @@ analysis left out, since only the sign-off has the workload's power.
 
 Open in release 1.2:
 
-- Release 1.2 is not signed off: the sign-off of run eco-4 and the release
-  run of both configurations from a clean checkout are still to run, and
-  so are the scan flush and the four-state reset check on the change's
-  netlist.
+- The fast corner's plain constraints list the derates of the two SRAMs in
+  either order from one build to the next, so a rebuild of the views can
+  fail the rebuilt check on func_fast.sdc and shift_fast.sdc while every
+  line is the same (run signoff-11). views-eco1/ holds the release build's.
+  Writing those lines in a fixed order in flow/plain_sdc.tcl would end it,
+  and was not done, since the script is release 1.1's.
+- The patched bench's twelve runs take about 75 s in all, against the
+  sign-off command's advice of 40 s, which slows gate simulation and
+  mutants. CI's time was not measured on an idle machine.
+- The stage-1 slack before and after the change is the layout tool's, on
+  extracted wires; the sign-off reports only the block's worst paths.
+- The four-state reset check ran on the change's final netlist and not on
+  the patched RTL.
 - Release 1.1's model test takes every folder under tests/cases for a case
   and stops at tests/cases/penalty, whose cases take their weights from
   release 1.1's. `make model-test` now runs it on a copy that sees release

@@ -3,8 +3,14 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 CONFIG := signoff/ascoli_rnnt.toml
+CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
 BUILD := build
 export FLOW_HOME ?= /opt/orfs/flow
+
+# Speed grade of the layout
+# One layout serves the 1.1 GHz and the 1.25 GHz grades. It is built, placed and repaired against the faster
+# one, and constraints/func.sdc reads the grade from here (CLOCK_GRADE=1100 gives the slower one's clock).
+export CLOCK_GRADE ?= 1250
 
 .PHONY: all model tables cases model-test bench early layout-picture ci clean
 
@@ -13,9 +19,9 @@ all: place
 # Reference model and generated files
 model: model-test
 
-# The model takes every folder of tests/cases for a case, so its test runs on a copy that sees release 1.1's
-# cases alone (release-model-test in eco/eco.mk).
-model-test: release-model-test
+# The test decodes every case folder under tests/cases, the blank penalty's included.
+model-test:
+	$(PYTHON) model/test_model.py
 
 tables:
 	$(PYTHON) model/gen_tables.py
@@ -32,21 +38,18 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/backend-tools.mk
 include flow/backend.mk
-include flow/eco.mk
 
-# Release 1.2 ECO
-include eco/eco.mk
-
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, against the faster grade's limits
 early: place
-	signoff run $(CONFIG) --early $(BUILD)/place/ascoli_rnnt.def --out $(BUILD)/signoff-early
+	signoff run $(CONFIG_1250) --early $(BUILD)/place/ascoli_rnnt.def --out $(BUILD)/signoff-early
 
 # Small layout picture for the README
 layout-picture: final
 	convert $(BUILD)/final/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_final.png
 
-# Continuous integration: checks on the sources of release 1.1 and of the ECO, then the flow through placement
-ci: model-test bench eco-sources eco-model-test eco-bench place equiv early check-floorplan
+# Continuous integration: the model, the bench and RTL checks, then the flow through placement at the faster
+# grade, equivalence, and the early sign-off of the placed design
+ci: model-test reset-xcheck-rtl bench place equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,13 +1,30 @@
 # Functional mode
 
 # Times in ps, loads in fF
-set clk_period 909
+
+# Speed grade
+# One layout serves two grades of the core clock, which differ only here: 1100 (0.909 ns, 27.3 ps of setup
+# uncertainty) and 1250 (0.8 ns, 24 ps). The grade comes from CLOCK_GRADE, which the sign-off modes set as
+# a variable and the flow as an environment variable. The port budgets are the same in both grades, since
+# the neighbours' delays do not shrink with the block's period. A missing or unknown grade stops the read.
+if {[info exists ::CLOCK_GRADE]} {
+    set clock_grade $::CLOCK_GRADE
+} elseif {[info exists ::env(CLOCK_GRADE)]} {
+    set clock_grade $::env(CLOCK_GRADE)
+} else {
+    error "func.sdc: CLOCK_GRADE is not set (1100 or 1250)"
+}
+switch -- $clock_grade {
+    1100 { set clk_period 909; set clk_setup_uncertainty 27.3 }
+    1250 { set clk_period 800; set clk_setup_uncertainty 24 }
+    default { error "func.sdc: unknown CLOCK_GRADE '$clock_grade' (1100 or 1250)" }
+}
 set hclk_period 2500
 
 # Core and fabric clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
-set_clock_uncertainty -setup 27.3 [get_clocks clk]
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -256,16 +256,21 @@ parent-trial: $(VIEWS_DIR)/MANIFEST
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS := tb/macros/fakeram7_256x256.v tb/macros/fakeram7_64x256.v
 
-.PHONY: scan-flush reset-xcheck
+.PHONY: scan-flush reset-xcheck reset-xcheck-rtl reset-xcheck-netlist
 scan-flush: $(FINAL_DIR)/ascoli_rnnt.odb
 	scripts/scan_flush --netlist $(FINAL_DIR)/ascoli_rnnt.v --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
 		--work build/scan_flush --simulator "$(NETLIST_SIMULATOR)"
 
-reset-xcheck: $(FINAL_DIR)/ascoli_rnnt.odb
+# The RTL check reads rtl/ as it ships and needs no layout, so CI runs it too.
+reset-xcheck-rtl:
 	scripts/reset_xcheck --cells $(CELL_MODELS) --macros $(MACRO_MODELS) --work build/reset_xcheck/rtl \
 		--simulator "$(RTL_SIMULATOR)"
+
+reset-xcheck-netlist: $(FINAL_DIR)/ascoli_rnnt.odb
 	scripts/reset_xcheck --netlist $(FINAL_DIR)/ascoli_rnnt.v --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
 		--work build/reset_xcheck/netlist --simulator "$(NETLIST_SIMULATOR)"
+
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 .PHONY: cts grt route final views signoff
 cts: $(ROUTE_DIR)/4_cts.odb

@@ -158,10 +158,11 @@ class Weights:
 
 
 class Config:
-    def __init__(self, limit=4, scale=None, shift=None):
+    def __init__(self, limit=4, scale=None, shift=None, penalty=0):
         self.limit = limit
         self.scale = dict(scale or {m: 1 for m in MATRICES})
         self.shift = dict(shift or {m: 0 for m in MATRICES})
+        self.penalty = penalty
 
     def effective_limit(self):
         return max(1, self.limit & 0xF)
@@ -170,7 +171,7 @@ class Config:
         words = [self.limit & 0xF]
         for m in MATRICES:
             words.append((self.shift[m] & 0x1F) << 16 | (self.scale[m] & 0xFFFF))
-        words.append(0)
+        words.append(self.penalty & 0xFFFF)
         return words
 
     @classmethod
@@ -179,6 +180,8 @@ class Config:
         for m, word in zip(MATRICES, words[1:7]):
             config.scale[m] = word & 0xFFFF
             config.shift[m] = (word >> 16) & 0x1F
+        if len(words) > 7:
+            config.penalty = words[7] & 0xFFFF
         return config
 
 
@@ -256,6 +259,11 @@ def logits(weights, config, enc, pred, stats=None):
     return result
 
 
+def penalize_blank(values, penalty):
+    # The blank's logit alone, floored at the 16-bit limit
+    return [max(-32768, values[0] - penalty)] + list(values[1:])
+
+
 def decide(values):
     best = 0
     for j, value in enumerate(values):
@@ -317,6 +325,7 @@ class Decoder:
         emitted = 0
         while True:
             values = logits(self.weights, self.config, enc, self.state.pred, self.stats)
+            values = penalize_blank(values, self.config.penalty)
             k = decide(values)
             if k == 0:
                 self.decisions.append(Decision(self.utterance, self.frame_index, 0, "blank"))

@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import rnnt_model as model
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+PENALTY_CASES = CASES / "penalty"
 results = {"passed": 0, "failed": 0}
 
 
@@ -221,10 +222,20 @@ def test_decoder():
 
 # Generated cases
 
+def release_cases():
+    if not CASES.is_dir():
+        return []
+    return sorted(p for p in CASES.iterdir() if p.is_dir() and p != PENALTY_CASES)
+
+
+def penalty_cases():
+    return sorted(p for p in PENALTY_CASES.iterdir() if p.is_dir()) if PENALTY_CASES.is_dir() else []
+
+
 def test_cases():
     print("generated cases decode to their expected words")
-    directories = sorted(p for p in CASES.iterdir() if p.is_dir()) if CASES.is_dir() else []
-    check("cases present", len(directories) > 0, str(CASES))
+    directories = release_cases() + penalty_cases()
+    check("cases present", len(release_cases()) > 0 and len(penalty_cases()) > 0, str(CASES))
     for directory in directories:
         pairs = [("weights.hex", "expected.hex")]
         if (directory / "weights2.hex").exists():
@@ -289,6 +300,95 @@ def test_ties():
         check(f"unit {unit} saturated logit LSB changes symbols", symbols > 0, f"{symbols} symbols")
 
 
+# Blank penalty
+
+def load_case(directory):
+    weights = model.Weights.from_rows(model.read_hex(directory / "weights.hex"))
+    words = model.read_hex(directory / "config.hex")
+    frames = model.frames_from_beats(model.read_hex(directory / "frames.hex"))
+    return weights, words, frames
+
+
+def test_penalty_rule():
+    print("blank penalty on logit 0")
+    generator = random.Random(3)
+    values = [generator.randint(-32768, 32767) for _ in range(128)]
+    others = [j for j in range(1, 128)]
+    bad = []
+    for penalty in (1, 1024, 32767, 32768, 65535):
+        for blank in list(range(-32768, 32768, 61)) + [32767]:
+            result = model.penalize_blank([blank] + values[1:], penalty)
+            if result[0] != max(-32768, blank - penalty) or any(result[j] != values[j] for j in others):
+                bad.append((penalty, blank))
+    check("logit 0 alone becomes max(-32768, l[0] - P)", not bad, bad[:4])
+
+    floored = {model.penalize_blank([blank] + values[1:], 65535)[0] for blank in range(-32768, 32768)}
+    check("P = 65535 floors every blank at -32768", floored == {-32768}, sorted(floored)[:4])
+    kept = all(model.penalize_blank([blank] + values[1:], 0)[0] == blank for blank in range(-32768, 32768))
+    check("P = 0 keeps every blank", kept)
+    spots = [model.penalize_blank([v] + values[1:], p)[0] for v, p in ((-32767, 1), (-32767, 2), (32767, 65535))]
+    check("floor edges", spots == [-32768, -32768, -32768], spots)
+
+    # A penalized blank that ties the best symbol still wins, one LSB less and it loses
+    tie = [-30000] * 128
+    tie[0] = 5000
+    tie[32] = 5000 - 2048
+    tie[77] = 5000 - 2048
+    decisions = [model.decide(model.penalize_blank(tie, p)) for p in (2047, 2048, 2049)]
+    check("tie goes to the penalized blank", decisions == [0, 0, 32], decisions)
+
+    # The log-softmax distance reaches 65535 with a floored blank under a saturated winner
+    top = [-32768] * 128
+    top[0] = 32767
+    top[5] = 32767
+    penalized = model.penalize_blank(top, 65535)
+    winner = model.decide(penalized)
+    check("floored blank under a saturated winner", winner == 5 and max(penalized) - penalized[0] == 65535)
+    check("log-softmax of a winner alone at 32767", model.log_softmax(penalized, winner) == 0)
+
+
+def test_penalty_cases():
+    print("blank penalty cases")
+    import gen_cases
+    for directory in release_cases():
+        weights, words, frames = load_case(directory)
+        config = model.Config.from_words(words)
+        check(f"case {directory.name} has P = 0 in word 7", len(words) == 8 and words[7] == 0 and config.penalty == 0)
+        check(f"case {directory.name} configuration words round trip", config.words() == words)
+
+    # Release 1.1's decode, without the penalty step, against the patched one
+    for directory in release_cases():
+        weights, words, frames = load_case(directory)
+        config = model.Config.from_words(words)
+        plain = gen_cases.decode_with(gen_cases.unpenalized, weights, config, frames)
+        check(f"case {directory.name} decodes as in release 1.1", plain == model.decode(weights, config, frames).words)
+
+    # Distances from each decision's winner stay within 16 unsigned bits
+    low = 1 << 20
+    high = -1
+    for directory in release_cases() + penalty_cases():
+        weights, words, frames = load_case(directory)
+        config = model.Config.from_words(words)
+        _, seen = gen_cases.traced(weights, config, frames)
+        for values in seen:
+            penalized = model.penalize_blank(values, config.penalty)
+            top = max(penalized)
+            low = min(low, min(top - v for v in penalized))
+            high = max(high, max(top - v for v in penalized))
+    check("log-softmax distances within 0 to 65535", low == 0 and high <= 65535, f"{low} to {high}")
+    check("a case reaches the distance 65535", high == 65535, f"{high}")
+
+    # Every penalty case needs its P, and every modeled datapath fault changes some case's words
+    shown = set()
+    for directory in penalty_cases():
+        weights, words, frames = load_case(directory)
+        config = model.Config.from_words(words)
+        check(f"case penalty/{directory.name} has P > 0", config.penalty > 0)
+        shown |= gen_cases.faults_shown(weights, config, frames)
+    for name in gen_cases.PENALTY_FAULTS:
+        check(f"penalty fault '{name}' changes the words of a penalty case", name in shown)
+
+
 def main():
     test_tables()
     test_generated_rtl()
@@ -298,6 +398,8 @@ def main():
     test_decoder()
     test_cases()
     test_ties()
+    test_penalty_rule()
+    test_penalty_cases()
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 

@@ -21,7 +21,7 @@ module ahb_slave (
   output reg [2:0]   link_macro,
   output reg [7:0]   link_row,
   output     [255:0] link_wdata,
-  output reg [129:0] link_config,
+  output reg [145:0] link_config,
   input              link_ack,
   input              link_error,
   input      [255:0] link_rdata,
@@ -59,6 +59,7 @@ module ahb_slave (
   reg          ctrl_q;
   reg  [3:0]   limit_q;
   reg  [125:0] scale_q;
+  reg  [15:0]  penalty_q;
 
   reg  [223:0] stage_q;
   reg  [31:0]  last_word_q;
@@ -80,6 +81,7 @@ module ahb_slave (
   wire         sel_ctrl;
   wire         sel_status;
   wire         sel_limit;
+  wire         sel_penalty;
   wire         sel_scale;
   wire         sel_perf;
   wire         mapped;
@@ -129,9 +131,10 @@ module ahb_slave (
   assign sel_ctrl    = index == 6'd0;
   assign sel_status  = index == 6'd1;
   assign sel_limit   = index == 6'd2;
+  assign sel_penalty = index == 6'd3;
   assign sel_scale   = (index >= 6'd4) & (index <= 6'd9);
   assign sel_perf    = (index >= 6'd12) & (index <= 6'd15);
-  assign mapped      = weight | ((addr_q[15:8] == 8'd0) & (sel_ctrl | sel_status | sel_limit | sel_scale | sel_perf));
+  assign mapped      = weight | ((addr_q[15:8] == 8'd0) & (sel_ctrl | sel_status | sel_limit | sel_penalty | sel_scale | sel_perf));
   assign read_only   = ~weight & (sel_status | sel_perf);
   assign buffer_hit  = buffer_valid_q & (buffer_macro_q == addr_q[15:13]) & (buffer_row_q == addr_q[12:5]);
 
@@ -145,7 +148,7 @@ module ahb_slave (
   always @(*) begin
     if (~size_ok_q | ~mapped | (write_q & read_only))
       result = R_ERROR;
-    else if (~write_q & ~weight & (sel_ctrl | sel_limit | sel_scale))
+    else if (~write_q & ~weight & (sel_ctrl | sel_limit | sel_penalty | sel_scale))
       result = R_OKAY;
     else if (core_reset)
       result = write_q | weight ? R_ERROR : R_OKAY;
@@ -173,6 +176,7 @@ module ahb_slave (
         6'd0:  read_value[0]    = ctrl_q;
         6'd1:  read_value[2:0]  = {core_reset, status_busy_q & ~core_reset, status_enabled_q & ~core_reset};
         6'd2:  read_value[3:0]  = limit_q;
+        6'd3:  read_value[15:0] = penalty_q;
         6'd4:  read_value[20:0] = scale_q[20:0];
         6'd5:  read_value[20:0] = scale_q[41:21];
         6'd6:  read_value[20:0] = scale_q[62:42];
@@ -277,6 +281,22 @@ module ahb_slave (
       limit_q <= ahb_hwdata[3:0];
   end
 
+  // Blank penalty
+  // Written under the rules of LIMIT and SCALE_*, and returned to 0 by a fabric reset.
+  wire clk_penalty;
+
+  group_gate u_gate_penalty (
+    .clk         (hclk),
+    .enable      (fabric_reset | (register_write & sel_penalty)),
+    .scan_enable (scan_en),
+    .stall       (1'b0),
+    .gated_clk   (clk_penalty)
+  );
+
+  always @(posedge clk_penalty) begin
+    penalty_q <= fabric_reset ? 16'd0 : ahb_hwdata[15:0];
+  end
+
   genvar k;
   generate
     for (k = 0; k < 6; k = k + 1) begin : scale
@@ -364,7 +384,7 @@ module ahb_slave (
   );
 
   always @(posedge clk_config) begin
-    link_config <= {limit_q, scale_q};
+    link_config <= {penalty_q, limit_q, scale_q};
   end
 
   assign request_start   = (state_q == S_EVAL) & (result == R_LAUNCH);

@@ -134,7 +134,7 @@ module ascoli_rnnt (
   wire [2:0]   link_macro;
   wire [7:0]   link_row;
   wire [255:0] link_wdata;
-  wire [129:0] link_config;
+  wire [145:0] link_config;
   wire         link_ack;
   wire         link_error;
   wire [255:0] link_rdata;
@@ -191,6 +191,7 @@ module ascoli_rnnt (
   wire [4:0]   cfg_shift_p;
   wire [4:0]   cfg_shift_v;
   wire [3:0]   cfg_limit;
+  wire [15:0]  cfg_penalty;
   wire         eng_start;
   wire         eng_stop;
   wire         eng_idle;
@@ -247,6 +248,7 @@ module ascoli_rnnt (
     .cfg_shift_p           (cfg_shift_p),
     .cfg_shift_v           (cfg_shift_v),
     .cfg_limit             (cfg_limit),
+    .cfg_penalty           (cfg_penalty),
     .eng_start             (eng_start),
     .eng_stop              (eng_stop),
     .eng_idle              (host_idle),
@@ -531,6 +533,7 @@ module ascoli_rnnt (
     .rq_matrix  (rq_matrix),
     .rq_index   (rq_index),
     .rq_data    (rq_data),
+    .cfg_penalty (cfg_penalty),
     .lsm_start  (lsm_start),
     .dec_valid  (dec_valid),
     .dec_symbol (dec_symbol),

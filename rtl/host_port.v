@@ -10,7 +10,7 @@ module host_port (
   input      [2:0]   link_macro,
   input      [7:0]   link_row,
   input      [255:0] link_wdata,
-  input      [129:0] link_config,
+  input      [145:0] link_config,
   output             link_ack,
   output reg         link_error,
   output reg [255:0] link_rdata,
@@ -37,6 +37,7 @@ module host_port (
   output reg [4:0]   cfg_shift_p,
   output reg [4:0]   cfg_shift_v,
   output reg [3:0]   cfg_limit,
+  output reg [15:0]  cfg_penalty,
   output reg         eng_start,
   output reg         eng_stop,
   input              eng_idle,
@@ -253,6 +254,7 @@ module host_port (
       cfg_shift_p <= 5'd0;
       cfg_shift_v <= 5'd0;
       cfg_limit   <= 4'd0;
+      cfg_penalty <= 16'd0;
     end else begin
       {cfg_shift_i, cfg_scale_i} <= link_config[20:0];
       {cfg_shift_f, cfg_scale_f} <= link_config[41:21];
@@ -261,6 +263,7 @@ module host_port (
       {cfg_shift_p, cfg_scale_p} <= link_config[104:84];
       {cfg_shift_v, cfg_scale_v} <= link_config[125:105];
       cfg_limit                  <= link_config[129:126];
+      cfg_penalty                <= link_config[145:130];
     end
   end
 
@@ -296,6 +299,7 @@ module host_port (
   // Its group gate opens for the reset only because the reset is part of the enable.
   reset_clears_config: assert property (@(posedge clk) $fell(rst) |->
     {cfg_scale_i, cfg_scale_f, cfg_scale_g, cfg_scale_o, cfg_scale_p, cfg_scale_v} == 96'd0 &&
-    {cfg_shift_i, cfg_shift_f, cfg_shift_g, cfg_shift_o, cfg_shift_p, cfg_shift_v, cfg_limit} == 34'd0);
+    {cfg_shift_i, cfg_shift_f, cfg_shift_g, cfg_shift_o, cfg_shift_p, cfg_shift_v, cfg_limit} == 34'd0 &&
+    cfg_penalty == 16'd0);
 
 endmodule

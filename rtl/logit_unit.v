@@ -9,6 +9,7 @@ module logit_unit (
     input  wire [2:0]  rq_matrix,
     input  wire [6:0]  rq_index,
     input  wire [63:0] rq_data,
+    input  wire [15:0] cfg_penalty,
     input  wire        lsm_start,
     output reg         dec_valid,
     output reg  [6:0]  dec_symbol,
@@ -23,6 +24,32 @@ module logit_unit (
     reg [2047:0] logit_q;
 
     wire logit_write = rq_valid & (rq_matrix == MATRIX_V);
+
+    // Blank penalty
+    // Only logit 0, the first value that unit 0 drains for the vocabulary matrix, is penalized: it
+    // becomes max(-32768, l[0] - P) before the argmax and the logit store. The floor is a flag formed
+    // from l[0] + 32768 < P, and the floored value is formed beside the compare for the store and the
+    // select's data input.
+    wire signed [15:0] value_0 = rq_data[15:0];
+    wire signed [15:0] value_1 = rq_data[31:16];
+    wire               blank_logit = logit_write & (rq_index == 7'd0);
+    wire        [15:0] blank_offset = {~value_0[15], value_0[14:0]};
+    wire               blank_floor = blank_offset < cfg_penalty;
+    wire        [15:0] blank_value = blank_floor ? 16'h8000 : value_0 - cfg_penalty;
+    wire signed [15:0] low_candidate = blank_logit ? blank_value : value_0;
+
+    // value_1 > max(-32768, l[0] - P) without a subtraction in series with the compare: one carry-save
+    // row adds value_1, P and ~l[0], whose sum value_1 + P - l[0] - 1 is not negative exactly when
+    // value_1 beats the unfloored value. With the floor flag set, value_1 wins unless it is -32768.
+    wire [17:0] csa_a = {{2{value_1[15]}}, value_1};
+    wire [17:0] csa_b = {2'b00, cfg_penalty};
+    wire [17:0] csa_c = {{2{~value_0[15]}}, ~value_0};
+    wire [17:0] csa_sum = csa_a ^ csa_b ^ csa_c;
+    wire [17:0] csa_carry = {(csa_a[16:0] & csa_b[16:0]) | (csa_a[16:0] & csa_c[16:0]) |
+                             (csa_b[16:0] & csa_c[16:0]), 1'b0};
+    wire [17:0] blank_margin = csa_sum + csa_carry;
+    wire        blank_beaten = blank_floor ? (value_1 != 16'h8000) : ~blank_margin[17];
+    wire        low_takes_1 = blank_logit ? blank_beaten : (value_1 > value_0);
 
     // store logits, four per cycle
     // Each group of four has its own clock gate, opened by a decode of the drain
@@ -40,8 +67,12 @@ module logit_unit (
                 .gated_clk   (clk_logit_q)
             );
 
+            // logit 0 is stored penalized
             always @(posedge clk_logit_q) begin
-                logit_q[64*quad +: 64] <= rq_data;
+                if (quad == 0)
+                    logit_q[64*quad +: 64] <= {rq_data[63:16], low_candidate};
+                else
+                    logit_q[64*quad +: 64] <= rq_data;
             end
         end
     endgenerate
@@ -51,8 +82,6 @@ module logit_unit (
         !(logit_write && lsm_busy));
 
     // argmax stage 1: best of each pair of new logits, lower offset on a tie
-    wire signed [15:0] value_0 = rq_data[15:0];
-    wire signed [15:0] value_1 = rq_data[31:16];
     wire signed [15:0] value_2 = rq_data[47:32];
     wire signed [15:0] value_3 = rq_data[63:48];
 
@@ -76,8 +105,8 @@ module logit_unit (
         pair_first <= rq_index == 7'd0;
         pair_last <= rq_index == 7'd124;
         pair_base <= rq_index[6:2];
-        low_offset <= value_1 > value_0;
-        low_value <= (value_1 > value_0) ? value_1 : value_0;
+        low_offset <= low_takes_1;
+        low_value <= low_takes_1 ? value_1 : low_candidate;
         high_offset <= value_3 > value_2;
         high_value <= (value_3 > value_2) ? value_3 : value_2;
     end

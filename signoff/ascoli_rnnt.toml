@@ -1,25 +1,31 @@
-include = "signoff/ascoli_rnnt.limits.toml"
+# Sign-off of ascoli_rnnt at the 1.1 GHz grade
+# The same layout is signed off at 1.25 GHz by signoff/ascoli_rnnt_1250.toml. What the two share stands in
+# signoff/ascoli_rnnt.common.toml.
+include = ["signoff/ascoli_rnnt.limits.toml", "signoff/ascoli_rnnt.common.toml"]
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/ascoli_rnnt.v"
-def = "build/final/ascoli_rnnt.def"
-gds = "build/final/ascoli_rnnt.gds"
-
-# Modes
+# Modes, with the core clock of this grade (constraints/func.sdc reads CLOCK_GRADE)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_GRADE = "1100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLOCK_GRADE = "1100" }
+
+# Targets of release 2.0 at this grade
+# Energy per cycle at most 5% above release 1.2's 70.3 pJ gives at most 81 mW at 1.1 GHz on the workload.
+[[goal]]
+figure = "power_mw"
+max = 81
 
 # Committed views against a fresh build
 # make update-views copies them from build/views. The manifest is left out, because it names the run and
 # the commit and holds the checksum of the GDS, whose library and structure records carry the date of the
-# build.
+# build. The abstract and the timing models serve both grades, and the plain constraints come per grade.
 [[rebuilt]]
 committed = "views/ascoli_rnnt.lef"
 built = "build/views/ascoli_rnnt.lef"
@@ -29,95 +35,5 @@ committed = "views/ascoli_rnnt_*.lib"
 built = "build/views/ascoli_rnnt_*.lib"
 
 [[rebuilt]]
-committed = "views/func_*.sdc"
-built = "build/views/func_*.sdc"
-
-[[rebuilt]]
-committed = "views/shift_*.sdc"
-built = "build/views/shift_*.sdc"
-
-# Macros with the project's own models
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tb/macros/fakeram7_256x256.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/macros/fakeram7_64x256.v"]
-
-# Power and IR drop at the specification's corner
-# The targets stand at SS, 0.63 V, so power and the static drop are judged there rather than at typical.
-[power]
-corner = "SS"
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by location after global placement"
-
-# Drivers, loads and ports beyond the specification's budgets
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 1.25]
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# Unused bus attributes
-[[allow]]
-what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "every transfer is one word and every access is allowed, so the burst and protection attributes carry nothing for this slave, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
-
-# Clock-domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the core reset is synchronized for assertion and release by two flops"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_slave.u_request.req", "u_ahb_slave.u_fabric_notice.req", "u_ahb_slave.u_status.ack", "u_ahb_slave.u_core_notice.ack", "u_host_port.u_request.ack", "u_host_port.u_status.req", "u_host_port.u_core_notice.req", "u_host_port.u_fabric_notice.ack"]
-reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.link_*", "u_ahb_slave.stage_q", "u_ahb_slave.last_word_q", "u_host_port.link_error", "u_host_port.link_rdata", "u_host_port.link_status"]
-reason = "handshake payloads, held by the sender from request to acknowledge and captured under the synchronized request"
-
-# Coverage
-[[coverage.exclude]]
-module = "mac_lane"
-text = ["if (sum_above)", "else if (sum_below)"]
-reason = "a pass has at most 128 products of at most 2^14, so the accumulator stays within 2^21 and never saturates"
-
-# Faults special to this design
-# A group gate clocked from the free clock with its load condition alone (design review finding A1) must
-# trip the gate wrapper's stall assertion in the stall runs.
-[[fault]]
-patch = "faults/interval_gate_free_clock.patch"
-fails = "bench"
-
-# Group gates of the configuration copy and the performance registers whose enables lack the core reset
-# (design review finding A4) must trip the reset assertions of host_port and seq_ctrl.
-[[fault]]
-patch = "faults/reset_out_of_gate_enables.patch"
-fails = "bench"
+committed = "views/grade_1100/*.sdc"
+built = "build/views/grade_1100/*.sdc"

@@ -1,55 +1,11 @@
-include = "signoff/ascoli_rnnt.limits.toml"
-design = "eco/design.json"
-patience = 3
+# Sign-off of ascoli_rnnt, the parts that both speed grades share
+# Included by signoff/ascoli_rnnt.toml (1.1 GHz) and signoff/ascoli_rnnt_1250.toml (1.25 GHz), which judge
+# one layout and differ in their locked limits, their modes' grade and their goals.
 
 [files]
-synth = "build/eco/synth/ascoli_rnnt.v"
-def = "build/eco/final/ascoli_rnnt.def"
-gds = "build/eco/final/ascoli_rnnt.gds"
-
-# Release 1.1's routed layout stays as it is
-# The change adds cells in free sites and moves, sizes or removes none of release 1.1's, and the ports,
-# pins and outline stay, so that the block replaces release 1.1 in a parent unchanged.
-[frozen]
-start = "build/final/ascoli_rnnt.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the blank penalty is a functional change on release 1.1's signed-off layout, which a parent already holds"
-
-# Targets of the change
-[[goal]]
-figure = "cells_added"
-max = 1000
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Committed views of the change against a fresh build
-# make update-eco-views copies them from build/eco/views, beside release 1.1's own in views/.
-[[rebuilt]]
-committed = "views-eco1/ascoli_rnnt.lef"
-built = "build/eco/views/ascoli_rnnt.lef"
-
-[[rebuilt]]
-committed = "views-eco1/ascoli_rnnt_*.lib"
-built = "build/eco/views/ascoli_rnnt_*.lib"
-
-[[rebuilt]]
-committed = "views-eco1/func_*.sdc"
-built = "build/eco/views/func_*.sdc"
-
-[[rebuilt]]
-committed = "views-eco1/shift_*.sdc"
-built = "build/eco/views/shift_*.sdc"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+synth = "build/synth/ascoli_rnnt.v"
+def = "build/final/ascoli_rnnt.def"
+gds = "build/final/ascoli_rnnt.gds"
 
 # Macros with the project's own models
 [[macro]]
@@ -124,30 +80,31 @@ module = "mac_lane"
 text = ["if (sum_above)", "else if (sum_below)"]
 reason = "a pass has at most 128 products of at most 2^14, so the accumulator stays within 2^21 and never saturates"
 
-# Faults of release 1.1 on the patched copy
-# Each patch targets rtl/, so the patched copy is made again once it is planted. The core copy of the
-# penalty loads through the configuration copy's gate, which the second one breaks.
+# Faults special to this design
+# A group gate clocked from the free clock with its load condition alone (design review finding A1) must
+# trip the gate wrapper's stall assertion in the stall runs.
 [[fault]]
 patch = "faults/interval_gate_free_clock.patch"
-build = "make eco-sources"
 fails = "bench"
 
+# Group gates of the configuration copy and the performance registers whose enables lack the core reset
+# (design review finding A4) must trip the reset assertions of host_port and seq_ctrl.
 [[fault]]
 patch = "faults/reset_out_of_gate_enables.patch"
-build = "make eco-sources"
 fails = "bench"
 
-# Faults of the blank penalty
-# Each patch targets the patched copy under build/eco/src, so it is planted after make eco-sources and
-# needs no build of its own. The mutant draw rarely lands in the few new cells.
+# Faults of the blank penalty (design review findings E5 and F6)
+# The floor of the penalized blank removed, the index-0 select decoding only five of the index bits (logits
+# 32, 64 and 96 penalized too), and the core copy of BLANK_PENALTY left out of the core reset. The mutant
+# draw rarely lands in these few cells, so each is planted here.
 [[fault]]
-patch = "faults/eco1/floor_removed.patch"
-fails = "bench"
-
-[[fault]]
-patch = "faults/eco1/every_unit_first.patch"
+patch = "faults/penalty_floor_removed.patch"
 fails = "bench"
 
 [[fault]]
-patch = "faults/eco1/penalty_copy_unreset.patch"
+patch = "faults/penalty_index_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "faults/penalty_copy_unreset.patch"
 fails = "bench"

@@ -1,0 +1,57 @@
+# Sign-off of ascoli_rnnt at the 1.25 GHz grade
+# The same layout is signed off at 1.1 GHz by signoff/ascoli_rnnt.toml. What the two share stands in
+# signoff/ascoli_rnnt.common.toml. The bench runs the core clock at 0.8 ns (design_1250.json).
+include = ["signoff/ascoli_rnnt_1250.limits.toml", "signoff/ascoli_rnnt.common.toml"]
+design = "design_1250.json"
+patience = 3
+
+# Modes, with the core clock of this grade (constraints/func.sdc reads CLOCK_GRADE)
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLOCK_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLOCK_GRADE = "1250" }
+
+# Targets of release 2.0 at this grade
+# Time per symbol and per blank frame at least 10% below release 1.2's (1,652 and 485 ns) gives at most
+# 1,858 and 546 cycles of 0.8 ns. Energy per cycle at most 5% above release 1.2's 70.3 pJ gives at most
+# 92 mW at 1.25 GHz, with the macros at the grade's figures. The synthesized cells and the routed standard
+# cell area are held to 66,000 and 13,600 um2.
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 1858
+
+[[goal]]
+figure = "bench_blank_cycles"
+max = 546
+
+[[goal]]
+figure = "power_mw"
+max = 92
+
+[[goal]]
+figure = "synth_cells"
+max = 66000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13600
+
+# Committed views against a fresh build
+# The abstract and the timing models are the 1.1 GHz configuration's; the plain constraints of this grade
+# are compared here.
+[[rebuilt]]
+committed = "views/ascoli_rnnt.lef"
+built = "build/views/ascoli_rnnt.lef"
+
+[[rebuilt]]
+committed = "views/ascoli_rnnt_*.lib"
+built = "build/views/ascoli_rnnt_*.lib"
+
+[[rebuilt]]
+committed = "views/grade_1250/*.sdc"
+built = "build/views/grade_1250/*.sdc"

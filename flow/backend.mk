@@ -131,16 +131,19 @@ $(VIEWS_DIR)/ascoli_rnnt.lef: $(VIEWS_DIR)/inputs.sha256
 # Timing model of each corner
 # Each comes from a session of its own, read with a copy of the constraints that has no set_driving_cell,
 # since the driver's delay would otherwise be counted into every arc. One model serves both grades. Its arcs
-# are delays and setup and hold checks measured from the clock edge at the clock port, so the period and the
-# clock uncertainty, which are all that the grades change, enter none of them. The parent applies its own
-# clock to the model. The session reads the constraints at the grade that CLOCK_GRADE gives.
+# are delays and setup and hold checks measured from the clock edge at the clock port, so the period enters
+# none of them. Only the minimum period of clk holds the setup uncertainty. The session reads the constraints
+# at the 1.25 GHz grade, whose figure is then exact, and 3.3 ps below the 1.1 GHz grade's, against a period
+# 109 ps longer.
+VIEW_MODEL_GRADE := 1250
+
 $(VIEWS_WORK)/func_views.sdc: $(VIEWS_DIR)/inputs.sha256
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" constraints/func.sdc > $@
 
 $(VIEWS_DIR)/ascoli_rnnt_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_WORK)/func_views.sdc $(VIEW_SEQ_LIBS)
-	CORNER_NAME=$* LIBS="$(call view_libs,$*)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb SPEF=$(FINAL_DIR)/ascoli_rnnt.spef \
-		SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ $(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) \
+	CLOCK_GRADE=$(VIEW_MODEL_GRADE) CORNER_NAME=$* LIBS="$(call view_libs,$*)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb \
+		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ $(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) \
 		flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 	@grep "^views:" $(VIEWS_WORK)/liberty_$*.log
 

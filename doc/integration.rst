@@ -292,13 +292,13 @@ and database, so the views of one layout are the same in every build. You
 name the run with ``RUN_NAME`` on the make command line (``local`` if you
 don't).
 
-The repository keeps the abstract, the three Liberty views, the six plain
-constraint files and the manifest in ``views/``. ``make update-views`` copies
-a fresh build there, and the sign-off compares each committed view with the
-one just built, Liberty figures within 1% or 0.5 ps and the other views token
-for token. The GDS, the SPEF and the netlist are not committed. You get them
-from the release build, and their checksums in ``views/MANIFEST`` identify
-them. ``make views`` rebuilds all three from a checkout of the release. The
+The repository keeps the abstract, the three Liberty views, the plain
+constraint files of each speed grade and the manifest in ``views/``.
+``make update-views`` copies a fresh build there, and the sign-off compares
+each committed view with the one just built, Liberty figures within 1% or
+0.5 ps and the other views token for token. The GDS, the SPEF and the netlist
+are not committed. You get them from the release build, and their checksums
+in ``views/MANIFEST`` identify them. ``make views`` rebuilds all three from a checkout of the release. The
 GDS's checksum changes with every run of the final stage, even on the same
 routed layout, because its library and structure records carry the date of
 the run.
@@ -334,8 +334,8 @@ with it, so a later release can take the place of 1.0 in your floorplan.
      - ``ascoli_rnnt.spef``
      - Parasitics of the routed block, as the layout flow extracted them
    * - SDC
-     - ``func_slow.sdc`` to ``shift_fast.sdc``
-     - Plain constraints, one file for each mode and corner
+     - ``grade_1100/func_slow.sdc`` to ``grade_1250/shift_fast.sdc``
+     - Plain constraints, one file for each speed grade, mode and corner
    * - GDS
      - ``ascoli_rnnt.gds``
      - Layout of the routed block
@@ -387,6 +387,16 @@ and outputs alike and without a reconvergence credit.
 
 Each file names its reference registers and their arrivals in its header.
 The shift files have the same arrivals as the functional ones.
+
+One layout serves both speed grades, and only the plain constraints differ
+between them. You read the files in ``grade_1100/`` where the chip runs
+``clk`` at 1.1 GHz and those in ``grade_1250/`` where it runs it at
+1.25 GHz. Their port budgets and reference arrivals are the same, and they
+differ in the period and setup uncertainty of ``clk`` and in the bounds that
+follow the period. The abstract and the Liberty views are the same for both
+grades, because a timing view's arcs are measured from the clock edge and
+hold no period. Only the minimum period of ``clk`` in the Liberty views
+holds a setup uncertainty, the 1.25 GHz grade's 24 ps.
 
 .. list-table:: Reference arrivals in run parent-trial-2 (ps)
    :header-rows: 1

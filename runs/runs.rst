@@ -481,3 +481,93 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router
      - 429 cells added
      - eco-1.rst
+   * - views-5
+     - ``7f841dc``, release 1.1's final layout
+     - hand-off views per speed grade, not committed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - models-1
+     - ``7f841dc``, release 1.1's final layout
+     - Liberty views at the 1.1 GHz grade, against views-5's at 1.25 GHz
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - views-6
+     - ``7a91ed3``, release 1.1's final layout
+     - hand-off views rebuilt from scratch, equal to views-5's
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - signoff-rebuilt-1
+     - ``7a91ed3``, views of views-5 and views-6
+     - rebuilt check, scratch configuration, SRAM derates swapped, FAIL
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - signoff-rebuilt-2
+     - ``7a91ed3``, views of views-5 and views-6
+     - rebuilt check, scratch configuration, PASS
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - plain-check-1
+     - ``7a91ed3``, views of views-6
+     - plain constraints of both grades against the project's, PASS
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - signoff-rebuilt-3
+     - ``7a91ed3``, views of views-6 copied into views/
+     - rebuilt check at 1.1 GHz, PASS, copy reverted
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - signoff-rebuilt-4
+     - ``7a91ed3``, views of views-6 copied into views/
+     - rebuilt check at 1.25 GHz, PASS, copy reverted
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst
+   * - signoff-rebuilt-5
+     - ``7a91ed3``, committed views of release 1.1
+     - rebuilt check at 1.1 GHz, FAIL, no views/grade_1100
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - views-2.rst

@@ -143,8 +143,9 @@ $(VIEWS_WORK)/func_views.sdc: $(VIEWS_DIR)/inputs.sha256
 
 $(VIEWS_DIR)/ascoli_rnnt_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_WORK)/func_views.sdc $(VIEW_SEQ_LIBS)
 	CLOCK_GRADE=$(VIEW_MODEL_GRADE) CORNER_NAME=$* LIBS="$(call view_libs,$*)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb \
-		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ $(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) \
-		flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
+		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ \
+		$(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
 	@grep "^views:" $(VIEWS_WORK)/liberty_$*.log
 
 # Plain constraints of each grade, mode and corner
@@ -254,8 +255,8 @@ endef
 
 define trial_block
 	WORK=$(TRIAL_DIR) CORNER_NAME=$(1) LIBS="$(call view_libs,$(1))" ODB=$(FINAL_DIR)/ascoli_rnnt.odb \
-		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef BLOCK_SDC=$(VIEWS_DIR)/grade_$(TRIAL_GRADE)/func_$(1).sdc $(OPENROAD_EXE) -exit \
-		-threads $(VIEW_THREADS) integration/trial/block.tcl > $(TRIAL_DIR)/block_$(1).log 2>&1; \
+		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef BLOCK_SDC=$(VIEWS_DIR)/grade_$(TRIAL_GRADE)/func_$(1).sdc \
+		$(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) integration/trial/block.tcl > $(TRIAL_DIR)/block_$(1).log 2>&1; \
 		grep "^trial block:" $(TRIAL_DIR)/block_$(1).log
 endef
 

@@ -1,4 +1,4 @@
-# Plain constraints of one mode and corner
+# Plain constraints of one grade, mode and corner
 
 source [file join [file dirname [info script]] port_timing.tcl]
 set grade $::env(CLOCK_GRADE)

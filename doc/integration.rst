@@ -21,13 +21,24 @@ Clocks
      - Shift mode
      - Ports timed on it
    * - ``clk``
-     - 909 ps (1.1 GHz)
+     - 909 ps (1.1 GHz) or 800 ps (1.25 GHz)
      - 10 ns
      - ``enc_*``, ``sym_*``, ``scan_in[6:0]``, ``scan_out[6:0]``
    * - ``hclk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - ``ahb_*``, ``hresetn``, ``scan_in[7]``, ``scan_out[7]``
+
+The block comes in two speed grades on one layout, which differ only in
+``clk``: grade 1100 (909 ps, 27.3 ps of setup uncertainty) and grade 1250
+(800 ps, 24 ps). Read the plain constraints of the grade at which your chip
+runs the block; the abstract and the timing models serve both. The port
+budgets are the same in both grades (365 ps on the encoder stream, 500 ps on
+the symbol stream, 1,250 ps on the AHB-Lite port), because the NPU's output
+and the route to the DMA do not get faster with the block's clock. At
+1.25 GHz your side keeps those budgets and the block takes the rest of the
+shorter period: 411 ps for the encoder stream and 276 ps for the symbol
+stream inside the block's edge.
 
 The two clocks need no phase or frequency relation, because every crossing
 inside the block is synchronized. If the chip derives either clock by
@@ -65,8 +76,8 @@ power-up you bring the block up as follows.
 2. Hold them for the lengths above, then release them in either order.
 3. Poll STATUS until CORE_RESET reads 0. Until it does, weight accesses and
    writes to CTRL, LIMIT, BLANK_PENALTY and SCALE_* get ERROR.
-4. Load the weights, eight words per row, and write LIMIT, SCALE_* and, from
-   release 1.2, BLANK_PENALTY (0 keeps release 1.1's decisions).
+4. Load the weights, eight words per row, and write LIMIT, SCALE_* and
+   BLANK_PENALTY (0 keeps release 1.1's decisions).
 5. Write CTRL = 1. The engine computes its start state and then waits for
    the first frame.
 

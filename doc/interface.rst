@@ -9,11 +9,11 @@ AHB-Lite slave on the fabric clock ``hclk``. Every output leaves from a flop
 (``scan_out`` aside), and every input enters a flop after at most a few
 gates. The engine itself is described in *Ascoli-RNNT specification*.
 
-This document describes release 1.2, which adds the blank penalty register
-BLANK_PENALTY to release 1.1. With BLANK_PENALTY at 0, release 1.2 behaves
-in functional mode at every port as release 1.1 does, cycle for cycle,
-except that transfers to 0x1000C, which is unmapped in release 1.1, are
-served. In shift mode the chains that take the new flops are longer.
+The block holds the blank penalty register BLANK_PENALTY at 0x1000C, which
+release 1.2 added to release 1.1. With BLANK_PENALTY at 0 the engine decides
+as release 1.1 does. The block comes in two speed grades of the core clock,
+1.1 GHz and 1.25 GHz, with the same ports, pins and budgets (see Speed
+grades).
 
 Ports
 =====
@@ -37,7 +37,7 @@ block's registers on that port, and the block has the rest of the period.
      - 1
      -
      -
-     - Core clock, 909 ps (1.1 GHz), 10 ns in shift mode
+     - Core clock, 909 ps (1.1 GHz) or 800 ps (1.25 GHz) by grade, 10 ns in shift mode
    * - ``rst_n``
      - in
      - 1
@@ -218,6 +218,37 @@ synchronizer is bounded to one ``clk`` period, and it must be low for at least
 3 ``clk`` edges. ``ahb_hburst`` and ``ahb_hprot`` are not read, because an
 AHB-Lite slave may ignore burst and protection. Bit 0 of ``ahb_htrans`` is not
 read either, because bit 1 alone tells NONSEQ and SEQ from IDLE and BUSY.
+
+Speed grades
+============
+
+The block is built once and signed off at two grades of the core clock. A
+parent reads the plain constraints of the grade that it runs the block at;
+the abstract and the timing models are the same for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 50
+
+   * - Grade
+     - ``clk`` period
+     - Setup uncertainty
+     - Budgets
+   * - 1100
+     - 909 ps
+     - 27.3 ps
+     - 365 ps encoder stream, 500 ps symbol stream, 1,250 ps AHB-Lite
+   * - 1250
+     - 800 ps
+     - 24 ps
+     - the same: 365, 500 and 1,250 ps
+
+The port budgets keep their 1.1 GHz delays at 1.25 GHz, because the NPU's
+output and the route across the die to the DMA do not get faster with the
+block's clock. At 1.25 GHz the block therefore has 800 - 365 - 24 = 411 ps
+for the encoder stream and 800 - 500 - 24 = 276 ps for the symbol stream
+inside its edge, against 517.7 and 381.7 ps at 1.1 GHz. The fabric clock,
+the hold uncertainty of 8 ps and scan shift are the same in both grades.
 
 Encoder stream
 ==============

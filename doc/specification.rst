@@ -14,27 +14,26 @@ argmax. A blank moves decoding to the next frame. Any other symbol is sent to
 the chip's DMA with its log-probability, drives one step of the 64-wide LSTM
 predictor, and the same frame is scored again.
 
-The block is one flat ASAP7 hard macro, ``ascoli_rnnt``, with a 1.1 GHz core
-clock (``clk``) and a 400 MHz AHB-Lite fabric clock (``hclk``). All arithmetic
-runs on one array of 32 INT8 multiply-accumulate lanes. Eight 256x256 SRAM
-macros hold the weights and one 64x256 macro buffers 16 encoder frames.
+The block is one flat ASAP7 hard macro, ``ascoli_rnnt``, with a core clock
+(``clk``) and a 400 MHz AHB-Lite fabric clock (``hclk``). One layout comes in
+two speed grades of the core clock: 1.1 GHz (0.909 ns) and 1.25 GHz (0.8 ns).
+The grades differ only in the core clock's period and setup uncertainty; the
+port budgets, the fabric clock and scan shift are the same in both. All
+arithmetic runs on one array of 32 INT8 multiply-accumulate lanes. Eight
+256x256 SRAM macros hold the weights and one 64x256 macro buffers 16 encoder
+frames.
 
 The Python model in ``model/`` is the bit-exact reference of the engine. It
 defines the sigmoid, tanh, exp and log tables, and the RTL tables in ``rtl/``
 are generated from it. Where this document and the model disagree on a value,
 the model is right and this document is corrected.
 
-Release 1.2 adds a blank penalty to release 1.1 as a functional ECO (see Blank
-penalty). Its RTL is release 1.1's RTL in ``rtl/`` with the patches in
-``eco/`` applied, and its model and testbench are release 1.1's, patched in
-the same way. make applies the patches to a copy under ``build/eco/src/``, so
-``rtl/``, ``model/``, ``tb/`` and the cases of release 1.1 stay as released
-and make still builds release 1.1's routed database, on which the ECO script
-then makes the change. With P = 0 release 1.2 is the same as release 1.1 at
-its ports in functional mode, cycle for cycle, apart from transfers to
-0x1000C, which is unmapped in release 1.1. Every case of release 1.1 therefore passes
-unchanged, and the cycle figures stay at 1,817 and 534. This document
-describes release 1.2.
+The blank penalty (see Blank penalty), which release 1.2 added to release 1.1
+on its routed layout, is part of the RTL, the model and the testbench. With
+P = 0 the engine decides as release 1.1 does, and every case of release 1.1
+passes unchanged. This document describes the block as built from this
+repository, which is headed for release 2.0: the blank penalty on a new
+layout, signed off at both grades.
 
 Ports, stream formats and registers are specified in *Ascoli-RNNT interface*.
 
@@ -402,8 +401,7 @@ penalty is folded into the compare, and no cycle is added.
   input of the select.
 
 The compare path gains one full-adder row and keeps one carry chain. The RTL
-patch is written in this form, so the reference synthesized from it for
-equivalence has the same structure as the ECO's netlist.
+is written in this form, so that synthesis keeps the structure.
 
 Stall
 =====
@@ -478,8 +476,8 @@ stores (frame, embedding, h, pred and the start state), the cell's
 pre-activation buffers, cell state and start copy, the logit and
 requantizer captures, the sequencer's word, interval and performance
 registers, the weight port address registers and the fabric's staging,
-request, status and read buffers. Release 1.1 has 328 group gates, and
-release 1.2 adds one for BLANK_PENALTY. Its 16 bits in ``link_config`` load
+request, status and read buffers. Release 1.1 had 328 group gates, and
+the blank penalty adds one for BLANK_PENALTY. Its 16 bits in ``link_config`` load
 with the gate of the configuration word, and ``cfg_penalty`` with the gate of
 the configuration copy, whose enable holds the core reset.
 
@@ -641,11 +639,11 @@ order of their centres. A hop between two groups sees the derate of both
 subtrees below the point where their clocks part and needs a hold buffer far
 more often than a hop inside a group.
 
-Every new flop of release 1.2 is a scan flop and joins a chain of its own
-clock next to its own group. BLANK_PENALTY and bits 145:130 of
-``link_config`` go into chain 7, and ``cfg_penalty`` into the chain that
-holds the configuration copy. A flop placed by distance alone could land in
-a chain of the other clock, which the chain check rejects.
+The flops of the blank penalty are scan flops like the rest. BLANK_PENALTY
+and bits 145:130 of ``link_config`` are fabric registers and join chain 7,
+and ``cfg_penalty`` is a core register beside the configuration copy. A flop
+placed by distance alone could land in a chain of the other clock, which the
+chain check rejects.
 
 .. list-table:: Modes
    :header-rows: 1

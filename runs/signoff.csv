@@ -14,18 +14,3 @@ ascoli_rnnt,setup_slack_ns,0.075041
 ascoli_rnnt,synth_cells,60632
 ascoli_rnnt,timed_endpoints,83089
 ascoli_rnnt,wire_length_um,633089
-ascoli_rnnt_eco1,bench_blank_cycles,534
-ascoli_rnnt_eco1,bench_symbol_cycles,1817
-ascoli_rnnt_eco1,cell_area_um2,12436.1
-ascoli_rnnt_eco1,core_area_um2,66070
-ascoli_rnnt_eco1,die_area_um2,68835.6
-ascoli_rnnt_eco1,excepted_endpoints,3016
-ascoli_rnnt_eco1,exceptions,16
-ascoli_rnnt_eco1,hold_slack_ns,0.006399
-ascoli_rnnt_eco1,max_delays_ns,10.909
-ascoli_rnnt_eco1,period_ns,0.909
-ascoli_rnnt_eco1,power_mw,77.3346
-ascoli_rnnt_eco1,setup_slack_ns,0.076117
-ascoli_rnnt_eco1,synth_cells,60854
-ascoli_rnnt_eco1,timed_endpoints,83283
-ascoli_rnnt_eco1,wire_length_um,638965

@@ -5,8 +5,8 @@ speech recognition chip. It takes projected encoder frames from the
 neighbouring NPU, decodes them greedily with a 64-wide LSTM predictor and a
 128-symbol vocabulary, and streams the emitted symbols with their
 log-probabilities to the chip's DMA. It is one flat ASAP7 hard macro,
-`ascoli_rnnt`, with a 1.1 GHz core clock, a 400 MHz AHB-Lite configuration
-port, one array of 32 INT8 multiply-accumulate lanes, eight 256x256 weight
+`ascoli_rnnt`, with a core clock of 1.1 GHz or, from release 2.0, 1.25 GHz on
+the same layout, a 400 MHz AHB-Lite configuration port, one array of 32 INT8 multiply-accumulate lanes, eight 256x256 weight
 macros and a 64x256 frame buffer.
 
 ![Routed layout of release 1.1](doc/images/ascoli_rnnt_final.png)
@@ -16,6 +16,32 @@ final` and scaled by `make layout-picture`). The weight macros form the east
 wall in two rows, the frame buffer sits at the south-west corner, and the
 keep-out for the die's monitor site lies left of the wall's middle, with its
 corridor to the north edge.
+
+## Release 2.0 (in development)
+
+Release 2.0 is one new layout of the block with release 1.2's function,
+closed at 1.25 GHz (0.8 ns) in the frozen outline with release 1.1's pins,
+and signed off twice on the same database: `signoff/ascoli_rnnt.toml` (the
+1.1 GHz limits) and `signoff/ascoli_rnnt_1250.toml` (the 1.25 GHz grade's
+limits). A parent takes either grade with the same abstract; only the
+constraints differ. The grades are set out in doc/interface.rst (Speed
+grades) and doc/integration.rst (Clocks).
+
+State of this checkout (see Closed and open for the list):
+
+- Release 1.2's blank penalty is rolled into rtl/, model/, tb/ and
+  tests/cases: they are release 1.1's with the change's patches applied, the
+  testbench equals the locked copy, and the model regenerates the four
+  penalty cases with the same data lines (only the header line differs). The
+  change's own files (its patches, make include, configuration and views)
+  left main; they stay in release 1.2's commit.
+- constraints/func.sdc takes the core clock per grade from CLOCK_GRADE (1100
+  or 1250). The layout is built at 1250, and each sign-off configuration sets
+  its grade in its modes. What both configurations share is in
+  `signoff/ascoli_rnnt.common.toml`.
+- The layout of release 2.0 is not built yet. Until it is, a whole sign-off
+  run on this checkout fails: the committed views in views/ and the record in
+  runs/signoff.csv are release 1.1's.
 
 ## Release 1.2
 
@@ -32,12 +58,12 @@ timing form in doc/specification.rst.
 
 The picture shows the cells that the change added (red) on the die, with the
 weight macros, the frame buffer and the keep-out (run eco-4, drawn by `make
-eco-picture`): the penalty logic between the logit unit and the host port,
+eco-picture` in release 1.2's commit): the penalty logic between the logit unit and the host port,
 and the fabric register beside the AHB-Lite registers near the corridor.
 
-Release 1.1's RTL, testbench, model, test cases and flow scripts stay as
-released, and `make final` still builds release 1.1's routed database from
-them. The change lives in eco/: patches of the RTL, the model and the
+In release 1.2's commit, release 1.1's RTL, testbench, model, test cases and
+flow scripts stay as released, and `make final` builds release 1.1's routed
+database from them. The change lived in eco/: patches of the RTL, the model and the
 testbench, which make applies to copies under build/eco/src, and the
 penalty logic that the layout change adds (eco/penalty_logic.v). `make
 eco-final` runs `flow/eco.tcl` on release 1.1's final database and the
@@ -53,7 +79,8 @@ netlist, parasitics and GDS. Its sign-off configuration,
 patched testbench on the patched RTL and on the change's netlists, proves
 the change's netlist equal to the resynthesized patched RTL, and holds a
 [frozen] table against release 1.1's routed DEF (ports, pins, pin order,
-outline and placement). Its hand-off views are in views-eco1/.
+outline and placement). Its hand-off views were in views-eco1/. Since then the change is part of the
+sources (see Release 2.0).
 
 Release 1.2 is commit `6709e12`, and it is signed off: its configuration
 ended **SIGNOFF PASS** with the release bars in run signoff-11, on a clean
@@ -185,33 +212,27 @@ and route-7); pins held where release 1.0 put them; committed hand-off views
 that the sign-off compares with a fresh build; the layout flow's own IR drop
 analysis left out, since only the sign-off has the workload's power.
 
-Open in release 1.2:
+Closed since release 1.2: the change is rolled into the sources, and the
+model test decodes every case folder in one run (the copy that hid the
+penalty cases from release 1.1's test is gone); the four-state reset check
+runs on the RTL that ships, in CI too (`make reset-xcheck-rtl`); the planted
+faults of the penalty logic target rtl/ and stand in both configurations.
 
+Open for release 2.0:
+
+- The layout at 0.8 ns, its sign-off under both configurations, the hand-off
+  views per grade and the record.
 - The fast corner's plain constraints list the derates of the two SRAMs in
-  either order from one build to the next, so a rebuild of the views can
-  fail the rebuilt check on func_fast.sdc and shift_fast.sdc while every
-  line is the same (run signoff-11). views-eco1/ holds the release build's.
-  Writing those lines in a fixed order in flow/plain_sdc.tcl would end it,
-  and was not done, since the script is release 1.1's.
-- The patched bench's twelve runs take about 75 s in all, against the
-  sign-off command's advice of 40 s, which slows gate simulation and
-  mutants. CI's time was not measured on an idle machine.
-- The stage-1 slack before and after the change is the layout tool's, on
-  extracted wires; the sign-off reports only the block's worst paths.
-- The four-state reset check ran on the change's final netlist and not on
-  the patched RTL.
-- Release 1.1's model test takes every folder under tests/cases for a case
-  and stops at tests/cases/penalty, whose cases take their weights from
-  release 1.1's. `make model-test` now runs it on a copy that sees release
-  1.1's cases alone, and `make eco-model-test` runs the patched model's test
-  on all of them.
-- The floorplan check read routed wires through a call that the database
-  does not offer, which no placed layout reached; it now walks the wire
-  encoding, and was seen to fail with the limit set to M6.
+  either order from one build to the next (run signoff-11), which can fail
+  the rebuilt check.
+- The bench's twelve runs take about 75 s in all, against the sign-off
+  command's advice of 40 s. CI's time on an idle machine is not measured yet.
+- The synthesis log's message codes are read in a flow include (flow/eco.mk,
+  no longer included), where only tools/ may hold a tool's messages.
 - The plan says that with P = 0 the block is the same as release 1.1 at its
   ports cycle for cycle. That holds in functional mode only: a transfer to
   0x1000C gets OKAY where release 1.1 gave ERROR, and chain 7 and the chain
-  of the configuration copy are 32 and 16 flops longer in shift mode.
+  of the configuration copy are longer in shift mode.
 
 Open from release 1.1:
 
@@ -261,22 +282,22 @@ views/release-1.0/ascoli_rnnt.lef is release 1.0's abstract, against which
 `make check-abstract` holds every later one. The integration notes are in
 doc/integration.rst.
 
-Release 1.2's views are committed in views-eco1/ in the same way, and its
-GDS, SPEF and netlist are handed over from `build/eco/views`, with their
-checksums in views-eco1/MANIFEST. Its abstract equals release 1.1's, so a
-parent that holds release 1.1 takes release 1.2 without a change of its
-floorplan.
+Release 1.2's views were committed in views-eco1/ of its commit, and its
+GDS, SPEF and netlist were handed over from `build/eco/views`. Its abstract
+equals release 1.1's.
 
-To build each release from this checkout:
+Each release builds and signs off from its own commit, with the `signoff`
+command and the ASAP7 platform installed and the locked limits beside the
+checkout as the sign-off command expects:
 
-| release | command | result |
-|---|---|---|
-| 1.1 | `make final views` | build/final, build/views |
-| 1.2 | `make eco-final eco-views` | release 1.1's database first, then build/eco/final and build/eco/views |
-| both, signed off | `make signoff` | the change's sign-off, then release 1.1's |
+| release | commit | build and sign off | configurations |
+|---|---|---|---|
+| 1.0 | `f919dff` | `git checkout f919dff && make signoff` | `signoff/ascoli_rnnt.toml` |
+| 1.1 | `eb56129` | `git checkout eb56129 && make signoff` | `signoff/ascoli_rnnt.toml` |
+| 1.2 | `6709e12` | `git checkout 6709e12 && make signoff` (builds release 1.1's layout, then the change on it) | `signoff/ascoli_rnnt_eco1.toml`, then `signoff/ascoli_rnnt.toml` for release 1.1 |
 
-Release 1.0 builds from commit `f919dff` and release 1.1 from commit
-`eb56129`, each with its own `make signoff`.
+`make final views` at each commit builds only the layout and views
+(`make eco-final eco-views` for release 1.2's change).
 
 ## Using the repository
 
@@ -284,21 +305,19 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's self-test, the sign-off command's source checks,
-testbench, coverage and mutants, then the same for release 1.2 on the
-patched copies under build/eco/src (the patched model's test and the
-patched testbench on the patched RTL), synthesis, floorplan and placement, the
+It runs the model's self-test over every case, the four-state reset check of
+the RTL, the sign-off command's source checks, testbench, coverage and
+mutants, then synthesis, floorplan and placement at the 1.25 GHz grade, the
 equivalence check of the placed netlist against the RTL, the early
-constraint check and the floorplan check. `make signoff` builds everything
-to GDS and the hand-off views, runs the project's own checks and then the
-whole sign-off run; it takes about an hour and runs outside CI. `make views`
-builds the hand-off views, `make parent-trial` reads them as a stand-in
-parent, `make update-views` copies a fresh build of the views into views/,
-`make eco-final`, `make eco-views` and `make eco-checks` build and check
-release 1.2's change, `make signoff-eco` signs it off,
-`make check-abstract` compares the abstract with release 1.0's, and `make
-cell-report` and `make hold-report` give the cell and hold buffer
-breakdowns.
+constraint check against the 1.25 GHz grade's limits and the floorplan
+check. `make signoff` builds everything to GDS and the hand-off views, runs
+the project's own checks and then the whole sign-off run; it runs outside
+CI. `make views` builds the hand-off views, `make parent-trial` reads them
+as a stand-in parent, `make update-views` copies a fresh build of the views
+into views/, `make check-abstract` compares the abstract with release
+1.0's, and `make cell-report` and `make hold-report` give the cell and hold
+buffer breakdowns. `CLOCK_GRADE=1100` on make's command line builds against
+the 1.1 GHz grade instead.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,
 OpenSTA, Verilator, KLayout and the machine's `signoff` command, which is the
@@ -311,15 +330,13 @@ runs each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | tb/ | the top-level testbench and the macro models |
 | model/ | the bit-exact Python reference model and the generators of tables and test cases |
 | tests/cases/ | test cases written by model/gen_cases.py |
-| constraints/ | one SDC for each mode |
+| constraints/ | one SDC for each mode, with the core clock per speed grade |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and view scripts and settings |
 | integration/ | the stand-in parent that reads the views |
 | views/ | the committed hand-off views and release 1.0's abstract |
-| eco/ | release 1.2's change: patches of the RTL, model and testbench, the penalty logic and the make targets of the patched copies |
-| views-eco1/ | the committed hand-off views of release 1.2 |
 | faults/ | deliberate faults that the sign-off plants to show that the gate and reset assertions catch them |
 | tools/ | tool-specific make include, synthesis scripts and notes |
 | scripts/ | the project's own checks and reports |
-| signoff/ | the sign-off configuration and the locked limits |
+| signoff/ | the sign-off configurations of both grades, their shared part and the locked limits |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs and their records |

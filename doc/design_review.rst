@@ -445,3 +445,88 @@ testbench, run on the patched RTL and on the ECO's netlists.
      - Each planted fault caught by the ECO's bench, and the [frozen]
        placement check of the ECO's sign-off
      - closed: the three planted faults fail the bench, and frozen found no start cell resized, moved or removed (run signoff-11)
+
+Release 2.0 review
+==================
+
+The plan of release 2.0, the 1.25 GHz grade on one new layout, was reviewed
+by reading alone, given the requirements and the whole plan. The review
+recomputed the period, the port budgets, the cycle and time targets and the
+energy per cycle, and reported F1 to F6. The fixes stand in the plan's
+release 2.0 section, and the grade's locked limits carry F1 and F2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - F1
+     - Port budgets scaled with the period (320 and 440 ps) would not hold,
+       since the NPU's output and the route to the DMA do not get faster.
+       With the DMA's 500 ps at 0.8 ns, the ``sym_ready`` path has 276 ps
+       inside the block against the 306.8 ps that it uses at 1.1 GHz, and
+       fails by 31 ps while both sign-offs pass.
+     - serious
+     - The grade keeps the 1.1 GHz delays: 365 ps on the encoder stream,
+       500 ps on the symbol stream, 1,250 ps on the AHB-Lite port.
+       ``sym_ready`` is on the list of known paths and should reach only a
+       register and a select. The integration notes state the split.
+     - The grade's sign-off timing with those budgets; the port paths by
+       class in the trial's run record
+     - open: the budgets stand in ``constraints/func.sdc`` for both grades
+       and in the integration notes (Clocks); the trial and the grade's
+       sign-off are to come
+   * - F2
+     - The macros counted at 4 and 2 mW, the 1.1 GHz figures, although their
+       clock pins switch on every edge, and the only IR remedy (a strap
+       beside the keep-out) was ruled out by the frozen grid and abstract.
+     - serious
+     - The grade's limits count 4.55 and 2.28 mW. The M8 and M9 straps and
+       pins stay; remedies below M8 that leave the corridor's tracks free
+       come first, then lower density and no SLVT in the rows that the
+       keep-out cuts.
+     - The grade's IR figure on both rails; the IR map's worst point in the
+       run record
+     - open: to come with the layout
+   * - F3
+     - 73.8 pJ per cycle gives 81 mW at 1.1 GHz, not 80.
+     - minor
+     - The 1.1 GHz configuration holds power to at most 81 mW.
+     - The goal ``power_mw`` at most 81 in ``signoff/ascoli_rnnt.toml``
+     - open: the goal stands; the figure comes with the layout's sign-off
+   * - F4
+     - An added pipeline stage changes the cycle figures, so stall runs held
+       to release 1.2's values would fail.
+     - minor
+     - The stall runs are held to the workload's figures and to the targets
+       (at most 1,858 and 546 cycles), and the locked testbench reads the
+       figures from the block.
+     - The grade's goals ``bench_symbol_cycles`` and
+       ``bench_blank_cycles``; the stall runs of the bench
+     - open: the goals stand in ``signoff/ascoli_rnnt_1250.toml``
+   * - F5
+     - Faster data cells make hold at FF harder, most on the address, enable
+       and write data paths into the weight macros, which need 50 ps of
+       hold.
+     - minor
+     - FF hold is read on those paths before SLVT is allowed on them, and
+       hold buffers and FF hold slack are given by threshold voltage.
+     - The trial's run record (paths into the weight macros at FF); hold
+       buffers by threshold voltage against release 1.1's 5,686
+     - open: to come with the trial and the layout
+   * - F6
+     - The testbench lock must be renewed from release 1.2's patched copy,
+       and the planted faults of the penalty logic, which targeted the
+       patched copy, would be lost with it.
+     - minor
+     - tb/ascoli_rnnt_tb.sv is release 1.2's testbench, equal to the locked
+       copy. The three penalty faults target rtl/ and stand in the part that
+       both configurations share.
+     - ``signoff lock``; the faults check of both configurations
+     - open: ``signoff lock`` passes; the faults are listed in both
+       configurations and are to be run in their sign-off

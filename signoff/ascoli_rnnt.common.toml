@@ -93,7 +93,7 @@ fails = "bench"
 patch = "faults/reset_out_of_gate_enables.patch"
 fails = "bench"
 
-# Faults of the blank penalty (design review findings E5 and F6)
+# Faults of the blank penalty (design review findings E4, E8 and F6)
 # The floor of the penalized blank removed, the index-0 select decoding only five of the index bits (logits
 # 32, 64 and 96 penalized too), and the core copy of BLANK_PENALTY left out of the core reset. The mutant
 # draw rarely lands in these few cells, so each is planted here.

@@ -295,5 +295,12 @@ hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
+# One layout is signed off at both grades, the 1.1 GHz one first. Both runs go ahead whatever the first gives,
+# and the target fails if either does.
+SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
+
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan check-keepout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

@@ -489,8 +489,14 @@ foreach inst [$block getInsts] {
         incr slvt_cells
     }
 }
+# The specification's limit is 28%. SLVT_LIMIT_PCT can only tighten it, to show the check failing.
+set slvt_limit 28.0
+if {[info exists ::env(SLVT_LIMIT_PCT)] && $::env(SLVT_LIMIT_PCT) ne ""} {
+    set slvt_limit [expr {min($slvt_limit, double($::env(SLVT_LIMIT_PCT)))}]
+}
 set slvt_share [expr {100.0 * $slvt_cells / max($cells, 1)}]
-result slvt_share [expr {$cells > 0 && $slvt_share <= 28.0}] [format "%.1f%% of %d cells SLVT, limit 28%%" $slvt_share $cells]
+result slvt_share [expr {$cells > 0 && $slvt_share <= $slvt_limit}] \
+    [format "%.1f%% of %d cells SLVT (%d), limit %g%%" $slvt_share $cells $slvt_cells $slvt_limit]
 
 # Count the kept register copies
 set stall_copies 0

@@ -38,6 +38,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/backend-tools.mk
 include flow/backend.mk
+include flow/eco.mk
 
 # Constraints and taps on the placed design, against the faster grade's limits
 early: place

@@ -8,6 +8,7 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	WORK_HOME=$(ROUTE_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	$(ROUTE_TOOL_VARS)
 ROUTE_DIR := build/route
+ECO_DIR := build/eco
 FINAL_DIR := build/final
 VIEWS_DIR := build/views
 SIGNOFF_CONFIG := signoff/ascoli_rnnt.toml
@@ -16,7 +17,7 @@ ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl tools/
 CTS_INPUTS := $(PLACE_DIR)/ascoli_rnnt.odb constraints/func.sdc flow/cts_prepare.tcl flow/cts.tcl $(ROUTE_SETTINGS)
 GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl $(ROUTE_SETTINGS)
 DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl $(ROUTE_SETTINGS)
-FINAL_INPUTS := $(ROUTE_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
+FINAL_INPUTS := $(ECO_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
 
 # Clock tree, with the SRAM clocks and the repairs in the hooks
 $(ROUTE_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -61,12 +62,14 @@ $(ROUTE_DIR)/ascoli_rnnt.odb: $(ROUTE_DIR)/route.sha256
 	@grep -E "Number of violations|Total wire length|Total number of vias" $(ROUTE_DIR)/5_2_route.log | tail -4
 
 # Final database, DEF, netlist, parasitics, GDS and picture
+# The final stage reads the database of the post-route ECO stage, which is the routed database itself
+# when nothing needs a fix.
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(checksum)
 
 $(FINAL_DIR)/ascoli_rnnt.odb: $(FINAL_DIR)/inputs.sha256
-	@echo "final: $(ROUTE_DIR)/ascoli_rnnt.odb"
-	cp $(ROUTE_DIR)/ascoli_rnnt.odb $(ROUTE_RESULTS)/5_route.odb
+	@echo "final: $(ECO_DIR)/ascoli_rnnt.odb"
+	cp $(ECO_DIR)/ascoli_rnnt.odb $(ROUTE_RESULTS)/5_route.odb
 	cp $(ROUTE_DIR)/ascoli_rnnt.sdc $(ROUTE_RESULTS)/5_route.sdc
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_ROUTE) do-gds

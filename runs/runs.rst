@@ -481,3 +481,73 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router
      - 429 cells added
      - eco-1.rst
+   * - eco-stage-1
+     - release 1.1's routed database
+     - ECO stage at 1.25 GHz, stopped at filler placement
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - 36,509 (layout tool)
+     - eco-stage.rst
+   * - eco-stage-2
+     - release 1.1's routed database
+     - ECO stage at 1.25 GHz, 2,508 cells to SLVT, 6,332 nets routed again
+     - +9.3 (layout tool)
+     - 0
+     - +10.1 (layout tool)
+     - not read
+     - 0 router
+     - 36,509 (layout tool)
+     - eco-stage.rst
+   * - eco-stage-3
+     - release 1.1's routed database
+     - ECO stage at 1.25 GHz, 2,508 cells to SLVT, 1 hold buffer, 2 nets routed again
+     - +9.3 (layout tool)
+     - 0
+     - +10.1 (layout tool)
+     - not read
+     - 0 router, 0 full check
+     - 36,509 (layout tool)
+     - eco-stage.rst
+   * - eco-stage-4
+     - release 1.1's routed database
+     - ECO stage at 1.1 GHz, passed through unchanged
+     - +70.7 (layout tool)
+     - 0
+     - +9.1 (layout tool)
+     - not read
+     - not run
+     - 36,509 (layout tool)
+     - eco-stage.rst
+   * - eco-stage-5
+     - release 1.1's routed database
+     - ECO stage at 1.1 GHz with a trial edit file
+     - +70.7 (layout tool)
+     - 0
+     - +10.1 (layout tool)
+     - not read
+     - 0 router
+     - 36,509 (layout tool)
+     - eco-stage.rst
+   * - eco-stage-6
+     - release 1.1's routed database
+     - ECO stage at 1.1 GHz, stopped on open supply pins (trial edit with VDD held)
+     - +70.7 (layout tool)
+     - 0
+     - +9.1 (layout tool)
+     - not read
+     - not run
+     - not read
+     - eco-stage.rst
+   * - eco-stage-7
+     - release 1.1's routed database
+     - ECO stage at 1.25 GHz and the final stage to GDS, picture failed
+     - +9.3 (flow final)
+     - 0
+     - +10.1 (flow final)
+     - not read
+     - 0 router
+     - 36,509 (flow final)
+     - eco-stage.rst

@@ -8,19 +8,22 @@ set_thread_count 4
 # Read the libraries as synth.tcl does
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz
-               SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_$group
+foreach vt {LVT SLVT} {
+    foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
+                       SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+        read_liberty $lib_dir/asap7sc7p5t_$group
+    }
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_liberty $lib_dir/fakeram7_64x256.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
 # Keep the settings of synth.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* }
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* DFF*_SL ICG*_SL}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -9,9 +9,10 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ascoli_rnnt.v
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SLOW_LIBS = $(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz \
-	OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib) \
-	$(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_64x256.lib
+SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_SS_nldm_211120.lib.gz \
+	INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	SEQ_$(vt)_SS_nldm_220123.lib))
+SLOW_LIBS = $(SLOW_CELL_LIBS) $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_64x256.lib
 
 # Synthesis
 # The stage reruns when the RTL, the script, the constraints or the tool change in content. It reads a copy

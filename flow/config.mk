@@ -6,7 +6,9 @@ export DESIGN_NICKNAME = ascoli_rnnt
 export PLATFORM = asap7
 
 # Libraries
-export ASAP7_USE_VT = LVT
+# SLVT serves the data cells that synthesis and the repairs choose. LVT comes first because the first
+# threshold named gives the tap and tie cells.
+export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef

@@ -481,3 +481,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router
      - 429 cells added
      - eco-1.rst
+   * - trial-1
+     - ``cf13f7d`` at 0.8 ns, LVT and SLVT
+     - detailed placement, and a setup repair on a copy
+     - -203.2 (flow); +42.7 after the repair
+     - -150,281 (flow); 0 after the repair
+     - -15.7 (FF, ideal clocks)
+     - not run
+     - not run
+     - 35,880 (cells 11,752)
+     - trial-1.rst

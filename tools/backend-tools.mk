@@ -3,8 +3,10 @@
 # Clock tree options of the layout tool
 # Skew is bounded so that the tree does not spend it on timing, since the port registers must stay
 # within 5% of the period of the mean arrival. The sink slew aim keeps the clock pins under 60 ps at the
-# typical corner.
-ROUTE_TOOL_VARS := CTS_ARGS="-max_skew 30 -max_sink_slew 55"
+# typical corner. The tree takes LVT buffers only, so that its latency does not move with the data cells'
+# threshold swaps.
+CTS_BUFFERS := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
+ROUTE_TOOL_VARS := CTS_ARGS="-max_skew 30 -max_sink_slew 55 -buf_list {$(CTS_BUFFERS)}"
 
 # Repair on routed wires
 # The layout tool's own repair extracts the routed wires, mends hold and setup, and routes the changes. It

@@ -498,6 +498,35 @@ set slvt_share [expr {100.0 * $slvt_cells / max($cells, 1)}]
 result slvt_share [expr {$cells > 0 && $slvt_share <= $slvt_limit}] \
     [format "%.1f%% of %d cells SLVT (%d), limit %g%%" $slvt_share $cells $slvt_cells $slvt_limit]
 
+# Registers, clock gates and the clock tree stay LVT
+# Their threshold sets the tree's latency, which must not move with the data cells' swaps to SLVT.
+set off_lvt {}
+set clock_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set name [$master getName]
+    set role ""
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $name]} {
+        set role register
+    } else {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set role "clock driver"
+                incr clock_cells
+            }
+        }
+    }
+    if {$role ne "" && ![string match {*_L} $name]} {
+        lappend off_lvt "[$inst getName] ($name, $role)"
+    }
+}
+result registers_lvt [expr {[llength $off_lvt] == 0}] \
+    "[llength $off_lvt] registers, clock gates or clock drivers not LVT ($clock_cells clock drivers read)[expr {[llength $off_lvt] ? ": [join [lrange $off_lvt 0 4] {, }]" : ""}]"
+
 # Count the kept register copies
 set stall_copies 0
 set operand_copies 0

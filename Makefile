@@ -48,9 +48,19 @@ early: place
 layout-picture: final
 	convert $(BUILD)/final/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_final.png
 
-# Continuous integration: the model, the bench and RTL checks, then the flow through placement at the faster
-# grade, equivalence, and the early sign-off of the placed design
-ci: model-test reset-xcheck-rtl bench place equiv early check-floorplan
+# Continuous integration
+# Two branches run side by side: the model, the reset check and the sign-off command's source, bench,
+# coverage and mutant checks; and synthesis and placement at the faster grade, followed by equivalence,
+# the early sign-off of the placed design and the floorplan check.
+CI_JOBS ?= 3
+
+.PHONY: ci ci-checks ci-layout
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -O ci-checks ci-layout
+
+ci-checks: model-test reset-xcheck-rtl bench
+
+ci-layout: equiv early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/*

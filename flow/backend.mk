@@ -293,6 +293,16 @@ hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
 		> $(FINAL_DIR)/hold_buffers.txt 2>&1 || { tail -5 $(FINAL_DIR)/hold_buffers.txt; exit 1; }
 	@sed -n '/^hold buffers/,$$p' $(FINAL_DIR)/hold_buffers.txt
 
+# Floorplan, chains and thresholds on the final layout
+# The flow's final DEF leaves out the routing blockages of the keep-out and the corridor, which the database
+# keeps, so the check reads a DEF written from the database. The SLVT share and the LVT registers and clock
+# tree are judged here, on the final netlist.
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FINAL_DIR)/ascoli_rnnt.odb
+	$(call EXPORT_DEF,$(FINAL_DIR)/ascoli_rnnt.odb,$(FINAL_DIR)/ascoli_rnnt_blockages.def)
+	DEF=$(FINAL_DIR)/ascoli_rnnt_blockages.def NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk \
+		LIMITS=signoff/ascoli_rnnt.limits.toml openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
 # Keep-out on the routed layout
 .PHONY: check-keepout
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
@@ -302,7 +312,7 @@ check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 # and the target fails if either does.
 SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
 
-signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan check-keepout
+signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan-final check-keepout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \

@@ -42,6 +42,7 @@ $(ECO_DIR)/ascoli_rnnt.odb: $(ECO_DIR)/inputs.sha256
 		ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_DIR=$(ECO_DIR) ECO_OUTPUT_ODB=$@ \
 		$(OPENROAD_EXE) -exit -threads $(THREADS) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 		|| { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	@touch $@
 	@cat $(ECO_DIR)/eco.txt
 
 .PHONY: eco

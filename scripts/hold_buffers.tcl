@@ -37,11 +37,17 @@ proc sink_group {iterm} {
 
 # Follow each hold buffer to the pins that it delays
 set buffers 0
+set by_vt [dict create LVT 0 SLVT 0 other 0]
 set by_group [dict create sram 0 scan 0 crossing 0 register 0 logic 0 port 0 mixed 0]
 set endpoints [dict create]
 foreach inst [$block getInsts] {
     if {![is_hold_buffer $inst]} {
         continue
+    }
+    switch -glob -- [[$inst getMaster] getName] {
+        *_SL { dict incr by_vt SLVT }
+        *_L { dict incr by_vt LVT }
+        default { dict incr by_vt other }
     }
     incr buffers
     set groups {}
@@ -90,6 +96,10 @@ if {$buffers == 0} {
     exit 1
 }
 puts "hold buffers: $buffers (instances named $pattern)"
+puts "hold buffers by threshold voltage:"
+dict for {vt count} $by_vt {
+    puts [format "  %-9s %6d" $vt $count]
+}
 puts "buffers by the group of the pins they delay:"
 dict for {group count} $by_group {
     puts [format "  %-9s %6d" $group $count]

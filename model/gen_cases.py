@@ -351,6 +351,31 @@ def cut():
     require(stale.words != decoder.words, "keeping the cut utterance's state changes the words")
 
 
+def stalls():
+    # One-frame utterances that each emit one symbol, for stalls at utterance starts and back to back
+    # pushes, and short utterances of blank frames with LIMIT frames inside, for stalls at frame advances
+    weights, config = make_weights(701, limit=1)
+    generator = random.Random(702)
+    symbols = generator.sample(range(1, model.VOCAB), 14)
+    strengths = [generator.uniform(36, 48) for _ in range(15)]
+    singles = [[[(s, strength)]] for s, strength in zip(symbols[:12], strengths)]
+    blanks = [[], [], [], []]
+    early_read = [[], [(symbols[12], strengths[12])], [], []]
+    two_limits = [[], [(symbols[13], strengths[13])], [(symbols[12], strengths[14])], []]
+    utterances = singles + [blanks, early_read, two_limits]
+    frames = make_frames(703, weights, utterances)
+    calibrate_vocabulary(weights, config, frames)
+    [(decoder, stats)] = write_case("stalls", weights, config, frames)
+    kinds = {}
+    for d in decoder.decisions:
+        kinds.setdefault(d.utterance, []).append(d.kind)
+    require(all(kinds[u] == ["limit"] for u in range(12)), "each one-frame utterance emits one symbol")
+    require(kinds[12] == ["blank"] * 4, "the blank utterance decides blank on every frame")
+    require(kinds[13] == ["blank", "limit", "blank", "blank"], "frame 1 alone reaches LIMIT in utterance 13")
+    require(kinds[14] == ["blank", "limit", "limit", "blank"], "frames 1 and 2 reach LIMIT in utterance 14")
+    require(stats["sat_high_v"] + stats["sat_low_v"] == 0, "no logit saturates")
+
+
 def lsb_outcomes(values):
     # Decision and log-probability with the logit LSB inverted in each requant unit
     def outcome(logits):
@@ -724,9 +749,9 @@ def main():
         print("generating the blank penalty cases")
         penalty_cases()
         return
-    names = arguments or ["workload", "limit", "saturation", "reload", "cut", "ties"]
+    names = arguments or ["workload", "limit", "saturation", "reload", "cut", "ties", "stalls"]
     cases = {"workload": workload, "limit": limit, "saturation": saturation, "reload": reload, "cut": cut,
-             "ties": ties}
+             "ties": ties, "stalls": stalls}
     for name in names:
         print(f"generating {name}")
         cases[name]()

@@ -74,6 +74,18 @@ scheme = "qualified"
 from = ["u_ahb_slave.link_*", "u_ahb_slave.stage_q", "u_ahb_slave.last_word_q", "u_host_port.link_error", "u_host_port.link_rdata", "u_host_port.link_status"]
 reason = "handshake payloads, held by the sender from request to acknowledge and captured under the synchronized request"
 
+# Benches beside the locked testbench
+# Stalls at the stream ports (design review finding D14), on the case tests/cases/stalls. The release run
+# sweeps a full output FIFO across utterance starts with the frame buffer full, so that each slot release
+# shows at enc_ready and must let in exactly one frame's beats, and sweeps a frame running dry across its
+# read. The egress run drops sym_ready at every offset of a window after sym_valid rises and after each
+# handshake, and holds it long enough to stall the engine, checking the symbol stream's rules.
+[[extra_bench]]
+top = "stall_tb"
+files = ["tests/benches/stall_tb.sv"]
+plusargs = ["+test=release", "+test=egress"]
+timescale = "1ns/1ps"
+
 # Coverage
 [[coverage.exclude]]
 module = "mac_lane"

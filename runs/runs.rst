@@ -481,3 +481,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - 0 router
      - 429 cells added
      - eco-1.rst
+   * - stall-benches
+     - ``cf13f7d``
+     - stall bench on RTL, runs ``release`` and ``egress``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - stall-benches.rst

@@ -561,3 +561,13 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - 35,880 (cells 11,752)
      - trial-1.rst
+   * - stall-benches
+     - ``cf13f7d``
+     - stall bench on RTL, runs ``release`` and ``egress``
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - stall-benches.rst

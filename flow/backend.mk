@@ -112,7 +112,11 @@ slow_KIT := SS
 typical_KIT := TT
 fast_KIT := FF
 VIEW_SEQ_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_LVT_$($(corner)_KIT)_nldm_220123.lib)
+# The data cells come in LVT and SLVT; registers and clock gates are LVT only, so the SLVT sequential library
+# is not read.
 view_libs = $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_$($(1)_KIT)_nldm_2*.lib.gz)) \
+	$(filter-out %/asap7sc7p5t_SEQ_SLVT_$($(1)_KIT)_nldm_220123.lib, \
+		$(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_SLVT_$($(1)_KIT)_nldm_2*.lib*))) \
 	$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_LVT_$($(1)_KIT)_nldm_220123.lib $(MACRO_VIEWS)
 
 $(VIEWS_WORK)/lib/%.lib: $(VIEW_LIB_DIR)/%.lib

@@ -8,6 +8,7 @@ set corner $::env(CORNER_NAME)
 # Read the routed block and one corner's libraries
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lef [list $platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+        $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
         $platform/lef/fakeram7_256x256.lef $platform/lef/fakeram7_64x256.lef] {
     read_lef $lef
 }

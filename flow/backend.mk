@@ -8,6 +8,7 @@ ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	WORK_HOME=$(ROUTE_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	$(ROUTE_TOOL_VARS)
 ROUTE_DIR := build/route
+ECO_DIR := build/eco
 FINAL_DIR := build/final
 VIEWS_DIR := build/views
 SIGNOFF_CONFIG := signoff/ascoli_rnnt.toml
@@ -16,7 +17,7 @@ ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl tools/
 CTS_INPUTS := $(PLACE_DIR)/ascoli_rnnt.odb constraints/func.sdc flow/cts_prepare.tcl flow/cts.tcl $(ROUTE_SETTINGS)
 GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl $(ROUTE_SETTINGS)
 DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl $(ROUTE_SETTINGS)
-FINAL_INPUTS := $(ROUTE_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
+FINAL_INPUTS := $(ECO_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
 
 # Clock tree, with the SRAM clocks and the repairs in the hooks
 $(ROUTE_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
@@ -61,12 +62,14 @@ $(ROUTE_DIR)/ascoli_rnnt.odb: $(ROUTE_DIR)/route.sha256
 	@grep -E "Number of violations|Total wire length|Total number of vias" $(ROUTE_DIR)/5_2_route.log | tail -4
 
 # Final database, DEF, netlist, parasitics, GDS and picture
+# The final stage reads the database of the post-route ECO stage, which is the routed database itself
+# when nothing needs a fix.
 $(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
 	$(checksum)
 
 $(FINAL_DIR)/ascoli_rnnt.odb: $(FINAL_DIR)/inputs.sha256
-	@echo "final: $(ROUTE_DIR)/ascoli_rnnt.odb"
-	cp $(ROUTE_DIR)/ascoli_rnnt.odb $(ROUTE_RESULTS)/5_route.odb
+	@echo "final: $(ECO_DIR)/ascoli_rnnt.odb"
+	cp $(ECO_DIR)/ascoli_rnnt.odb $(ROUTE_RESULTS)/5_route.odb
 	cp $(ROUTE_DIR)/ascoli_rnnt.sdc $(ROUTE_RESULTS)/5_route.sdc
 	$(ORFS_ROUTE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS_ROUTE) do-gds
@@ -109,7 +112,11 @@ slow_KIT := SS
 typical_KIT := TT
 fast_KIT := FF
 VIEW_SEQ_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_LVT_$($(corner)_KIT)_nldm_220123.lib)
+# The data cells come in LVT and SLVT; registers and clock gates are LVT only, so the SLVT sequential library
+# is not read.
 view_libs = $(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_LVT_$($(1)_KIT)_nldm_2*.lib.gz)) \
+	$(filter-out %/asap7sc7p5t_SEQ_SLVT_$($(1)_KIT)_nldm_220123.lib, \
+		$(sort $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_*_SLVT_$($(1)_KIT)_nldm_2*.lib*))) \
 	$(VIEWS_WORK)/lib/asap7sc7p5t_SEQ_LVT_$($(1)_KIT)_nldm_220123.lib $(MACRO_VIEWS)
 
 $(VIEWS_WORK)/lib/%.lib: $(VIEW_LIB_DIR)/%.lib
@@ -312,10 +319,27 @@ hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
 		> $(FINAL_DIR)/hold_buffers.txt 2>&1 || { tail -5 $(FINAL_DIR)/hold_buffers.txt; exit 1; }
 	@sed -n '/^hold buffers/,$$p' $(FINAL_DIR)/hold_buffers.txt
 
+# Floorplan, chains and thresholds on the final layout
+# The flow's final DEF leaves out the routing blockages of the keep-out and the corridor, which the database
+# keeps, so the check reads a DEF written from the database. The SLVT share and the LVT registers and clock
+# tree are judged here, on the final netlist.
+.PHONY: check-floorplan-final
+check-floorplan-final: $(FINAL_DIR)/ascoli_rnnt.odb
+	$(call EXPORT_DEF,$(FINAL_DIR)/ascoli_rnnt.odb,$(FINAL_DIR)/ascoli_rnnt_blockages.def)
+	DEF=$(FINAL_DIR)/ascoli_rnnt_blockages.def NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk \
+		LIMITS=signoff/ascoli_rnnt.limits.toml openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
 # Keep-out on the routed layout
 .PHONY: check-keepout
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
-signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan check-keepout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# One layout is signed off at both grades, the 1.1 GHz one first. Both runs go ahead whatever the first gives,
+# and the target fails if either does.
+SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
+
+signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan-final check-keepout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status

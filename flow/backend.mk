@@ -334,12 +334,15 @@ check-floorplan-final: $(FINAL_DIR)/ascoli_rnnt.odb
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
-# One layout is signed off at both grades, the 1.1 GHz one first. Both runs go ahead whatever the first gives,
-# and the target fails if either does.
+# One layout is signed off at both grades, in two runs side by side, each with its log in build/signoff-logs.
+# The target fails if either run does.
 SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
 
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan-final check-keepout
+	@mkdir -p build/signoff-logs
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/ascoli_rnnt.log 2>&1 & first=$$!; \
+	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/ascoli_rnnt_1250.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat build/signoff-logs/ascoli_rnnt.log build/signoff-logs/ascoli_rnnt_1250.log; \
 	exit $$status

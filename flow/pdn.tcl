@@ -49,6 +49,35 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 
+# Feed the rails that the keep-out cuts
+# In the keep-out's rows the rails end at its edges, and the M9 pair over the keep-out has no rails to drop
+# to, so the rails west of it hang about 19 um from their last stack. An M3 pair just outside each edge
+# ties those ends to the whole rails above and below the keep-out, whose stacks stand a few um away. The
+# pairs lie outside the keep-out and the corridor and below M8, so the abstract does not change.
+set keepout {}
+foreach blockage [$block getBlockages] {
+    set box [[$blockage getBBox] getBox]
+    set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    if {abs($width - 25.0) < 0.01 && abs($height - 25.0) < 0.01} {
+        set keepout [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+if {$keepout eq ""} {
+    utl::error FLW 971 "no 25 um placement blockage for the keep-out"
+}
+lassign $keepout keepout_left keepout_right
+set feed_width 0.306
+set feed_spacing 0.216
+set feed_gap 0.36
+set feed_pair [expr {2 * $feed_width + $feed_spacing}]
+set core_width [expr {([[$block getCoreArea] xMax] - [[$block getCoreArea] xMin]) / double($dbu)}]
+foreach feed_left [list [expr {$keepout_left - $feed_gap - $feed_pair}] [expr {$keepout_right + $feed_gap}]] {
+    add_pdn_stripe -grid core -layer M3 -width $feed_width -spacing $feed_spacing -pitch $core_width \
+        -offset [expr {$feed_left - $core_left}] -number_of_straps 1
+}
+add_pdn_connect -grid core -layers {M2 M3}
+
 # Stack the rails up to M9
 # Each stack is held to six cuts a row at a pitch of 0.08 um. Stacks as wide as the 1.6 um strap leave
 # M7 pads wider than the 0.64 um that the layer allows, and the default V6 arrays are 34 nm apart where

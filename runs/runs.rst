@@ -6,7 +6,8 @@ is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast one, with 5%
 OCV and the specification's uncertainty; placement rows use ideal clocks.
 Area is the cell area, macros included. Runs before commit ``f1b64b8`` read
 RTL that was still changing between commits, and are kept for what they
-decided. The RTL is frozen at ``34fccf9``.
+decided. The RTL is frozen at ``34fccf9`` for release 1.1. Release 2.0's RTL
+is release 1.2's rolled in, at ``cf13f7d``.
 
 .. list-table::
    :header-rows: 1
@@ -661,3 +662,43 @@ decided. The RTL is frozen at ``34fccf9``.
      - not run
      - not recorded
      - views-2.rst
+   * - route-10
+     - ``cf13f7d``
+     - GDS at 0.8 ns, SLVT allowed, ECO stage passed through
+     - +32.7 (layout tool)
+     - 0
+     - +9.7 (layout tool)
+     - 21 tracks at global route
+     - 0 router
+     - not recorded
+     - route-10.rst
+   * - signoff-12
+     - ``cf13f7d``, layout of route-10
+     - both grades' sign-off, stopped; IR drop 5.73% (VSS) and 3.65% (VDD) at 1.25 GHz
+     - slack passed at both grades
+     - 0
+     - passed
+     - not read
+     - drc passed (1.1 GHz run)
+     - not recorded
+     - route-10.rst
+   * - route-11
+     - ``cf13f7d``
+     - GDS at 0.8 ns with the M3 pairs beside the keep-out
+     - +35.0 (layout tool)
+     - 0
+     - +8.2 (layout tool)
+     - not read
+     - 0 router
+     - not recorded
+     - route-10.rst
+   * - signoff-ir-1
+     - ``cf13f7d``, layout of route-11
+     - power and IR drop at 1.25 GHz: 88.61 mW, 1.60% (VSS) and 1.84% (VDD)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - route-10.rst

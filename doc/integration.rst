@@ -331,7 +331,10 @@ with it, so a later release can take the place of 1.0 in your floorplan.
      - ``ascoli_rnnt.lef``
      - Outline, pins and obstructions. The pins lie on the edges given under
        Ports and budgets, and the obstructions leave the openings for the
-       monitor site.
+       monitor site. From release 2.0 some data cells are SLVT. Their implant
+       layers are left out of the obstructions, since the LVT implant's
+       obstruction covers the same area with the same opening, so the
+       abstract stays that of release 1.0.
    * - Liberty
      - ``ascoli_rnnt_slow.lib``, ``ascoli_rnnt_typical.lib``,
        ``ascoli_rnnt_fast.lib``

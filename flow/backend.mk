@@ -319,6 +319,17 @@ hold-report: $(FINAL_DIR)/ascoli_rnnt.odb
 		> $(FINAL_DIR)/hold_buffers.txt 2>&1 || { tail -5 $(FINAL_DIR)/hold_buffers.txt; exit 1; }
 	@sed -n '/^hold buffers/,$$p' $(FINAL_DIR)/hold_buffers.txt
 
+# Hold at the fast corner by threshold voltage
+# The worst hold path to each endpoint, sorted by whether it holds an SLVT data cell or runs through a macro.
+HOLD_PATHS ?= 100000
+
+.PHONY: hold-by-vt
+hold-by-vt: $(FINAL_DIR)/ascoli_rnnt.odb $(VIEW_SEQ_LIBS)
+	CLOCK_GRADE=$(CLOCK_GRADE) PATHS=$(HOLD_PATHS) LIBS="$(call view_libs,fast)" DEF=$(FINAL_DIR)/ascoli_rnnt.def \
+		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=constraints/func.sdc openroad -exit -threads $(THREADS) \
+		scripts/hold_by_vt.tcl > $(FINAL_DIR)/hold_by_vt.txt 2>&1; status=$$?; \
+		grep "^hold by vt:" $(FINAL_DIR)/hold_by_vt.txt; grep -q "^hold by vt: PASS" $(FINAL_DIR)/hold_by_vt.txt && exit $$status
+
 # Floorplan, chains and thresholds on the final layout
 # The flow's final DEF leaves out the routing blockages of the keep-out and the corridor, which the database
 # keeps, so the check reads a DEF written from the database. The SLVT share and the LVT registers and clock

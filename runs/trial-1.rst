@@ -303,6 +303,25 @@ placement with 42.7 ps or more to spare, at 5.7% SLVT, and the repair at 42 ps m
   which fans out to all eight macros (261 of 262 SLVT cells end at ``wd_in``). The repair took the share
   down to 2.0%. Hold is repaired after the clock tree, as in release 1.1.
 
+The cut that stands ready for ``sym_ready``
+-------------------------------------------
+
+An RTL version of the symbol egress in which ``sym_ready`` reaches only a register and a select was
+written and run beside this trial, and is not in the repository, since no class needs it. It keeps four
+words: a queue of three 33-bit entries that shifts toward the output register, and a registered take
+(``take_q``) that moves the queue, its count and the almost-full flag one cycle after a handshake, while
+``sym_ready`` selects only the next value of ``out_q``, ``sym_valid_q`` and ``take_q``. The output
+register's gate opens whenever the queue holds a word. All twelve runs of the locked testbench passed on
+it with the workload's figures unchanged (1,817 and 534 cycles), and synthesis at 0.8 ns estimated the
+worst ``sym_ready`` slack at -1 ps against -141 ps for the released egress, both before sizing and
+without wires. It adds a cycle of latency from a push into an empty FIFO to ``sym_valid``, leaves
+``sym_data`` unknown until the first word, and can stall the engine for two more cycles when a push meets
+a take with two words held. A first version with a circular ring and late pointers also passed, but
+synthesis merged its head select into the ``sym_ready`` select and the path got worse (-209 ps).
+
+The routed layout (run route-10) and its sign-off (run signoff-12) met setup on ``sym_ready`` without it,
+so it was not taken.
+
 Not read and not run
 --------------------
 

@@ -508,7 +508,7 @@ Clocks, resets and crossings
      - Shift mode
      - Logic
    * - ``clk``
-     - 909 ps (1.1 GHz)
+     - 909 ps (1.1 GHz) or 800 ps (1.25 GHz), by grade
      - 10 ns
      - Engine, streams, ``host_port``, core reset
    * - ``hclk``
@@ -656,7 +656,7 @@ chain check rejects.
    * - ``func``
      - 0
      - 0
-     - Normal operation at 909 ps and 2.5 ns
+     - Normal operation at 909 or 800 ps and 2.5 ns
    * - ``shift``
      - 1
      - 1
@@ -937,19 +937,35 @@ and the core holds twelve pairs. Over the macros, M5 straps take the macros'
 M4 supply pins up to M8 straps, which join the M9 straps. The supply pins are
 the twelve M9 straps of each rail.
 
+The keep-out cuts the rails of the 92 rows that cross it, and the M9 pair
+over it has no rails below it to drop to, so those rails would end about
+19 um from their last stack on the west side. An M3 pair, 0.306 um wide and
+0.216 um apart, runs the height of the core just outside each of the
+keep-out's west and east edges and joins the M2 rails at every row. It ties
+the rails' ends to the whole rails above and below the keep-out. It lies
+outside the keep-out and the corridor and below M8, so the abstract does not
+change. Without it the 1.25 GHz layout dropped 5.7% on VSS at a clock leaf
+buffer at the west dead end (run signoff-12), and with it 1.6% (run
+signoff-ir-1).
+
 The static IR drop must stay within 3% of 0.63 V, which is 18.9 mV on each
 rail, at the SS corner, where sign-off judges power and the drop. The block
 is signed off flat against this figure. In the chip its drop adds to that of
 the chip's grid, so it counts against the chip's own 3% budget (see
 *Ascoli-RNNT integration notes*, section Power). The load counts each weight
-macro at 4 mW and the frame buffer at 2 mW, 34 mW or 54 mA together, plus the
+macro at 4 mW and the frame buffer at 2 mW at 1.1 GHz, and at 4.55 and
+2.28 mW at 1.25 GHz, since their clock pins switch on every edge, plus the
 logic's power from the workload's activity. The strap pitch follows from the
 channels rather than from this budget, and sign-off measures the drop with
 every M9 pin strap held at the supply. Figures that rest on the abstract SRAM
 models are estimates.
 
 LVT is the base threshold voltage. SLVT cells must stay at or below 28% of the
-cells.
+cells. From release 2.0, synthesis and the layout's timing repairs may take
+SLVT data cells, while every register, clock gate and clock tree buffer stays
+LVT, so that the tree's latency does not move with the swaps. The floorplan
+check counts the share and checks the registers and the tree on the final
+layout.
 
 Quantization
 ============

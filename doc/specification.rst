@@ -937,7 +937,7 @@ and the core holds twelve pairs. Over the macros, M5 straps take the macros'
 M4 supply pins up to M8 straps, which join the M9 straps. The supply pins are
 the twelve M9 straps of each rail.
 
-The keep-out cuts the rails of the 92 rows that cross it, and the M9 pair
+The keep-out cuts the rails of the rows that cross it, and the M9 pair
 over it has no rails below it to drop to, so those rails would end about
 19 um from their last stack on the west side. An M3 pair, 0.306 um wide and
 0.216 um apart, runs the height of the core just outside each of the

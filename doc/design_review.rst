@@ -162,7 +162,13 @@ bench run on the RTL and on the synthesized and final netlists.
        cycles after the end word push and 4 before the slot release),
        ``dry``, ``stalls``
      - open: the closest cases pass on the RTL and the synthesized and final
-       netlists (stall-release), but no run exercises the qualification
+       netlists (stall-release). The stall bench (``tests/benches/stall_tb.sv``,
+       run stall-benches) sweeps a full FIFO over 16 offsets around each slot
+       release and a dry frame over 11 offsets; on the released timing no
+       stall starts in a release or push cycle, so the qualification is still
+       not exercised. With the FIFO condition moved 4 cycles late, 11 of 16
+       stalls start in a release cycle, the bench passes, and it fails once
+       the release qualification is removed as well
    * - D15
      - When the last frame reaches the symbols-per-frame limit, the
        end-of-utterance word can leave before the last symbol's word, whose

@@ -93,3 +93,36 @@ build/signoff-ir-1`` on it, 24 minutes:
 
 The worst point moved from the keep-out's west dead end to the clock root
 buffer near the weight wall, at under 2% on both rails.
+
+Hold and hold buffers by threshold voltage
+------------------------------------------
+
+On route-11's final layout, ``make hold-report`` (instances named hold*)
+and ``make hold-by-vt`` (OpenROAD on the final DEF and SPEF with the
+functional constraints at 1.25 GHz and the FF libraries, the worst hold path
+to each of 41,041 endpoints):
+
+.. code-block:: text
+
+   hold buffers: 4688 (release 1.1: 5,686), LVT 4688, SLVT 0
+     by the pins they delay: sram 892, scan 671, register 3118, mixed 7
+   hold by vt: LVT     36069 paths, worst slack 8.2 ps
+   hold by vt: SLVT     1753 paths, worst slack 17.4 ps
+   hold by vt: macro    3219 paths, worst slack 11.6 ps
+
+The repairs insert hold buffers from the LVT cells, and no SLVT cell lies on
+a path with less than 17.4 ps of hold. The paths into and out of the macros
+keep 11.6 ps.
+
+The floorplan check's new items, seen failing
+---------------------------------------------
+
+``scripts/check_floorplan.tcl`` counts the SLVT share and checks that every
+register, clock gate and clock driver is LVT. On trial-1's placed DEF it
+passed (0.5% SLVT), failed with ``SLVT_LIMIT_PCT=0.2`` (``FAIL slvt_share:
+0.5% of 65122 cells SLVT (312), limit 0.2%``), and failed on a copy of the
+DEF with one scan flop set to its SLVT twin (``FAIL registers_lvt: 1
+registers, clock gates or clock drivers not LVT ... (SDFHx1_ASAP7_75t_SL,
+register)``). On route-10's final layout (``make check-floorplan-final``)
+every item passed: 7.8% of 71,356 cells SLVT, 0 registers, clock gates or
+clock drivers off LVT among 1,805 clock drivers read.

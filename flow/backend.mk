@@ -4,7 +4,9 @@ ROUTE_WORK := $(PROJECT_ROOT)/build/orfs-route
 ROUTE_RESULTS := $(ROUTE_WORK)/results/asap7/ascoli_rnnt/base
 ROUTE_REPORTS := $(ROUTE_WORK)/reports/asap7/ascoli_rnnt/base
 ROUTE_LOGS := $(ROUTE_WORK)/logs/asap7/ascoli_rnnt/base
-ORFS_ROUTE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config_route.mk \
+# The flow's stages are named in order on one command line, so its make runs them one at a time, also
+# under make -j.
+ORFS_ROUTE := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config_route.mk \
 	WORK_HOME=$(ROUTE_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	$(ROUTE_TOOL_VARS)
 ROUTE_DIR := build/route

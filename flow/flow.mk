@@ -12,7 +12,9 @@ PLACE_DIR := build/place
 # stay barred after the swap, and so do the clock gates, which only the RTL instantiates. SLVT scan flops
 # are barred so that no repair moves a register off LVT.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFL* DFFASR* DHL* DLL* SDFL* SDFH*_SL ICG*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+# The flow's stages are named in order on one command line, so its make runs them one at a time, also
+# under make -j.
+ORFS := $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 EXPORT_DEF = ODB=$(1) DEF=$(2) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/write_def.tcl > $(2).log 2>&1
 

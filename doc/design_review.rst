@@ -484,9 +484,11 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        register and a select. The integration notes state the split.
      - The grade's sign-off timing with those budgets; the port paths by
        class in the trial's run record
-     - open: the budgets stand in ``constraints/func.sdc`` for both grades
-       and in the integration notes (Clocks); the trial and the grade's
-       sign-off are to come
+     - closed: the budgets stand in ``constraints/func.sdc`` for both grades
+       and in the integration notes (Clocks); run trial-1 read ``sym_ready``
+       at +12.8 ps placed and +69.4 ps after a setup repair at placement, and
+       the grade's sign-off met setup at 0.8 ns with these budgets (slack
+       36 of 36 in runs signoff-12 and signoff-13)
    * - F2
      - The macros counted at 4 and 2 mW, the 1.1 GHz figures, although their
        clock pins switch on every edge, and the only IR remedy (a strap
@@ -498,13 +500,17 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        keep-out cuts.
      - The grade's IR figure on both rails; the IR map's worst point in the
        run record
-     - open: to come with the layout
+     - closed: the worst point was 5.73% (VSS) and 3.65% (VDD) at a clock
+       leaf buffer at the keep-out's west dead end (run signoff-12); an M3
+       pair beside each edge of the keep-out took it to 1.60% and 1.84%,
+       away from the keep-out (run signoff-ir-1, runs/route-10.rst)
    * - F3
      - 73.8 pJ per cycle gives 81 mW at 1.1 GHz, not 80.
      - minor
      - The 1.1 GHz configuration holds power to at most 81 mW.
      - The goal ``power_mw`` at most 81 in ``signoff/ascoli_rnnt.toml``
-     - open: the goal stands; the figure comes with the layout's sign-off
+     - closed: 78.48 mW at 1.1 GHz on the 0.8 ns layout, goal met (run
+       signoff-13)
    * - F4
      - An added pipeline stage changes the cycle figures, so stall runs held
        to release 1.2's values would fail.
@@ -514,7 +520,8 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        figures from the block.
      - The grade's goals ``bench_symbol_cycles`` and
        ``bench_blank_cycles``; the stall runs of the bench
-     - open: the goals stand in ``signoff/ascoli_rnnt_1250.toml``
+     - closed: no stage was added, the workload and both stall runs read
+       1,817 and 534 cycles, and the grade's goals passed (run signoff-13)
    * - F5
      - Faster data cells make hold at FF harder, most on the address, enable
        and write data paths into the weight macros, which need 50 ps of
@@ -524,7 +531,11 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        hold buffers and FF hold slack are given by threshold voltage.
      - The trial's run record (paths into the weight macros at FF); hold
        buffers by threshold voltage against release 1.1's 5,686
-     - open: to come with the trial and the layout
+     - closed: 4,688 hold buffers, all LVT (release 1.1: 5,686); at FF the
+       worst hold path holds 8.2 ps with LVT cells alone, 17.4 ps through an
+       SLVT cell and 11.6 ps through a macro (run route-11,
+       ``make hold-by-vt``); run trial-1 read the macro input paths at FF
+       before the repair
    * - F6
      - The testbench lock must be renewed from release 1.2's patched copy,
        and the planted faults of the penalty logic, which targeted the
@@ -534,5 +545,6 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        copy. The three penalty faults target rtl/ and stand in the part that
        both configurations share.
      - ``signoff lock``; the faults check of both configurations
-     - open: ``signoff lock`` passes; the faults are listed in both
-       configurations and are to be run in their sign-off
+     - closed: ``signoff lock`` passes, and all five planted faults, the
+       penalty's three among them, were caught in both configurations (run
+       signoff-13)

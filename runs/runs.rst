@@ -702,3 +702,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - not run
      - not recorded
      - route-10.rst
+   * - signoff-13
+     - ``26ba306``, clean checkout
+     - both grades' sign-off with ``--record``, SIGNOFF PASS each
+     - +143.4 at 0.909 ns, +37.7 at 0.8 ns
+     - 0
+     - +7.6
+     - not read
+     - 0 judged
+     - 12,530 (standard cells)
+     - signoff-13.rst

@@ -712,3 +712,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 0 judged
      - 12,530 (standard cells)
      - signoff-13.rst
+   * - ci-idle-1
+     - ``3850159``, clean clone
+     - ``.ci/run`` with an empty HOME and nothing else running, passed in 727 s
+     - not timed
+     - not timed
+     - not run
+     - not read
+     - not run
+     - not recorded
+     - README.md, release 2.0's table

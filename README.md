@@ -9,9 +9,9 @@ log-probabilities to the chip's DMA. It is one flat ASAP7 hard macro,
 the same layout, a 400 MHz AHB-Lite configuration port, one array of 32 INT8 multiply-accumulate lanes, eight 256x256 weight
 macros and a 64x256 frame buffer.
 
-![Routed layout of release 1.1](doc/images/ascoli_rnnt_final.png)
+![Routed layout at 1.25 GHz](doc/images/ascoli_rnnt_final.png)
 
-The picture is the routed layout of release 1.1 (run route-9, drawn by `make
+The picture is the routed layout at 0.8 ns (run route-11, drawn by `make
 final` and scaled by `make layout-picture`). The weight macros form the east
 wall in two rows, the frame buffer sits at the south-west corner, and the
 keep-out for the die's monitor site lies left of the wall's middle, with its
@@ -23,25 +23,66 @@ Release 2.0 is one new layout of the block with release 1.2's function,
 closed at 1.25 GHz (0.8 ns) in the frozen outline with release 1.1's pins,
 and signed off twice on the same database: `signoff/ascoli_rnnt.toml` (the
 1.1 GHz limits) and `signoff/ascoli_rnnt_1250.toml` (the 1.25 GHz grade's
-limits). A parent takes either grade with the same abstract; only the
-constraints differ. The grades are set out in doc/interface.rst (Speed
-grades) and doc/integration.rst (Clocks).
+limits). A parent takes either grade with the same abstract; only the plain
+constraints differ (views/grade_1100 and views/grade_1250). The grades are
+set out in doc/interface.rst (Speed grades) and doc/integration.rst (Clocks).
 
-State of this checkout (see Closed and open for the list):
+State: the layout is built, and both configurations ended **SIGNOFF PASS**
+on one clean-checkout build in run signoff-13 (commit `26ba306`), which ran
+with `--record`; its figures are recorded in commit `3850159`
+(runs/signoff.csv, runs/signoff-13.rst). The release run with the release
+bars, which the sign-off command refuses together with `--record`, has not
+been made, so release 2.0 is not yet named. Every figure below comes from
+run signoff-13 unless another run is named.
+
+What this checkout holds:
 
 - Release 1.2's blank penalty is rolled into rtl/, model/, tb/ and
   tests/cases: they are release 1.1's with the change's patches applied, the
   testbench equals the locked copy, and the model regenerates the four
   penalty cases with the same data lines (only the header line differs). The
   change's own files (its patches, make include, configuration and views)
-  left main; they stay in release 1.2's commit.
+  left main; they stay in release 1.2's commit. The penalty's three planted
+  faults target rtl/ and stand in both configurations.
 - constraints/func.sdc takes the core clock per grade from CLOCK_GRADE (1100
   or 1250). The layout is built at 1250, and each sign-off configuration sets
   its grade in its modes. What both configurations share is in
-  `signoff/ascoli_rnnt.common.toml`.
-- The layout of release 2.0 is not built yet. Until it is, a whole sign-off
-  run on this checkout fails: the committed views in views/ and the record in
-  runs/signoff.csv are release 1.1's.
+  `signoff/ascoli_rnnt.common.toml`, and `make signoff` runs both side by
+  side on one build.
+- Synthesis and the layout's repairs take SLVT data cells; registers, clock
+  gates and the clock tree stay LVT, which the floorplan check confirms on
+  the final layout. Run trial-1 read the placed timing by path class and
+  found that threshold swap and sizing close every class, so no path was cut
+  in the RTL (runs/trial-1.rst). The egress cut prepared for `sym_ready` is
+  described there and was not needed.
+- The keep-out's dead-end rails are fed by an M3 pair beside each of its
+  edges, which took the drop from 5.73% to 1.60% (runs/route-10.rst).
+- The post-route ECO stage (`make eco`, flow/eco.tcl) sits between detailed
+  routing and the final stage. It swaps cells on failing paths to SLVT, sizes
+  where that is not enough, delays hold misses, places new cells with every
+  start cell held and routes only the changed nets (runs/eco-stage.rst). On
+  release 2.0's layout it found nothing to fix and passed the database
+  through.
+- A stall bench beside the locked testbench (tests/benches/stall_tb.sv, case
+  tests/cases/stalls) sweeps stalls around slot releases and drops
+  `sym_ready` at every offset after a handshake (runs/stall-benches.rst).
+
+| figure | release 1.2 | release 2.0 target | this layout | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at 1.1 GHz | SIGNOFF PASS with the release bars, both configurations, one database, clean checkout | SIGNOFF PASS in both configurations on one clean-checkout build, with `--record`; release run not made | signoff-13 |
+| core clock | 0.909 ns | 0.8 ns, 24 ps setup uncertainty, ports at 365, 500 and 1,250 ps | setup +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns (SS) | signoff-13 |
+| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546 | 1,817 and 534 (no stage added) | signoff-13, workload and stalls |
+| time per symbol and per blank frame | 1,652 and 485 ns | at most 1,487 and 437 ns | 1,454 and 427 ns at 0.8 ns | from the cycles |
+| power at SS on the workload | 77.3 mW at 1.1 GHz | at most 92 mW at 1.25 GHz, at most 81 mW at 1.1 GHz | 88.61 mW at 1.25 GHz (macros 70.14, leakage 2.41), 78.48 mW at 1.1 GHz | signoff-13 |
+| synthesized cells | 60,854 | at most 66,000 | 61,718 | signoff-13 |
+| standard cell area | 12,381 um2 (1.1) | at most 13,600 um2 | 12,530 um2 | signoff-13 |
+| SLVT share | 0% | at most 28% of cells | 5.9% of 72,088 cells; registers, clock gates and tree LVT | signoff-13, floorplan check |
+| IR drop at SS | 2.55% and 1.98% | at most 3% per rail, macros at 4.55 and 2.28 mW | 1.60% (VSS) and 1.84% (VDD) at 1.25 GHz; 1.41% and 1.64% at 1.1 GHz | signoff-13 |
+| outline, pins, abstract | 68,836 um2 | equal | 68,836 um2; abstract equal to release 1.0's (417 pins, 11 layers) | signoff-13, abstract check |
+| hold at FF, hold buffers | +6.4 ps, 5,686 | met, by threshold voltage | +7.6 ps; 4,688 hold buffers, all LVT; worst hold 8.2 ps on LVT-only paths, 17.4 ps through SLVT, 11.6 ps through a macro | signoff-13; route-11 |
+| clock tree | skew 42.1 ps | against 0.8 ns | latency 296.6 ps, skew 28.8 ps (3.6%), slew 24.7 ps, port skew 13.2 ps | signoff-13 |
+| coverage, mutants, planted faults | 98.9% and 99.3%, 29 of 30 and 20 of 20, 5 of 5 | the bars, each fault caught in both configurations | 98.9% and 99.3%, 29 of 30 and 20 of 20, 5 of 5 in both | signoff-13 |
+| CI | 41 min on a loaded machine | at most 20 minutes on an idle one | 12.1 min (727 s), passed, on a clean clone of `3850159` with nothing else running | ci-idle-1 |
 
 ## Release 1.2
 
@@ -216,19 +257,46 @@ Closed since release 1.2: the change is rolled into the sources, and the
 model test decodes every case folder in one run (the copy that hid the
 penalty cases from release 1.1's test is gone); the four-state reset check
 runs on the RTL that ships, in CI too (`make reset-xcheck-rtl`); the planted
-faults of the penalty logic target rtl/ and stand in both configurations.
+faults of the penalty logic target rtl/ and stand in both configurations; the
+plain constraints are written in a fixed order, every run of one command
+sorted by its objects, and the sign-off's rebuilt check was seen failing on
+a copy with the two SRAMs' derates swapped and passing once they were
+restored (runs signoff-rebuilt-1 and -2, runs/views-2.rst); the synthesis
+log's message codes are read only in tools/ (the flow's include that read
+them is rewritten as the post-route ECO stage).
 
 Open for release 2.0:
 
-- The layout at 0.8 ns, its sign-off under both configurations, the hand-off
-  views per grade and the record.
-- The fast corner's plain constraints list the derates of the two SRAMs in
-  either order from one build to the next (run signoff-11), which can fail
-  the rebuilt check.
-- The bench's twelve runs take about 75 s in all, against the sign-off
-  command's advice of 40 s. CI's time on an idle machine is not measured yet.
-- The synthesis log's message codes are read in a flow include (flow/eco.mk,
-  no longer included), where only tools/ may hold a tool's messages.
+- The release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout of the record's commit (or `signoff run` with `--release` for
+  each configuration on run signoff-13's build), and then the naming of
+  release 2.0 with its commit.
+- The Liberty views and plain constraints rest on the SRAMs' typical-only
+  timing views and stated power, so those figures are estimates.
+- The bench's twelve runs take 74 to 96 s in all, against the sign-off
+  command's advice of 40 s, and the stall bench adds about 20 s. CI took
+  12.1 minutes on an idle machine (run ci-idle-1: `.ci/run` on a clean
+  clone of `3850159`, with an empty HOME and nothing else running), of
+  which the mutant check took about 7.5 minutes.
+- Finding D14 stays open: the stall bench sweeps stalls around every slot
+  release, but on the released timing no stall starts in a release or push
+  cycle, so the qualification is still not exercised (runs/stall-benches.rst).
+- The stall bench counts in the coverage and mutant checks but, as an extra
+  bench, not at a release, and it has not run on the netlists.
+- The post-route ECO stage swaps every LVT data cell on a path under its
+  10 ps margin (2,508 where 1,843 sufficed for 0 ps in a scratch trial), and
+  whenever it places a cell it removes and places every filler again, so the
+  GDS changes beyond the edit (runs/eco-stage.rst). It found nothing to fix
+  on release 2.0's layout.
+- Hold by threshold voltage was read on the worst path to each of 41,041
+  endpoints, not on all 83,283 (run route-11).
+- The Liberty views are written at the 1.25 GHz grade, whose 24 ps of setup
+  uncertainty sets the minimum period of `clk` there; at 1.1 GHz that figure
+  is 3.3 ps optimistic against a period 109 ps longer (runs/views-2.rst).
+- The abstract leaves the SLVT implant layers out of its obstructions, so
+  that it stays equal to release 1.0's. The plan says the abstract is
+  unchanged; written whole, it would gain obstructions on SLVTN and SLVTP
+  with the same openings.
 - The plan says that with P = 0 the block is the same as release 1.1 at its
   ports cycle for cycle. That holds in functional mode only: a transfer to
   0x1000C gets OKAY where release 1.1 gave ERROR, and chain 7 and the chain
@@ -236,33 +304,32 @@ Open for release 2.0:
 
 Open from release 1.1:
 
-- The synthesized netlist holds 60,632 cells against the requirements'
-  estimate of about 48,000. The rest of the difference lies in the inverters
+- The synthesized netlist holds 61,718 standard cells at 0.8 ns (run
+  route-10; 60,632 in release 1.1) against the requirements' estimate of
+  about 48,000. Much of the difference lies in the inverters
   that the QN-only scan flops need (7,833, run inverters-1); the inverting
   multiplexer cells that would take them in exist only in the barred
   fractional drives.
 - One mutant survives (signoff-8): the core's status request dropped a cycle
   early. No port or macro pin shows it, and the bench may not reach inside
   the design, so no bench rule can catch it.
-- Finding D14 stays open. No stimulus at the ports starts a stall in a
-  frame slot's release cycle or an egress push cycle, so no run exercises the
-  stall qualification of those pulses (run stall-release).
 - The final netlist is handed over but not committed, because the
   requirements keep netlists out of the repository; its checksum is in
   views/MANIFEST.
 - Only a stand-in parent has read the views, and only those of release 1.0
-  (runs parent-trial-1 and parent-trial-2). The abstract of 1.1 equals 1.0's.
+  (runs parent-trial-1 and parent-trial-2); `make parent-trial` was not run
+  on release 2.0's views. The abstract equals 1.0's.
 - The block's own IR drop leaves the rest of the chip's 3% to the chip's
-  grid. Its worst point lies at the dead end of the rails that the keep-out
-  cuts, and a strap beside the keep-out, which would lower it, was not tried.
+  grid. The M3 pairs beside the keep-out took its worst point off the
+  keep-out's dead-end rails (run signoff-ir-1).
 - The monitor corridor and the frozen outline came after the design review
   and have had no review of their own.
 - The requirements accept 16 lanes with doubled cycle bounds, but the locked
   goals keep 1,900 and 560 cycles. With 32 lanes built, the goals are right
   for the design.
 - The requirements ask for a 54% starting utilization. The outline was fixed
-  at 54% for release 1.0's netlist and stays, so release 1.1 starts at 51.2%
-  in it, and the floorplan check holds it to at most 55%.
+  at 54% for release 1.0's netlist and stays, so release 2.0 starts at 51.4%
+  in it (release 1.1 at 51.2%), and the floorplan check holds it to at most 55%.
 - The plan's test_mode "bypasses the core reset synchronizer". With every
   reset synchronous the bypass is not needed and fails the crossing check, so
   test_mode holds the core reset register clear instead.
@@ -270,8 +337,10 @@ Open from release 1.1:
 ## Hand-off
 
 The abstract, the Liberty views of the three corners, the plain constraints
-of each mode and corner and the manifest are committed in views/, and the
-sign-off compares each with a fresh build. The GDS, the SPEF and the final
+of each speed grade, mode and corner (views/grade_1100 and views/grade_1250)
+and the manifest are committed in views/, and the sign-off compares each
+with a fresh build: both configurations compare the abstract and the Liberty
+views, and each its own grade's plain constraints. The GDS, the SPEF and the final
 netlist are not kept in the repository. They are handed over from the
 release build as `build/views/ascoli_rnnt.gds`, `ascoli_rnnt.spef` and
 `ascoli_rnnt.v`, and views/MANIFEST gives the SHA-256 of each with the run
@@ -315,8 +384,10 @@ the project's own checks and then the whole sign-off run; it runs outside
 CI. `make views` builds the hand-off views, `make parent-trial` reads them
 as a stand-in parent, `make update-views` copies a fresh build of the views
 into views/, `make check-abstract` compares the abstract with release
-1.0's, and `make cell-report` and `make hold-report` give the cell and hold
-buffer breakdowns. `CLOCK_GRADE=1100` on make's command line builds against
+1.0's, `make check-floorplan-final` checks the final layout's floorplan,
+chains and thresholds, `make eco` runs the post-route ECO stage, and `make
+cell-report`, `make hold-report` and `make hold-by-vt` give the cell, hold
+buffer and hold-by-threshold breakdowns. `CLOCK_GRADE=1100` on make's command line builds against
 the 1.1 GHz grade instead.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,

@@ -303,6 +303,21 @@ reset-xcheck-netlist: $(FINAL_DIR)/ascoli_rnnt.odb
 
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
+# The stall bench on the netlists
+# The sign-off command runs the locked testbench on the synthesized and the final netlist, and the stall bench
+# beside it on the RTL only. This runs the stall bench's tests on both netlists, zero delay, at the 1.25 GHz
+# grade's period.
+STALL_TESTS := release egress
+
+.PHONY: stall-netlist
+stall-netlist: $(FINAL_DIR)/ascoli_rnnt.odb
+	scripts/bench_netlist --netlist $(SYNTH_NETLIST) --bench tests/benches/stall_tb.sv --top stall_tb \
+		--tests $(STALL_TESTS) --period-ns 0.8 --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--work build/stall_netlist/synth --simulator "$(NETLIST_SIMULATOR)"
+	scripts/bench_netlist --netlist $(FINAL_DIR)/ascoli_rnnt.v --bench tests/benches/stall_tb.sv --top stall_tb \
+		--tests $(STALL_TESTS) --period-ns 0.8 --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+		--work build/stall_netlist/final --simulator "$(NETLIST_SIMULATOR)"
+
 .PHONY: cts grt route final views signoff
 cts: $(ROUTE_DIR)/4_cts.odb
 grt: $(ROUTE_DIR)/5_1_grt.odb
@@ -351,7 +366,8 @@ check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 # The target fails if either run does.
 SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
 
-signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck check-floorplan-final check-keepout
+signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck stall-netlist check-floorplan-final \
+	check-keepout
 	@mkdir -p build/signoff-logs
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/ascoli_rnnt.log 2>&1 & first=$$!; \

@@ -722,3 +722,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - not run
      - not recorded
      - README.md, release 2.0's table
+   * - stall-netlist-1
+     - ``cf13f7d``, netlists of route-11 (equal to signoff-13's)
+     - the stall bench's two tests on the synthesized and the final netlist, zero delay: 4 of 4 passed
+     - not timed
+     - not timed
+     - not run
+     - not read
+     - not run
+     - not recorded
+     - stall-benches.rst

@@ -209,10 +209,45 @@ condition, not where the stall starts, and the bench cannot tell from the
 ports whether a stall started in the release cycle. Only the probe showed
 it for the patched timing.
 
-The bench runs only on the RTL. The gate-level and coverage checks of the
-sign-off command were not run, nor the mutant check. A frame running dry at
+The sign-off command runs the bench on the RTL only, in its coverage and
+mutant checks (run signoff-13), and not at a release. ``make stall-netlist``
+runs it on both netlists (below). A frame running dry at
 a blank frame advance is left to the testbench's ``dry`` run. Stalls from
 both causes at once, resets during a stall, and a stall inside a cut
 utterance are not swept. The bench checks for unknown values on the symbol
 stream, that the late pass held the engine up, and that the case has the
 utterances the runs need, but none of these checks was seen to fail.
+
+Run stall-netlist-1: the netlists
+---------------------------------
+
+``make stall-netlist`` (``scripts/bench_netlist``) runs both tests of the
+bench on the synthesized and on the final netlist in the simulator, zero
+delay, with the kit's cell models renamed to each threshold flavour of the
+netlist, at 0.8 ns. A test passes only if the simulator exits with 0, the
+bench prints ``BENCH PASS`` and no ``ERROR`` line stands in the log.
+``make signoff`` runs it beside the scan flush and the reset check.
+
+Run stall-netlist-1 is ``make -o build/final/ascoli_rnnt.odb stall-netlist``
+on the build of run route-11, whose synthesized and final netlists are
+byte-equal to those of run signoff-13 (SHA-256 ``134d9441fccd...`` and
+``e90348c4c29e...``). It took 2 minutes 53 seconds for the four
+simulations:
+
+.. code-block:: text
+
+   synthesized netlist
+   bench netlist: release: PASS (simulator exit 0, [   168.539 us] release: 0 errors)
+   bench netlist: egress: PASS (simulator exit 0, [   154.663 us] egress: 0 errors)
+   final netlist
+   bench netlist: release: PASS (simulator exit 0, [   168.539 us] release: 0 errors)
+   bench netlist: egress: PASS (simulator exit 0, [   154.663 us] egress: 0 errors)
+
+The script was seen to fail on a copy of the final netlist in which the
+output buffer of ``sym_data[3]`` takes the net of ``sym_data[31]``: both
+tests failed with 10 errors each, the first ``word 0 is last 0 frame 0
+symbol 98 logp -969, expected ... logp -961``.
+
+The netlists run with zero delay, so the runs show the function of
+synthesis, scan insertion, repairs and the clock tree, not their timing.
+Both netlists ended each test at the same simulated time.

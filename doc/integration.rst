@@ -234,14 +234,18 @@ to M7.
 
 The specification allows 3% of static IR drop on each rail at the slow
 corner (0.63 V), where sign-off judges power and the drop, and the drops of
-the block and of the chip's grid add. The block's own drop in run signoff-8
-(release 1.1) is 2.55% (16.0 mV on VSS, 12.5 mV on VDD), so the block takes
-2.55% of the budget and leaves 0.45% (2.9 mV) to the chip's grid up to the
-block's pins. Release 1.0's drop was 2.4% (run signoff-5). The worst drop
-lies at the dead end of the rails that the keep-out cuts, just west of it
-(x = 119 um, y = 121 um). The drop is measured from the M9
-pins with every pin strip held at the supply over its full length, so your
-grid must reach each of the twelve strips of each rail along its length,
+the block and of the chip's grid add. Release 2.0's own drop in run
+signoff-13 is 1.84% on VDD (11.6 mV) and 1.60% on VSS (10.1 mV) at
+1.25 GHz, and 1.64% and 1.41% at 1.1 GHz, so at the faster grade the block
+takes 1.84% of the budget and leaves 1.16% (7.3 mV) to the chip's grid up
+to the block's pins. Release 1.1's drop was 2.55% (run signoff-8) and
+release 1.0's 2.4% (run signoff-5); both had their worst point at the dead
+end of the rails that the keep-out cuts, just west of it. Release 2.0 feeds
+those rails by a pair of M3 straps beside each edge of the keep-out, and its
+worst points lie at clock buffers east of the keep-out (VDD at x = 197.7 um,
+y = 100.2 um; VSS at x = 166.4 um, y = 92.9 um). The drop is measured from
+the M9 pins with every pin strip held at the supply over its full length, so
+your grid must reach each of the twelve strips of each rail along its length,
 with straps or bumps no further apart than the block's strap pitch. A grid
 that feeds the strips only at their ends adds drop inside the block that its
 own figure does not hold. The figure is an estimate, because each weight
@@ -475,10 +479,9 @@ Open items
 - Only a stand-in parent has read the views (runs parent-trial-1 and
   parent-trial-2). It had no power grid and did not time shift mode, for
   which there is no Liberty view.
-- The block takes 2.4% of the chip's 3% IR-drop budget, which leaves 0.6% to
-  the chip's grid. The chip's grid has not been checked against it. A strap
-  or via stack beside the keep-out's west edge would shorten the dead-end
-  rails where the worst drop lies, and was not tried.
+- The block takes 1.84% of the chip's 3% IR-drop budget at 1.25 GHz (run
+  signoff-13), which leaves 1.16% to the chip's grid. The chip's grid has
+  not been checked against it.
 - The site's supply needs wide wires in the corridor, and its current was not
   stated, so the corridor's width was not checked against it.
 - ``ahb_hburst`` and ``ahb_hprot`` are not read, and you can tie them off.

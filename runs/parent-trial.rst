@@ -300,3 +300,54 @@ sign-off command extracts its own, as for parent-trial-1.
 Not checked in this run: the site's supply through the corridor, whose
 current is not stated, and everything listed for parent-trial-1 above except
 the way out of the square.
+
+Run parent-trial-3: release 2.0's views at both grades
+------------------------------------------------------
+
+Run parent-trial-3 read the views of release 2.0's layout, as built by run
+signoff-13 on a clean checkout of ``26ba306`` (views equal to the committed
+ones), at each grade with that grade's plain constraints and sign-off
+tables:
+
+.. code-block:: text
+
+   make -o build/views/MANIFEST -o build/views/inputs.sha256 parent-trial TRIAL_DIR=build/parent-trial-1250 \
+       TRIAL_GRADE=1250 SIGNOFF_REPORTS=build/signoff/ascoli_rnnt_1250 VIEW_THREADS=4
+   make -o build/views/MANIFEST -o build/views/inputs.sha256 parent-trial TRIAL_DIR=build/parent-trial-1100 \
+       TRIAL_GRADE=1100 SIGNOFF_REPORTS=build/signoff/ascoli_rnnt VIEW_THREADS=4
+
+Both ended with the floorplan and routing checks passed, and each took
+about four minutes:
+
+.. code-block:: text
+
+   trial: block pins by edge: north 135 south 20 west 260
+   trial: 0 routing violations
+   trial: 419 of 419 nets routed
+   trial: net site_out routed on M1 M2 M3 M4 M5 M6 M7, inside the block only in the square and the corridor
+   trial: floorplan and routing PASS
+
+The port figures through the views, parent less the block, over the
+budgeted ports (1.25 GHz grade; the 1.1 GHz grade's lines are the same,
+since only the period differs and every slack moves by it):
+
+.. code-block:: text
+
+   slow     layout tool    setup_slack  within 2 ps 373, 2 to 5 ps  13, over 5 ps   0, largest -3.6 ps (enc_data[252])
+   slow     layout tool    hold_slack   within 2 ps 380, 2 to 5 ps   6, over 5 ps   0, largest +3.5 ps (enc_data[252])
+   slow     sign-off timer setup_slack  within 2 ps 372, 2 to 5 ps  14, over 5 ps   0, largest -3.8 ps (enc_data[252])
+   slow     sign-off timer hold_slack   within 2 ps 375, 2 to 5 ps   7, over 5 ps   4, largest -8.0 ps (ahb_hsel)
+   typical  sign-off timer hold_slack   within 2 ps 377, 2 to 5 ps   6, over 5 ps   3, largest -7.0 ps (ahb_htrans[1])
+   fast     sign-off timer setup_slack  within 2 ps 380, 2 to 5 ps   6, over 5 ps   0, largest -2.5 ps (enc_data[252])
+   fast     sign-off timer hold_slack   within 2 ps 378, 2 to 5 ps   8, over 5 ps   0, largest -3.9 ps (ahb_hsel)
+
+Every output arrival came within 1.9 ps of the block's own. The hold
+differences over 5 ps against the sign-off timer are all on the parent's
+side, the view being the more pessimistic (``ahb_hsel`` 107.1 ps through
+the view, 115.1 ps in the timer). At the slow corner, ``sym_ready``'s setup
+slack through the view was 33.8 ps at 0.8 ns and 139.5 ps at 0.909 ns,
+against 37.7 ps and 143.4 ps in the sign-off tables of signoff-13.
+
+Not checked in this run: as for parent-trial-1 and parent-trial-2, the
+parent had no power grid and did not time shift mode, and the site's supply
+through the corridor was not wired.

@@ -732,3 +732,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - not run
      - not recorded
      - stall-benches.rst
+   * - parent-trial-3
+     - ``cf13f7d``, views of signoff-13's build
+     - release 2.0's views read by a stand-in parent at both grades, a site net routed through the corridor
+     - within 3.8 ps (setup) and 8.0 ps (hold, view pessimistic) of the block's own port timing
+     - not timed
+     - not run
+     - not run
+     - 0 router (parent)
+     - not recorded
+     - parent-trial.rst

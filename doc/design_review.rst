@@ -12,8 +12,9 @@ specification* and *Ascoli-RNNT interface*.
 Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
 ``core_reset``, ``fabric_reset``, ``row_reset``, ``dry``, ``ahb``, ``reload``,
 ``limit``, ``saturation``, ``stop``). The state of each row names the commit
-or run in which the test was last seen to pass. Run signoff-6, the release run, ran every
-bench run on the RTL and on the synthesized and final netlists.
+or run in which the test was last seen to pass. Run signoff-6, release 1.0's release run, ran
+every bench run on the RTL and on the synthesized and final netlists, and so did run signoff-14,
+release 2.0's release run, in both configurations.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,9 @@ bench run on the RTL and on the synthesized and final netlists.
        stall starts in a release or push cycle, so the qualification is still
        not exercised. With the FIFO condition moved 4 cycles late, 11 of 16
        stalls start in a release cycle, the bench passes, and it fails once
-       the release qualification is removed as well
+       the release qualification is removed as well. The stall bench also
+       passes on the synthesized and final netlists of release 2.0 (run
+       stall-netlist-1)
    * - D15
      - When the last frame reaches the symbols-per-frame limit, the
        end-of-utterance word can leave before the last symbol's word, whose
@@ -488,7 +491,9 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        and in the integration notes (Clocks); run trial-1 read ``sym_ready``
        at +12.8 ps placed and +69.4 ps after a setup repair at placement, and
        the grade's sign-off met setup at 0.8 ns with these budgets (slack
-       36 of 36 in runs signoff-12 and signoff-13)
+       36 of 36 in runs signoff-12, signoff-13 and signoff-14); a stand-in
+       parent read both grades' plain constraints and the views (run
+       parent-trial-3)
    * - F2
      - The macros counted at 4 and 2 mW, the 1.1 GHz figures, although their
        clock pins switch on every edge, and the only IR remedy (a strap
@@ -503,14 +508,15 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
      - closed: the worst point was 5.73% (VSS) and 3.65% (VDD) at a clock
        leaf buffer at the keep-out's west dead end (run signoff-12); an M3
        pair beside each edge of the keep-out took it to 1.60% and 1.84%,
-       away from the keep-out (run signoff-ir-1, runs/route-10.rst)
+       away from the keep-out (run signoff-ir-1, runs/route-10.rst), the
+       same in the release run signoff-14
    * - F3
      - 73.8 pJ per cycle gives 81 mW at 1.1 GHz, not 80.
      - minor
      - The 1.1 GHz configuration holds power to at most 81 mW.
      - The goal ``power_mw`` at most 81 in ``signoff/ascoli_rnnt.toml``
-     - closed: 78.48 mW at 1.1 GHz on the 0.8 ns layout, goal met (run
-       signoff-13)
+     - closed: 78.48 mW at 1.1 GHz on the 0.8 ns layout, goal met (runs
+       signoff-13 and signoff-14)
    * - F4
      - An added pipeline stage changes the cycle figures, so stall runs held
        to release 1.2's values would fail.
@@ -521,7 +527,8 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
      - The grade's goals ``bench_symbol_cycles`` and
        ``bench_blank_cycles``; the stall runs of the bench
      - closed: no stage was added, the workload and both stall runs read
-       1,817 and 534 cycles, and the grade's goals passed (run signoff-13)
+       1,817 and 534 cycles, and the grade's goals passed (runs signoff-13
+       and signoff-14)
    * - F5
      - Faster data cells make hold at FF harder, most on the address, enable
        and write data paths into the weight macros, which need 50 ps of
@@ -546,5 +553,5 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
        both configurations share.
      - ``signoff lock``; the faults check of both configurations
      - closed: ``signoff lock`` passes, and all five planted faults, the
-       penalty's three among them, were caught in both configurations (run
-       signoff-13)
+       penalty's three among them, were caught in both configurations (runs
+       signoff-13 and signoff-14)

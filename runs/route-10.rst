@@ -1,5 +1,5 @@
 Layout at 0.8 ns: runs route-10, signoff-12, route-11 and signoff-ir-1
-=====================================================================
+======================================================================
 
 These runs took the rolled-in RTL (commit ``cf13f7d``, release 1.2's function)
 through the whole flow at the 1.25 GHz grade, with SLVT available to synthesis
@@ -110,6 +110,9 @@ to each of 41,041 endpoints):
    hold by vt: SLVT     1753 paths, worst slack 17.4 ps
    hold by vt: macro    3219 paths, worst slack 11.6 ps
 
+The 41,041 endpoints are every hold endpoint that sign-off times at FF: the
+functional FF timing table of run signoff-13 has 41,041 hold rows (and
+41,795 setup rows; the command's 83,283 timed endpoints count both kinds).
 The repairs insert hold buffers from the LVT cells, and no SLVT cell lies on
 a path with less than 17.4 ps of hold. The paths into and out of the macros
 keep 11.6 ps.

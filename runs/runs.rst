@@ -742,3 +742,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 0 router (parent)
      - not recorded
      - parent-trial.rst
+   * - signoff-14
+     - ``4c19db4`` (release 2.0), clean checkout
+     - everything rebuilt, both grades' sign-off with the release bars and the record check, SIGNOFF PASS each
+     - +143.4 at 0.909 ns, +37.7 at 0.8 ns
+     - 0
+     - +7.6
+     - not read
+     - 0 judged
+     - 12,530 (standard cells)
+     - signoff-14.rst

@@ -17,7 +17,7 @@ wall in two rows, the frame buffer sits at the south-west corner, and the
 keep-out for the die's monitor site lies left of the wall's middle, with its
 corridor to the north edge.
 
-## Release 2.0 (in development)
+## Release 2.0
 
 Release 2.0 is one new layout of the block with release 1.2's function,
 closed at 1.25 GHz (0.8 ns) in the frozen outline with release 1.1's pins,
@@ -27,13 +27,19 @@ limits). A parent takes either grade with the same abstract; only the plain
 constraints differ (views/grade_1100 and views/grade_1250). The grades are
 set out in doc/interface.rst (Speed grades) and doc/integration.rst (Clocks).
 
-State: the layout is built, and both configurations ended **SIGNOFF PASS**
-on one clean-checkout build in run signoff-13 (commit `26ba306`), which ran
-with `--record`; its figures are recorded in commit `3850159`
-(runs/signoff.csv, runs/signoff-13.rst). The release run with the release
-bars, which the sign-off command refuses together with `--record`, has not
-been made, so release 2.0 is not yet named. Every figure below comes from
-run signoff-13 unless another run is named.
+Release 2.0 is commit `4c19db4`, and it is signed off: both configurations
+ended **SIGNOFF PASS** with the release bars in run signoff-14, on one
+build from a clean checkout of that commit, with every figure equal to its
+record (runs/signoff-14.rst). The figures were recorded by run signoff-13
+with `--record` (commit `3850159`, runs/signoff.csv, runs/signoff-13.rst),
+since the sign-off command refuses `--release` together with `--record`.
+Later commits add the stall bench on the netlists (`make stall-netlist`,
+part of `make signoff`), the stand-in parent's read of release 2.0's views
+and the manifest of the release build, and change the README, the run
+records, the integration notes and the review's states; the sources, the
+layout's scripts and settings, the views and the sign-off configurations
+are those of the release. Every figure below comes from run signoff-14
+unless another run is named.
 
 What this checkout holds:
 
@@ -66,22 +72,28 @@ What this checkout holds:
 - A stall bench beside the locked testbench (tests/benches/stall_tb.sv, case
   tests/cases/stalls) sweeps stalls around slot releases and drops
   `sym_ready` at every offset after a handshake (runs/stall-benches.rst).
+  `make stall-netlist` runs it on the synthesized and the final netlist; it
+  passed 4 of 4 on release 2.0's netlists (run stall-netlist-1).
+- A stand-in parent read release 2.0's views at both grades: every budgeted
+  port's setup slack came within 3.8 ps of the block's own, hold up to 8.0 ps
+  pessimistic, and a net of the monitor site routed through the corridor
+  (run parent-trial-3, runs/parent-trial.rst).
 
-| figure | release 1.2 | release 2.0 target | this layout | run |
+| figure | release 1.2 | release 2.0 target | release 2.0 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at 1.1 GHz | SIGNOFF PASS with the release bars, both configurations, one database, clean checkout | SIGNOFF PASS in both configurations on one clean-checkout build, with `--record`; release run not made | signoff-13 |
-| core clock | 0.909 ns | 0.8 ns, 24 ps setup uncertainty, ports at 365, 500 and 1,250 ps | setup +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns (SS) | signoff-13 |
-| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546 | 1,817 and 534 (no stage added) | signoff-13, workload and stalls |
+| sign-off | SIGNOFF PASS at 1.1 GHz | SIGNOFF PASS with the release bars, both configurations, one database, clean checkout | SIGNOFF PASS with the release bars in both configurations on one clean-checkout build, every figure equal to its record | signoff-14 (record: signoff-13) |
+| core clock | 0.909 ns | 0.8 ns, 24 ps setup uncertainty, ports at 365, 500 and 1,250 ps | setup +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns (SS) | signoff-14 |
+| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546 | 1,817 and 534 (no stage added) | signoff-14, workload and stalls |
 | time per symbol and per blank frame | 1,652 and 485 ns | at most 1,487 and 437 ns | 1,454 and 427 ns at 0.8 ns | from the cycles |
-| power at SS on the workload | 77.3 mW at 1.1 GHz | at most 92 mW at 1.25 GHz, at most 81 mW at 1.1 GHz | 88.61 mW at 1.25 GHz (macros 70.14, leakage 2.41), 78.48 mW at 1.1 GHz | signoff-13 |
-| synthesized cells | 60,854 | at most 66,000 | 61,718 | signoff-13 |
-| standard cell area | 12,381 um2 (1.1) | at most 13,600 um2 | 12,530 um2 | signoff-13 |
-| SLVT share | 0% | at most 28% of cells | 5.9% of 72,088 cells; registers, clock gates and tree LVT | signoff-13, floorplan check |
-| IR drop at SS | 2.55% and 1.98% | at most 3% per rail, macros at 4.55 and 2.28 mW | 1.60% (VSS) and 1.84% (VDD) at 1.25 GHz; 1.41% and 1.64% at 1.1 GHz | signoff-13 |
-| outline, pins, abstract | 68,836 um2 | equal | 68,836 um2; abstract equal to release 1.0's (417 pins, 11 layers) | signoff-13, abstract check |
-| hold at FF, hold buffers | +6.4 ps, 5,686 | met, by threshold voltage | +7.6 ps; 4,688 hold buffers, all LVT; worst hold 8.2 ps on LVT-only paths, 17.4 ps through SLVT, 11.6 ps through a macro | signoff-13; route-11 |
-| clock tree | skew 42.1 ps | against 0.8 ns | latency 296.6 ps, skew 28.8 ps (3.6%), slew 24.7 ps, port skew 13.2 ps | signoff-13 |
-| coverage, mutants, planted faults | 98.9% and 99.3%, 29 of 30 and 20 of 20, 5 of 5 | the bars, each fault caught in both configurations | 98.9% and 99.3%, 29 of 30 and 20 of 20, 5 of 5 in both | signoff-13 |
+| power at SS on the workload | 77.3 mW at 1.1 GHz | at most 92 mW at 1.25 GHz, at most 81 mW at 1.1 GHz | 88.61 mW at 1.25 GHz (macros 70.14, leakage 2.41), 78.48 mW at 1.1 GHz | signoff-14 |
+| synthesized cells | 60,854 | at most 66,000 | 61,718 | signoff-14 |
+| standard cell area | 12,381 um2 (1.1) | at most 13,600 um2 | 12,530 um2 | signoff-14 |
+| SLVT share | 0% | at most 28% of cells | 5.9% of 72,088 cells; registers, clock gates and tree LVT | signoff-14, floorplan check |
+| IR drop at SS | 2.55% and 1.98% | at most 3% per rail, macros at 4.55 and 2.28 mW | 1.60% (VSS) and 1.84% (VDD) at 1.25 GHz; 1.41% and 1.64% at 1.1 GHz | signoff-14 |
+| outline, pins, abstract | 68,836 um2 | equal | 68,836 um2; abstract equal to release 1.0's (417 pins, 11 layers) | signoff-14, abstract check |
+| hold at FF, hold buffers | +6.4 ps, 5,686 | met, by threshold voltage | +7.6 ps; 4,688 hold buffers, all LVT; worst hold 8.2 ps on LVT-only paths, 17.4 ps through SLVT, 11.6 ps through a macro, over all 41,041 hold endpoints at FF | signoff-14; route-11 |
+| clock tree | skew 42.1 ps | against 0.8 ns | latency 296.6 ps, skew 28.8 ps (3.6%), slew 24.7 ps, port skew 13.2 ps | signoff-14 |
+| coverage, mutants, planted faults | 98.9% and 99.3%, 29 of 30 and 20 of 20, 5 of 5 | the bars, each fault caught in both configurations | 98.9% and 99.3%, 29 of 30 and 20 of 20, 5 of 5 in both | signoff-14 |
 | CI | 41 min on a loaded machine | at most 20 minutes on an idle one | 12.1 min (727 s), passed, on a clean clone of `3850159` with nothing else running | ci-idle-1 |
 
 ## Release 1.2
@@ -267,10 +279,6 @@ them is rewritten as the post-route ECO stage).
 
 Open for release 2.0:
 
-- The release run: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout of the record's commit (or `signoff run` with `--release` for
-  each configuration on run signoff-13's build), and then the naming of
-  release 2.0 with its commit.
 - The Liberty views and plain constraints rest on the SRAMs' typical-only
   timing views and stated power, so those figures are estimates.
 - The bench's twelve runs take 74 to 96 s in all, against the sign-off
@@ -281,15 +289,15 @@ Open for release 2.0:
 - Finding D14 stays open: the stall bench sweeps stalls around every slot
   release, but on the released timing no stall starts in a release or push
   cycle, so the qualification is still not exercised (runs/stall-benches.rst).
-- The stall bench counts in the coverage and mutant checks but, as an extra
-  bench, not at a release, and it has not run on the netlists.
+- The stall bench counts in the sign-off command's coverage and mutant
+  checks but, as an extra bench, not at a release; the release's coverage
+  figures are the locked testbench's alone. On the netlists it runs with
+  zero delay (`make stall-netlist`), after release 2.0's commit.
 - The post-route ECO stage swaps every LVT data cell on a path under its
   10 ps margin (2,508 where 1,843 sufficed for 0 ps in a scratch trial), and
   whenever it places a cell it removes and places every filler again, so the
   GDS changes beyond the edit (runs/eco-stage.rst). It found nothing to fix
   on release 2.0's layout.
-- Hold by threshold voltage was read on the worst path to each of 41,041
-  endpoints, not on all 83,283 (run route-11).
 - The Liberty views are written at the 1.25 GHz grade, whose 24 ps of setup
   uncertainty sets the minimum period of `clk` there; at 1.1 GHz that figure
   is 3.3 ps optimistic against a period 109 ps longer (runs/views-2.rst).
@@ -316,9 +324,9 @@ Open from release 1.1:
 - The final netlist is handed over but not committed, because the
   requirements keep netlists out of the repository; its checksum is in
   views/MANIFEST.
-- Only a stand-in parent has read the views, and only those of release 1.0
-  (runs parent-trial-1 and parent-trial-2); `make parent-trial` was not run
-  on release 2.0's views. The abstract equals 1.0's.
+- Only a stand-in parent has read the views (runs parent-trial-1 to
+  parent-trial-3, the last on release 2.0's views at both grades). It had no
+  power grid and did not time shift mode. The abstract equals 1.0's.
 - The block's own IR drop leaves the rest of the chip's 3% to the chip's
   grid. The M3 pairs beside the keep-out took its worst point off the
   keep-out's dead-end rails (run signoff-ir-1).
@@ -364,6 +372,7 @@ checkout as the sign-off command expects:
 | 1.0 | `f919dff` | `git checkout f919dff && make signoff` | `signoff/ascoli_rnnt.toml` |
 | 1.1 | `eb56129` | `git checkout eb56129 && make signoff` | `signoff/ascoli_rnnt.toml` |
 | 1.2 | `6709e12` | `git checkout 6709e12 && make signoff` (builds release 1.1's layout, then the change on it) | `signoff/ascoli_rnnt_eco1.toml`, then `signoff/ascoli_rnnt.toml` for release 1.1 |
+| 2.0 | `4c19db4` | `git checkout 4c19db4 && make signoff` (builds the layout once and signs it off at both grades side by side) | `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
 
 `make final views` at each commit builds only the layout and views
 (`make eco-final eco-views` for release 1.2's change).

@@ -8,6 +8,11 @@
 CTS_BUFFERS := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_L)
 ROUTE_TOOL_VARS := CTS_ARGS="-max_skew 30 -max_sink_slew 55 -buf_list {$(CTS_BUFFERS)}"
 
+# Layers of the spare tie nets
+# The router's own per-net layer range holds the tie nets to M2 to M4 in global and detailed routing.
+ROUTE_TOOL_VARS += SPARE_ROUTING_TCL=$(PROJECT_ROOT)/tools/spare_routing.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(PROJECT_ROOT)/tools/spare_routing.tcl
+
 # Repair on routed wires
 # The layout tool's own repair extracts the routed wires, mends hold and setup, and routes the changes. It
 # keeps 5 ps of hold in hand, since the global route estimate left the shortest scan paths within 1 ps.

@@ -17,8 +17,8 @@ SIGNOFF_CONFIG := signoff/ascoli_rnnt.toml
 
 ROUTE_SETTINGS := flow/config.mk flow/config_route.mk flow/parasitics.tcl tools/backend-tools.mk
 CTS_INPUTS := $(PLACE_DIR)/ascoli_rnnt.odb constraints/func.sdc flow/cts_prepare.tcl flow/cts.tcl $(ROUTE_SETTINGS)
-GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl $(ROUTE_SETTINGS)
-DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl $(ROUTE_SETTINGS)
+GRT_INPUTS := $(ROUTE_DIR)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl tools/spare_routing.tcl $(ROUTE_SETTINGS)
+DRT_INPUTS := $(ROUTE_DIR)/5_1_grt.odb tools/route_repair.tcl tools/spare_routing.tcl flow/fill_prepare.tcl $(ROUTE_SETTINGS)
 FINAL_INPUTS := $(ECO_DIR)/ascoli_rnnt.odb flow/final_report.tcl flow/picture.tcl $(ROUTE_SETTINGS)
 
 # Clock tree, with the SRAM clocks and the repairs in the hooks
@@ -357,6 +357,34 @@ check-floorplan-final: $(FINAL_DIR)/ascoli_rnnt.odb
 	DEF=$(FINAL_DIR)/ascoli_rnnt_blockages.def NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk \
 		LIMITS=signoff/ascoli_rnnt.limits.toml openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
+# Spares through every stage
+# Each stage's database must hold the spares that the placement hook made, with the same masters and
+# dont_touch flags.
+SPARE_STAGES := place_gp:$(ORFS_RESULTS)/3_3_place_gp.odb place_repair:$(ORFS_RESULTS)/3_4_place_resized.odb \
+	place:$(PLACE_DIR)/ascoli_rnnt.odb tree:$(ROUTE_DIR)/4_cts.odb global_route:$(ROUTE_DIR)/5_1_grt.odb \
+	route_repair:$(ROUTE_DIR)/5_2_route.odb fill:$(ROUTE_DIR)/ascoli_rnnt.odb eco:$(ECO_DIR)/ascoli_rnnt.odb \
+	final:$(FINAL_DIR)/ascoli_rnnt.odb
+SPARE_COUNT_DIR := build/spare_count
+
+.PHONY: spare-count
+spare-count: $(FINAL_DIR)/ascoli_rnnt.odb
+	@mkdir -p $(SPARE_COUNT_DIR)
+	@first=""; status=0; \
+	for entry in $(SPARE_STAGES); do \
+		stage=$${entry%%:*}; odb=$${entry#*:}; \
+		STAGE=$$stage ODB=$$odb OUTPUT=$(SPARE_COUNT_DIR)/$$stage.txt $(OPENROAD_EXE) -exit \
+			scripts/spare_count.tcl > $(SPARE_COUNT_DIR)/$$stage.log 2>&1 || { tail -5 $(SPARE_COUNT_DIR)/$$stage.log; exit 1; }; \
+		grep "^spare count:" $(SPARE_COUNT_DIR)/$$stage.log || { echo "spare count: no count for $$stage"; exit 1; }; \
+		test -s $(SPARE_COUNT_DIR)/$$stage.txt || { echo "spare count: no spares in $$stage"; status=1; }; \
+		if [ -z "$$first" ]; then first=$$stage; \
+		elif ! cmp -s $(SPARE_COUNT_DIR)/$$first.txt $(SPARE_COUNT_DIR)/$$stage.txt; then \
+			echo "spare count: $$stage differs from $$first:"; \
+			diff $(SPARE_COUNT_DIR)/$$first.txt $(SPARE_COUNT_DIR)/$$stage.txt | head -5; status=1; \
+		fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "spare count: PASS, every stage holds the spares of $$first"; \
+	else echo "spare count: FAIL"; fi; exit $$status
+
 # Keep-out on the routed layout
 .PHONY: check-keepout
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
@@ -367,7 +395,7 @@ check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
 
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck stall-netlist check-floorplan-final \
-	check-keepout
+	check-keepout spare-count
 	@mkdir -p build/signoff-logs
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/ascoli_rnnt.log 2>&1 & first=$$!; \

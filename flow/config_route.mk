@@ -31,6 +31,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing
 export DETAILED_ROUTE_END_ITERATION = 64
 
+# Fill cells
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/fill_prepare.tcl
+
 # Finishing
 export USE_FILL = 0
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl

@@ -7,6 +7,7 @@
 ECO_START_ODB ?= $(ROUTE_DIR)/ascoli_rnnt.odb
 ECO_START_SPEF ?=
 ECO_EDITS ?=
+ECO_ROUTE_DRC ?= $(ROUTE_DIR)/drc.rpt
 
 # Libraries of both corners, LVT and SLVT
 ECO_KIT := $(FLOW_HOME)/platforms/asap7
@@ -23,7 +24,7 @@ ECO_HOLD_MARGIN := 10
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_L
 ECO_DONT_USE := $(DONT_USE) SDFH*_SL
 
-ECO_INPUTS := $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_EDITS) flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
+ECO_INPUTS := $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_EDITS) $(ECO_ROUTE_DRC) flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
 
 # Keep the checksum of the inputs and the clock grade
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
@@ -37,6 +38,7 @@ $(ECO_DIR)/ascoli_rnnt.odb: $(ECO_DIR)/inputs.sha256
 	rm -f $@
 	PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(ECO_KIT) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
 		MAX_ROUTING_LAYER=M7 ECO_START_ODB=$(ECO_START_ODB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_EDITS=$(ECO_EDITS) \
+		ECO_ROUTE_DRC=$(ECO_ROUTE_DRC) \
 		ECO_LEFS="$(ECO_LEFS)" ECO_SLOW_LIBS="$(call eco_libs,SS)" ECO_FAST_LIBS="$(call eco_libs,FF)" \
 		ECO_DONT_USE="$(ECO_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) ECO_DIR=$(ECO_DIR) ECO_OUTPUT_ODB=$@ \

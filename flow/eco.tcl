@@ -43,6 +43,76 @@ foreach library $::env(ECO_FAST_LIBS) {
 }
 source $::env(PROJECT_ROOT)/flow/parasitics.tcl
 
+# Route again the nets of the route's violations
+# The extractor refuses a layout with a short, so nets that the router left in a violation lose their wires
+# and are routed again before anything is timed.
+set drc_nets {}
+set route_violations 0
+if {[info exists ::env(ECO_ROUTE_DRC)] && $::env(ECO_ROUTE_DRC) ne ""} {
+    set file [open $::env(ECO_ROUTE_DRC) r]
+    set text [read $file]
+    close $file
+    set route_violations [regexp -all -line {^\s*violation type:} $text]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$::env(ECO_ROUTE_DRC) names net $name, which the database lacks"
+        }
+        if {![$net isSpecial] && $net ni $drc_nets} {
+            lappend drc_nets $net
+        }
+    }
+
+    # Add the nets of the cells around each violation
+    # A net that the router could not mend in place is often hemmed in by its neighbours' pins, so every
+    # signal net with a pin within 1 um of a violation is routed again with it.
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        set area [list [expr {round(($x0 - 1.0) * $dbu)}] [expr {round(($y0 - 1.0) * $dbu)}] \
+            [expr {round(($x1 + 1.0) * $dbu)}] [expr {round(($y1 + 1.0) * $dbu)}]]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < [lindex $area 0] || [$box xMin] > [lindex $area 2]
+                || [$box yMax] < [lindex $area 1] || [$box yMin] > [lindex $area 3]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && $net ni $drc_nets} {
+                    lappend drc_nets $net
+                }
+            }
+        }
+    }
+    note "route violations: $route_violations, routed again with [llength $drc_nets] signal nets around them"
+}
+if {$route_violations > 0} {
+    if {[llength $drc_nets] == 0} {
+        error "$::env(ECO_ROUTE_DRC) lists $route_violations violations but no signal net"
+    }
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    set_global_routing_layer_adjustment M4-M7 0.15
+    global_route -start_incremental
+    foreach net $drc_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set file [open $eco_dir/route_drc.rpt r]
+    set text [read $file]
+    close $file
+    set left [regexp -all -line {^\s*violation type:} $text]
+    if {$left == 0 && [string trim $text] ne ""} {
+        error "$eco_dir/route_drc.rpt lists no violation in a known form"
+    }
+    note "routed again: [join [lsort [lmap net $drc_nets {$net getName}]] {, }]; $left violations left"
+    if {$left > 0} {
+        error "the route's violations are not cleared"
+    }
+}
+
 # Read the start parasitics
 # The route stage writes none, so they are extracted here unless a SPEF comes with the database.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -136,12 +206,16 @@ if {[info exists ::env(ECO_EDITS)]} {
 set setup_misses [lindex [dict get $before setup] 2]
 set hold_misses [lindex [dict get $before hold] 2]
 set hold_misses_slow [llength [failing_ends min slow 0]]
-if {$edits eq "" && $setup_misses == 0 && $hold_misses == 0 && $hold_misses_slow == 0} {
-    file copy -force $::env(ECO_START_ODB) $::env(ECO_OUTPUT_ODB)
+if {$edits eq "" && $setup_misses == 0 && $hold_misses == 0 && $hold_misses_slow == 0 } {
+    if {$route_violations > 0} {
+        write_db $::env(ECO_OUTPUT_ODB)
+    } else {
+        file copy -force $::env(ECO_START_ODB) $::env(ECO_OUTPUT_ODB)
+    }
     foreach list {added_cells.txt swapped_cells.txt sized_cells.txt moved_cells.txt rerouted_nets.txt} {
         write_list $list {}
     }
-    note "nothing to fix: the start database passes through unchanged"
+    note [expr {$route_violations > 0 ? "nothing else to fix" : "nothing to fix: the start database passes through unchanged"}]
     note "run time [expr {[clock seconds] - $started}] s"
     close $report
     exit

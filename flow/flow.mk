@@ -21,7 +21,8 @@ EXPORT_DEF = ODB=$(1) DEF=$(2) $(OPENROAD_EXE) -exit -threads $(THREADS) flow/wr
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/parasitics.tcl flow/floorplan.tcl \
 	flow/taps.tcl flow/pdn.tcl flow/pins.tcl flow/scan_replace.tcl
 PLACE_INPUTS := $(FLOORPLAN_DIR)/ascoli_rnnt.odb flow/config.mk flow/parasitics.tcl flow/pins.tcl views/release-1.0/ascoli_rnnt.lef \
-	flow/scan_stitch.tcl flow/scan_enable.tcl flow/report_place.tcl
+	flow/scan_stitch.tcl flow/spares.tcl flow/slvt_map.txt flow/scan_enable.tcl flow/feed_blockage.tcl \
+	flow/report_place.tcl
 
 # Keep a checksum of each stage's inputs
 # The file is rewritten only when the content of an input changes, so a stage that depends on it is not
@@ -73,3 +74,14 @@ place: $(PLACE_DIR)/ascoli_rnnt.odb
 check-floorplan: $(PLACE_DIR)/ascoli_rnnt.odb
 	DEF=$(PLACE_DIR)/ascoli_rnnt.def NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk \
 		LIMITS=signoff/ascoli_rnnt.limits.toml openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Placement setup check against an open clock pin
+# The hook passes the unclocked register warning only for the spare flops' clock pins. This leaves one
+# design flop's clock pin open on the placed database and passes only if the hook then stops on it.
+.PHONY: check-setup-fault
+check-setup-fault: $(PLACE_DIR)/ascoli_rnnt.odb
+	@mkdir -p build/setup_check_fault
+	PROJECT_ROOT=$(PROJECT_ROOT) LIBS="$(SLOW_LIBS)" ODB=$(PLACE_DIR)/ascoli_rnnt.odb SDC=constraints/func.sdc \
+		REPORTS_DIR=$(realpath build)/setup_check_fault LOG=build/setup_check_fault/run.log $(OPENROAD_EXE) -exit -threads $(THREADS) \
+		scripts/setup_check_fault.tcl > build/setup_check_fault/run.log 2>&1; status=$$?; \
+		grep "^setup check fault:" build/setup_check_fault/run.log; exit $$status

@@ -42,3 +42,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports scan_en]
+
+# Keep the spare tie nets on M2 to M4
+source_env_var_if_exists SPARE_ROUTING_TCL

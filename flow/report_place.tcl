@@ -16,14 +16,22 @@ puts "scan_en port net: $loads pins"
 
 # Stop on open constraints
 # An asynchronous input has no input delay and is bounded by set_max_delay alone. Such an input, and an
-# endpoint that it alone reaches, counts as constrained when report_checks finds the bound.
+# endpoint that it alone reaches, counts as constrained when report_checks finds the bound. The spare flops'
+# clock pins are tied low, so the warning on unclocked register pins passes only when its pins are exactly
+# those clock pins.
 set setup_report $::env(REPORTS_DIR)/3_place_check_setup.rpt
 check_setup -verbose > $setup_report
 set handle [open $setup_report]
 set kind ""
 set open_items {}
+set unclocked_warning ""
+set unclocked_pins {}
 while {[gets $handle line] >= 0} {
     if {[regexp {^Warning: .*(missing set_input_delay|unconstrained endpoint)} $line -> kind]} {
+        continue
+    } elseif {[regexp {^Warning: .*unclocked register} $line]} {
+        set kind unclocked
+        set unclocked_warning $line
         continue
     } elseif {[string match Warning:* $line]} {
         lappend open_items $line
@@ -32,6 +40,10 @@ while {[gets $handle line] >= 0} {
     }
     set item [string trim $line]
     if {$item eq "" || $kind eq ""} {
+        continue
+    }
+    if {$kind eq "unclocked"} {
+        lappend unclocked_pins $item
         continue
     }
     if {$kind eq "missing set_input_delay"} {
@@ -44,6 +56,41 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
+
+# Compare the unclocked pins with the spare flops' clock pins
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend spare_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+set unclocked_pins [lsort -unique $unclocked_pins]
+set spare_clock_pins [lsort -unique $spare_clock_pins]
+if {$unclocked_warning ne "" || $spare_clock_pins ne {}} {
+    if {$unclocked_pins ne $spare_clock_pins} {
+        set extra {}
+        foreach pin $unclocked_pins {
+            if {$pin ni $spare_clock_pins} {
+                lappend extra $pin
+            }
+        }
+        set missing {}
+        foreach pin $spare_clock_pins {
+            if {$pin ni $unclocked_pins} {
+                lappend missing $pin
+            }
+        }
+        lappend open_items "unclocked register pins other than the spare flops' clocks:\
+            [llength $extra] extra ([join [lrange $extra 0 4] {, }]), [llength $missing] spare clock pins not listed"
+    } else {
+        puts "check setup: [llength $unclocked_pins] unclocked register pins, all spare flop clocks"
+    }
+}
 if {$open_items ne {}} {
     utl::error FLW 941 "open constraints: [join [lrange $open_items 0 9] {; }]"
 }

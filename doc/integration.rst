@@ -307,8 +307,8 @@ and database, so the views of one layout are the same in every build. You
 name the run with ``RUN_NAME`` on the make command line (``local`` if you
 don't).
 
-The repository keeps the abstract, the three Liberty views, the plain
-constraint files of each speed grade and the manifest in ``views/``.
+The repository keeps the abstract, the Liberty views and plain constraint
+files of each speed grade, and the manifest in ``views/``.
 ``make update-views`` copies a fresh build there, and the sign-off compares
 each committed view with the one just built, Liberty figures within 1% or
 0.5 ps and the other views token for token. The GDS, the SPEF and the netlist
@@ -340,11 +340,12 @@ with it, so a later release can take the place of 1.0 in your floorplan.
        obstruction covers the same area with the same opening, so the
        abstract stays that of release 1.0.
    * - Liberty
-     - ``ascoli_rnnt_slow.lib``, ``ascoli_rnnt_typical.lib``,
-       ``ascoli_rnnt_fast.lib``
+     - ``grade_1100/ascoli_rnnt_slow.lib`` to
+       ``grade_1250/ascoli_rnnt_fast.lib``
      - Functional mode at the slow (SS, 0.63 V, 100 C), typical (TT) and
-       fast (FF) corner, each written in a session of its own from
-       constraints without the port driver
+       fast (FF) corner, one file for each speed grade and corner. Each is
+       written in a session of its own from constraints without the port
+       driver.
    * - Netlist
      - ``ascoli_rnnt.v``
      - Verilog netlist with the scan chains stitched
@@ -357,6 +358,15 @@ with it, so a later release can take the place of 1.0 in your floorplan.
    * - GDS
      - ``ascoli_rnnt.gds``
      - Layout of the routed block
+
+One layout serves both speed grades. Where the chip runs ``clk`` at
+1.1 GHz, you read the Liberty views and plain constraints in
+``grade_1100/``, and where it runs it at 1.25 GHz, those in
+``grade_1250/``. The abstract, the netlist, the SPEF and the GDS serve both
+grades. The Liberty views of the two grades differ only in the minimum
+period of ``clk``, which holds the grade's setup uncertainty and is 3.3 ps
+longer at 1.1 GHz. Their arcs are measured from the clock edge and hold no
+period.
 
 The setup and hold arcs of the Liberty views already hold the block's 5%
 OCV. Their clock-to-output arcs are nominal, so you time them with the 5%
@@ -406,15 +416,9 @@ and outputs alike and without a reconvergence credit.
 Each file names its reference registers and their arrivals in its header.
 The shift files have the same arrivals as the functional ones.
 
-One layout serves both speed grades, and only the plain constraints differ
-between them. You read the files in ``grade_1100/`` where the chip runs
-``clk`` at 1.1 GHz and those in ``grade_1250/`` where it runs it at
-1.25 GHz. Their port budgets and reference arrivals are the same, and they
-differ in the period and setup uncertainty of ``clk`` and in the bounds that
-follow the period. The abstract and the Liberty views are the same for both
-grades, because a timing view's arcs are measured from the clock edge and
-hold no period. Only the minimum period of ``clk`` in the Liberty views
-holds a setup uncertainty, the 1.25 GHz grade's 24 ps.
+The files of the two grades have the same port budgets and reference
+arrivals. They differ in the period and setup uncertainty of ``clk`` and in
+the bounds that follow the period.
 
 .. list-table:: Reference arrivals in run parent-trial-2 (ps)
    :header-rows: 1

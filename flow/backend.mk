@@ -99,8 +99,10 @@ VIEW_MODES := func shift
 VIEW_GRADES := 1100 1250
 VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(VIEWS_DIR)/grade_$(grade)/$(mode)_$(corner).sdc)))
-VIEW_FILES := $(VIEWS_DIR)/ascoli_rnnt.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ascoli_rnnt_$(corner).lib) \
-	$(VIEW_SDCS) $(VIEWS_DIR)/ascoli_rnnt.v $(VIEWS_DIR)/ascoli_rnnt.spef $(VIEWS_DIR)/ascoli_rnnt.gds
+VIEW_MODELS := $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),\
+	$(VIEWS_DIR)/grade_$(grade)/ascoli_rnnt_$(corner).lib))
+VIEW_FILES := $(VIEWS_DIR)/ascoli_rnnt.lef $(VIEW_MODELS) $(VIEW_SDCS) $(VIEWS_DIR)/ascoli_rnnt.v \
+	$(VIEWS_DIR)/ascoli_rnnt.spef $(VIEWS_DIR)/ascoli_rnnt.gds
 VIEWS_INPUTS := $(FINAL_DIR)/ascoli_rnnt.odb constraints/func.sdc constraints/shift.sdc flow/views.tcl flow/abstract.tcl \
 	flow/plain_sdc.tcl flow/port_timing.tcl flow/backend.mk
 
@@ -137,35 +139,32 @@ $(VIEWS_DIR)/ascoli_rnnt.lef: $(VIEWS_DIR)/inputs.sha256
 		flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 	@grep -E "FLW-0914|^abstract:" $(VIEWS_WORK)/abstract.log
 
-# Timing model of each corner
-# Each comes from a session of its own, read with a copy of the constraints that has no set_driving_cell,
-# since the driver's delay would otherwise be counted into every arc. One model serves both grades. Its arcs
-# are delays and setup and hold checks measured from the clock edge at the clock port, so the period enters
-# none of them. Only the minimum period of clk holds the setup uncertainty. The session reads the constraints
-# at the 1.25 GHz grade, whose figure is then exact, and 3.3 ps below the 1.1 GHz grade's, against a period
-# 109 ps longer.
-VIEW_MODEL_GRADE := 1250
-
-$(VIEWS_WORK)/func_views.sdc: $(VIEWS_DIR)/inputs.sha256
-	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" constraints/func.sdc > $@
-
-$(VIEWS_DIR)/ascoli_rnnt_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_WORK)/func_views.sdc $(VIEW_SEQ_LIBS)
-	CLOCK_GRADE=$(VIEW_MODEL_GRADE) CORNER_NAME=$* LIBS="$(call view_libs,$*)" ODB=$(FINAL_DIR)/ascoli_rnnt.odb \
-		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ \
-		$(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) flow/views.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
-		|| { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
-	@grep "^views:" $(VIEWS_WORK)/liberty_$*.log
-
-# Plain constraints of each grade, mode and corner
-# The port delays are measured in OpenROAD, the timer of the sign-off command, on the routed DEF. The layout
-# tool reads a reference pin at an output from its early arrival and with a reconvergence credit, which put
-# its output slacks up to 40 ps away from sign-off's. The stem of a file is its grade and name
-# (1100/func_slow).
+# Grade, mode and corner of a file's stem (1100/func_slow)
 view_grade = $(firstword $(subst /, ,$(1)))
 view_mode = $(firstword $(subst _, ,$(notdir $(1))))
 view_corner = $(lastword $(subst _, ,$(1)))
 
+# Timing model of each grade and corner
+# Each comes from a session of its own, read with a copy of the constraints that has no set_driving_cell,
+# since the driver's delay would otherwise be counted into every arc. The grade sets the minimum period of
+# clk, which holds the grade's setup uncertainty.
+$(VIEWS_WORK)/func_views.sdc: $(VIEWS_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" constraints/func.sdc > $@
+
+$(VIEWS_DIR)/grade_%.lib: $(VIEWS_DIR)/inputs.sha256 $(VIEWS_WORK)/func_views.sdc $(VIEW_SEQ_LIBS)
+	@mkdir -p $(@D) $(VIEWS_WORK)/grade_$(call view_grade,$*)
+	CLOCK_GRADE=$(call view_grade,$*) CORNER_NAME=$(call view_corner,$*) \
+		LIBS="$(call view_libs,$(call view_corner,$*))" ODB=$(FINAL_DIR)/ascoli_rnnt.odb \
+		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=$(VIEWS_WORK)/func_views.sdc OUTPUT=$@ \
+		$(OPENROAD_EXE) -exit -threads $(VIEW_THREADS) flow/views.tcl > $(VIEWS_WORK)/grade_$*.log 2>&1 \
+		|| { tail -20 $(VIEWS_WORK)/grade_$*.log; exit 1; }
+	@grep "^views:" $(VIEWS_WORK)/grade_$*.log
+
+# Plain constraints of each grade, mode and corner
+# The port delays are measured in OpenROAD, the timer of the sign-off command, on the routed DEF. The layout
+# tool reads a reference pin at an output from its early arrival and with a reconvergence credit, which put
+# its output slacks up to 40 ps away from sign-off's.
 $(VIEWS_DIR)/grade_%.sdc: $(VIEWS_DIR)/inputs.sha256 $(VIEW_SEQ_LIBS)
 	@mkdir -p $(@D) $(VIEWS_WORK)/grade_$(call view_grade,$*)
 	CLOCK_GRADE=$(call view_grade,$*) MODE=$(call view_mode,$*) CORNER_NAME=$(call view_corner,$*) \
@@ -205,8 +204,7 @@ $(VIEWS_DIR)/MANIFEST: $(VIEW_FILES)
 # built. The GDS, the SPEF and the netlist stay out of the repository, and the manifest keeps their
 # checksums. The views in views/ are removed first, release 1.0's abstract aside, so that no file of an
 # earlier build stays behind.
-COMMITTED_VIEWS := ascoli_rnnt.lef $(foreach corner,$(VIEW_CORNERS),ascoli_rnnt_$(corner).lib) \
-	$(patsubst $(VIEWS_DIR)/%,%,$(VIEW_SDCS)) MANIFEST
+COMMITTED_VIEWS := ascoli_rnnt.lef $(patsubst $(VIEWS_DIR)/%,%,$(VIEW_MODELS) $(VIEW_SDCS)) MANIFEST
 
 .PHONY: update-views
 update-views: $(VIEWS_DIR)/MANIFEST
@@ -248,7 +246,7 @@ check-plain-sdc: check-plain-sdc-1100 check-plain-sdc-1250
 # the block with a chain of kit cells in the keep-out and routes every net. Its port figures are compared
 # with the block's own in the layout tool and in the sign-off timer, and with the sign-off command's timing
 # tables in SIGNOFF_REPORTS, the command's output folder of the block, where they exist. The trial reads the
-# plain constraints of TRIAL_GRADE. For the 1.25 GHz grade, give TRIAL_GRADE=1250 and
+# timing views and plain constraints of TRIAL_GRADE. For the 1.25 GHz grade, give TRIAL_GRADE=1250 and
 # SIGNOFF_REPORTS=build/signoff/ascoli_rnnt_1250.
 TRIAL_DIR := build/parent-trial
 TRIAL_LEF ?= $(VIEWS_DIR)/ascoli_rnnt.lef
@@ -257,7 +255,7 @@ SIGNOFF_REPORTS ?= build/signoff/ascoli_rnnt
 
 define trial_timing
 	WORK=$(TRIAL_DIR) CORNER_NAME=$(1) LIBS="$(filter-out $(MACRO_VIEWS),$(call view_libs,$(1)))" \
-		BLOCK_LIB=$(VIEWS_DIR)/ascoli_rnnt_$(1).lib BLOCK_SDC=$(VIEWS_DIR)/grade_$(TRIAL_GRADE)/func_$(1).sdc \
+		BLOCK_LIB=$(VIEWS_DIR)/grade_$(TRIAL_GRADE)/ascoli_rnnt_$(1).lib BLOCK_SDC=$(VIEWS_DIR)/grade_$(TRIAL_GRADE)/func_$(1).sdc \
 		sta -exit integration/trial/timing.tcl > $(TRIAL_DIR)/timing_$(1).log 2>&1; \
 		grep "^trial timing:" $(TRIAL_DIR)/timing_$(1).log; grep -q "^trial timing: $(1) done" $(TRIAL_DIR)/timing_$(1).log
 endef
@@ -346,6 +344,20 @@ hold-by-vt: $(FINAL_DIR)/ascoli_rnnt.odb $(VIEW_SEQ_LIBS)
 		SPEF=$(FINAL_DIR)/ascoli_rnnt.spef SDC=constraints/func.sdc openroad -exit -threads $(THREADS) \
 		scripts/hold_by_vt.tcl > $(FINAL_DIR)/hold_by_vt.txt 2>&1; status=$$?; \
 		grep "^hold by vt:" $(FINAL_DIR)/hold_by_vt.txt; grep -q "^hold by vt: PASS" $(FINAL_DIR)/hold_by_vt.txt && exit $$status
+
+# Setup endpoints under 50 ps at SS, by unit
+# The count of tight endpoints in each unit tells where a later metal-only change has no room for an LVT
+# spare in its path.
+SETUP_BOUND_PS ?= 50
+SETUP_DEF ?= $(FINAL_DIR)/ascoli_rnnt.def
+SETUP_SPEF ?= $(FINAL_DIR)/ascoli_rnnt.spef
+
+.PHONY: setup-by-unit
+setup-by-unit: $(SETUP_DEF)
+	CLOCK_GRADE=$(CLOCK_GRADE) BOUND_PS=$(SETUP_BOUND_PS) LIBS="$(SLOW_LIBS)" DEF=$(SETUP_DEF) SPEF=$(SETUP_SPEF) \
+		SDC=constraints/func.sdc openroad -exit -threads $(THREADS) scripts/setup_by_unit.tcl \
+		> $(dir $(SETUP_DEF))setup_by_unit.txt 2>&1; status=$$?; \
+		grep "^setup by unit:" $(dir $(SETUP_DEF))setup_by_unit.txt || status=1; exit $$status
 
 # Floorplan, chains and thresholds on the final layout
 # The flow's final DEF leaves out the routing blockages of the keep-out and the corridor, which the database

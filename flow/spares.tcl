@@ -312,7 +312,7 @@ foreach group $groups {
     set nets [dict create]
     foreach {level master} [list low $tie_low high $tie_high] {
         set tie [odb::dbInst_create $block $master ${name}_tie$level]
-        set net [odb::dbNet_create $block ${name}_tie$level]
+        set net [odb::dbNet_create $block ${name}_tie_$level]
         foreach iterm [$tie getITerms] {
             if {[$iterm isOutputSignal]} {
                 $iterm connect $net

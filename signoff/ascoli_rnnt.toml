@@ -25,14 +25,14 @@ max = 81
 # Committed views against a fresh build
 # make update-views copies them from build/views. The manifest is left out, because it names the run and
 # the commit and holds the checksum of the GDS, whose library and structure records carry the date of the
-# build. The abstract and the timing models serve both grades, and the plain constraints come per grade.
+# build. The abstract serves both grades, and the timing models and the plain constraints come per grade.
 [[rebuilt]]
 committed = "views/ascoli_rnnt.lef"
 built = "build/views/ascoli_rnnt.lef"
 
 [[rebuilt]]
-committed = "views/ascoli_rnnt_*.lib"
-built = "build/views/ascoli_rnnt_*.lib"
+committed = "views/grade_1100/ascoli_rnnt_*.lib"
+built = "build/views/grade_1100/ascoli_rnnt_*.lib"
 
 [[rebuilt]]
 committed = "views/grade_1100/*.sdc"

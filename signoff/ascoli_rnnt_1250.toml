@@ -42,15 +42,14 @@ figure = "cell_area_um2"
 max = 13600
 
 # Committed views against a fresh build
-# The abstract and the timing models are the 1.1 GHz configuration's; the plain constraints of this grade
-# are compared here.
+# The abstract serves both grades. The timing models and the plain constraints are this grade's.
 [[rebuilt]]
 committed = "views/ascoli_rnnt.lef"
 built = "build/views/ascoli_rnnt.lef"
 
 [[rebuilt]]
-committed = "views/ascoli_rnnt_*.lib"
-built = "build/views/ascoli_rnnt_*.lib"
+committed = "views/grade_1250/ascoli_rnnt_*.lib"
+built = "build/views/grade_1250/ascoli_rnnt_*.lib"
 
 [[rebuilt]]
 committed = "views/grade_1250/*.sdc"

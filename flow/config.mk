@@ -40,11 +40,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/feed_blockage.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 export SPARE_SLVT_MAP = $(PROJECT_ROOT)/flow/slvt_map.txt
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scan_enable.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/feed_blockage.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/report_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

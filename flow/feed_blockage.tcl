@@ -3,7 +3,8 @@
 # Find the M3 feed pairs
 # The pairs beside the keep-out run the height of the core on M3. A cell under one can reach M3 only
 # sideways on M2, and two such cells side by side left shorts that the router could not mend, so no cell
-# is legalized under a pair. The blockages are taken away again before the fill cells go in.
+# is placed under a pair. The blockages stand from global placement, so that the placer sees them, and are
+# taken away again before the fill cells go in.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

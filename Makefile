@@ -51,7 +51,9 @@ layout-picture: final
 # Continuous integration
 # Two branches run side by side: the model, the reset check and the sign-off command's source, bench,
 # coverage and mutant checks; and synthesis and placement at the faster grade, followed by equivalence,
-# the early sign-off of the placed design and the floorplan check.
+# the early sign-off of the placed design and the floorplan check. The floorplan check is also run on the
+# placement with one spare group removed, and the placement hook on one with a design flop's clock pin left
+# open, and both must fail.
 CI_JOBS ?= 3
 
 .PHONY: ci ci-checks ci-layout
@@ -60,7 +62,7 @@ ci:
 
 ci-checks: model-test reset-xcheck-rtl bench
 
-ci-layout: equiv early check-floorplan
+ci-layout: equiv early check-floorplan check-floorplan-bad-spares check-setup-fault
 
 clean:
 	rm -rf $(BUILD)/*

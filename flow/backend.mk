@@ -362,11 +362,12 @@ setup-by-unit: $(SETUP_DEF)
 # Floorplan, chains and thresholds on the final layout
 # The flow's final DEF leaves out the routing blockages of the keep-out and the corridor, which the database
 # keeps, so the check reads a DEF written from the database. The SLVT share and the LVT registers and clock
-# tree are judged here, on the final netlist.
+# tree are judged here, on the final netlist. ROUTED=1 marks the layout as routed, which makes the check
+# judge the layers of the spare tie nets.
 .PHONY: check-floorplan-final
 check-floorplan-final: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(call EXPORT_DEF,$(FINAL_DIR)/ascoli_rnnt.odb,$(FINAL_DIR)/ascoli_rnnt_blockages.def)
-	DEF=$(FINAL_DIR)/ascoli_rnnt_blockages.def NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk \
+	ROUTED=1 DEF=$(FINAL_DIR)/ascoli_rnnt_blockages.def NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk \
 		LIMITS=signoff/ascoli_rnnt.limits.toml openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 
 # Spares through every stage

@@ -85,3 +85,22 @@ check-setup-fault: $(PLACE_DIR)/ascoli_rnnt.odb
 		REPORTS_DIR=$(realpath build)/setup_check_fault LOG=build/setup_check_fault/run.log $(OPENROAD_EXE) -exit -threads $(THREADS) \
 		scripts/setup_check_fault.tcl > build/setup_check_fault/run.log 2>&1; status=$$?; \
 		grep "^setup check fault:" build/setup_check_fault/run.log; exit $$status
+
+# Spare reach on a placement with one group removed
+# The group nearest to the west face of the weight macro wall is removed. The target passes only when the
+# floorplan check then fails on the spare reach.
+BAD_SPARES_DEF := $(PLACE_DIR)/ascoli_rnnt_bad_spares.def
+
+.PHONY: check-floorplan-bad-spares
+check-floorplan-bad-spares: $(PLACE_DIR)/ascoli_rnnt.odb
+	DEF=$(PLACE_DIR)/ascoli_rnnt.def OUT=$(BAD_SPARES_DEF) $(OPENROAD_EXE) -exit scripts/remove_spare_group.tcl \
+		> $(BAD_SPARES_DEF).log 2>&1 || { tail -5 $(BAD_SPARES_DEF).log; exit 1; }
+	@grep -E "^remov" $(BAD_SPARES_DEF).log
+	DEF=$(BAD_SPARES_DEF) NETLIST=$(SYNTH_NETLIST) CONFIG=flow/config.mk LIMITS=signoff/ascoli_rnnt.limits.toml \
+		openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl > $(PLACE_DIR)/bad_spares_check.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL) spare_reach:" $(PLACE_DIR)/bad_spares_check.log; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL spare_reach:" $(PLACE_DIR)/bad_spares_check.log; then \
+			echo "bad spares: the check failed on the spare reach, as it must"; \
+		else \
+			echo "bad spares: the check did not fail on the spare reach"; exit 1; \
+		fi

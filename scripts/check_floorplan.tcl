@@ -377,20 +377,30 @@ proc next_in_chain {net port} {
     return none
 }
 
+# Count the scan flops, spares apart
+# The spare flops have their clock, scan enable and scan input tied low. They are scan cells that belong on
+# no chain.
 set plain_flops {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
         lappend plain_flops [$inst getName]
     } elseif {[string match SDFH* $master]} {
         incr scan_flops
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        }
     }
 }
-result scan_flops [expr {$plain_flops eq {} && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
+set chain_flops [expr {$scan_flops - $spare_flops}]
+result scan_flops [expr {$plain_flops eq {} && $chain_flops > 0}] \
+    "$scan_flops scan flops ($spare_flops spares), [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
 
 set on_chain 0
 set lengths {}
+set spares_on_chain {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set port_in [$block findBTerm "scan_in\[$chain\]"]
     set port_out "scan_out\[$chain\]"
@@ -401,6 +411,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
     while {$next ni {port none}} {
         incr length
         set last [$next getName]
+        if {[string match spare_* $last]} {
+            lappend spares_on_chain $last
+        }
         lappend clocks [clock_port [[$next findITerm CLK] getNet]]
         set next [next_in_chain [[$next findITerm QN] getNet] $port_out]
         if {$length > $scan_flops} {
@@ -417,7 +430,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend lengths $length
     }
 }
-result chains_cover_flops [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on the chains"
+result chains_cover_flops [expr {$on_chain == $chain_flops && $spares_on_chain eq {}}] \
+    "$on_chain of $chain_flops scan flops on the chains, $spare_flops spare scan flops outside the chains,\
+    [llength $spares_on_chain] spares on a chain[expr {[llength $spares_on_chain] ? " ([join [lrange $spares_on_chain 0 4] {, }])" : ""}]"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 result chains_balanced [expr {$longest - $shortest <= max(2, 0.01 * $longest)}] "core chains from $shortest to $longest flops"
@@ -543,6 +558,260 @@ foreach inst [$block getInsts] {
 }
 result stall_copies [expr {$stall_copies == 8}] "$stall_copies region copies of the stall register, 8 wanted"
 result operand_copies [expr {$operand_copies == 32}] "$operand_copies operand copy bits, 32 wanted"
+
+# Spare cells
+# Taps, fillers, decaps and tie cells have LEF classes of their own, so the placed standard cells are the
+# instances of class CORE. A group's position is the mean of its cells' centres, tie cells left out.
+set dbu [$block getDbUnitsPerMicron]
+set placed_cells 0
+set spare_cells 0
+set spare_masters [dict create]
+set group_sums [dict create]
+set logic_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr placed_cells
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+        incr spare_cells
+        dict incr spare_masters [$master getName]
+        if {![dict exists $group_sums $group]} {
+            dict set group_sums $group {0 0.0 0.0}
+        }
+        lassign [dict get $group_sums $group] count sum_x sum_y
+        dict set group_sums $group [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    } else {
+        lappend logic_cells [list [$inst getName] $x $y]
+    }
+}
+set groups [dict create]
+dict for {group sums} $group_sums {
+    lassign $sums count sum_x sum_y
+    dict set groups $group [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+puts "spare cells by master:"
+foreach {name count} [lsort -stride 2 -index 0 [dict get $spare_masters]] {
+    puts [format "  %-24s %5d" $name $count]
+}
+# Judge the spare share on the routed layout
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) eq "1"}]
+# Before the tree and the repairs the block holds some 6,500 standard cells fewer, so the share is only
+# reported on a placed layout and judged once the cells are all in.
+set spare_share [expr {100.0 * $spare_cells / max($placed_cells, 1)}]
+set share_text [format "%d spare cells in %d groups, %.2f%% of %d placed standard cells, at most 2%%" \
+    $spare_cells [dict size $groups] $spare_share $placed_cells]
+if {$routed} {
+    result spare_share [expr {$spare_cells > 0 && $spare_share <= 2.0}] $share_text
+} else {
+    result spare_cells [expr {$spare_cells > 0}] [format \
+        "%d spare cells in %d groups, %.2f%% of %d standard cells before the tree and repairs; the 2%% limit is judged on the routed layout" \
+        $spare_cells [dict size $groups] $spare_share $placed_cells]
+}
+
+# Find the group nearest to each cell
+# The cells are taken by 10 um tile. A tile keeps only the groups no farther from it than the nearest
+# group's farthest corner, since no other group can be nearest to a cell inside it.
+set tile 10.0
+set tiles [dict create]
+foreach cell $logic_cells {
+    lassign $cell name x y
+    dict lappend tiles [expr {int(floor($x / $tile))}],[expr {int(floor($y / $tile))}] $cell
+}
+set worst_reach -1.0
+set worst_cell none
+set worst_group none
+dict for {key members} $tiles {
+    lassign [split $key ,] column row
+    set x0 [expr {$column * $tile}]
+    set y0 [expr {$row * $tile}]
+    set x1 [expr {$x0 + $tile}]
+    set y1 [expr {$y0 + $tile}]
+    set bound 1e9
+    dict for {group position} $groups {
+        lassign $position group_x group_y
+        set bound [expr {min($bound, max(abs($group_x - $x0), abs($group_x - $x1))
+            + max(abs($group_y - $y0), abs($group_y - $y1)))}]
+    }
+    set candidates {}
+    dict for {group position} $groups {
+        lassign $position group_x group_y
+        if {max($x0 - $group_x, $group_x - $x1, 0) + max($y0 - $group_y, $group_y - $y1, 0) <= $bound} {
+            lappend candidates $group $group_x $group_y
+        }
+    }
+    foreach cell $members {
+        lassign $cell name x y
+        set nearest 1e9
+        set nearest_group none
+        foreach {group group_x group_y} $candidates {
+            set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set nearest_group $group
+            }
+        }
+        if {$nearest > $worst_reach} {
+            set worst_reach $nearest
+            set worst_cell [list $name $x $y]
+            set worst_group $nearest_group
+        }
+    }
+}
+if {$worst_group eq "none"} {
+    result spare_reach 0 "no spare group to measure [llength $logic_cells] cells against"
+} else {
+    lassign $worst_cell name x y
+    lassign [dict get $groups $worst_group] group_x group_y
+    result spare_reach [expr {$worst_reach <= 30.0}] \
+        [format "worst %.2f um from %s (%.2f %.2f) to %s (%.2f %.2f) over %d cells, at most 30 um" \
+        $worst_reach $name $x $y $worst_group $group_x $group_y [llength $logic_cells]]
+}
+
+# Find the nearest clock sink ring by ring
+# The sinks are kept in square buckets. After ring n, no sink left unseen is nearer than n bucket widths.
+proc nearest_sink {buckets size limit x y} {
+    set column [expr {int(floor($x / $size))}]
+    set row [expr {int(floor($y / $size))}]
+    set best {}
+    set best_distance 1e9
+    for {set ring 0} {$ring <= $limit && $best_distance > ($ring - 1) * $size} {incr ring} {
+        for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+            set step [expr {abs($i - $column) == $ring ? 1 : 2 * $ring}]
+            for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j $step} {
+                if {![dict exists $buckets $i,$j]} {
+                    continue
+                }
+                foreach sink [dict get $buckets $i,$j] {
+                    set distance [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}]
+                    if {$distance < $best_distance} {
+                        set best_distance $distance
+                        set best $sink
+                    }
+                }
+            }
+        }
+    }
+    return [list $best_distance {*}[lrange $best 2 end]]
+}
+
+# Collect the clock pins of registers and clock gates
+set bucket 10.0
+set sinks [dict create]
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {$x / double($dbu)}]
+        set y [expr {$y / double($dbu)}]
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_clocks [list [$inst getName] $x $y]
+        } elseif {$found && [$iterm getNet] ne "NULL"} {
+            dict lappend sinks [expr {int(floor($x / $bucket))}],[expr {int(floor($y / $bucket))}] \
+                [list $x $y $pin [[$iterm getNet] getName]]
+        }
+    }
+}
+
+# Measure each spare flop's reach to a clock
+if {$routed} {
+    puts "spare flops to the nearest sink of a clock leaf net:"
+} else {
+    puts "spare flops to the nearest clock sink (placed layout, the clock nets are not buffered yet, so the net\
+        at the sink's clock pin is named):"
+}
+set limit [expr {int(($die_right - $die_left + $die_top - $die_bottom) / $bucket) + 1}]
+set reaches {}
+set unreached {}
+foreach flop [lsort -index 0 $spare_clocks] {
+    lassign $flop name x y
+    lassign [nearest_sink $sinks $bucket $limit $x $y] distance pin net
+    if {$pin eq ""} {
+        lappend unreached $name
+        continue
+    }
+    puts [format "  %-16s %7.2f um  %s on %s" $name $distance $pin $net]
+    lappend reaches [list $distance $name $pin $net]
+}
+if {$reaches eq {} || $unreached ne {} || [llength $spare_clocks] != $spare_flops} {
+    result spare_clock_reach 0 "[llength $spare_clocks] spare flop clock pins for $spare_flops spare flops,\
+        [llength $unreached] without a clock sink"
+} else {
+    set reaches [lsort -real -index 0 $reaches]
+    set count [llength $reaches]
+    set median [expr {([lindex $reaches [expr {($count - 1) / 2}] 0] + [lindex $reaches [expr {$count / 2}] 0]) / 2}]
+    lassign [lindex $reaches end] worst name pin net
+    result spare_clock_reach 1 [format "worst %.2f um (%s to %s on %s), median %.2f um over %d spare flops, reported only" \
+        $worst $name $pin $net $median $count]
+}
+
+# Hold the tie nets to M1 to M4
+# The tie nets are cut and rewired by metal-only changes on those layers. The layout is taken as routed only
+# when ROUTED=1 says so. Only path and via records are read, since a shape above M4 either starts a path
+# there or is reached through a via above V3.
+if {$routed} {
+    set top_tie_level [[[ord::get_db_tech] findLayer M4] getRoutingLevel]
+    set tie_nets 0
+    set unrouted {}
+    set high_shapes {}
+    set tie_layers {}
+    foreach net [$block getNets] {
+        if {![string match spare_*_tie* [$net getName]]} {
+            continue
+        }
+        incr tie_nets
+        set shapes 0
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set decoder [odb::dbWireDecoder]
+            $decoder begin $wire
+            while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+                if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+                    set layer [[$decoder getLayer] getName]
+                    set level [[$decoder getLayer] getRoutingLevel]
+                } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+                    if {$opcode == $::odb::dbWireDecoder_VIA} {
+                        set via [$decoder getVia]
+                    } else {
+                        set via [$decoder getTechVia]
+                    }
+                    set layer [[[$via getBottomLayer] getUpperLayer] getName]
+                    set level [[$via getTopLayer] getRoutingLevel]
+                } else {
+                    continue
+                }
+                incr shapes
+                lappend tie_layers $layer
+                if {$level > $top_tie_level} {
+                    lappend high_shapes "[$net getName] $layer"
+                }
+            }
+        }
+        if {$shapes == 0} {
+            lappend unrouted [$net getName]
+        }
+    }
+    set detail "$tie_nets tie nets, wired on [expr {$tie_layers eq {} ? "no layer" : [join [lsort -unique $tie_layers] { }]}],\
+        [llength $high_shapes] shapes above M4 or V3, [llength $unrouted] nets without wiring"
+    if {$high_shapes ne {} || $unrouted ne {}} {
+        append detail " ([join [concat [lrange $high_shapes 0 4] [lrange $unrouted 0 4]] {, }])"
+    }
+    result spare_tie_layers [expr {$tie_nets > 0 && $unrouted eq {} && $high_shapes eq {}}] $detail
+} else {
+    puts "spare_tie_layers: not judged on a layout that is not routed (ROUTED=1 marks the routed one)"
+}
 
 if {$failures} {
     puts "check_floorplan: $failures failed"

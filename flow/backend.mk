@@ -60,7 +60,7 @@ $(ROUTE_DIR)/ascoli_rnnt.odb: $(ROUTE_DIR)/route.sha256
 	cp $(ROUTE_RESULTS)/5_route.odb $@
 	cp $(ROUTE_RESULTS)/5_route.sdc $(ROUTE_DIR)/ascoli_rnnt.sdc
 	cp $(ROUTE_LOGS)/5_2_route.log $(ROUTE_DIR)/5_2_route.log
-	cp $(ROUTE_REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/drc.rpt 2>/dev/null || true
+	cp $(ROUTE_REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/drc.rpt
 	@grep -E "Number of violations|Total wire length|Total number of vias" $(ROUTE_DIR)/5_2_route.log | tail -4
 
 # Final database, DEF, netlist, parasitics, GDS and picture

@@ -26,6 +26,10 @@ ECO_DONT_USE := $(DONT_USE) SDFH*_SL
 
 ECO_INPUTS := $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_EDITS) $(ECO_ROUTE_DRC) flow/eco.tcl flow/parasitics.tcl constraints/func.sdc
 
+# The route stage copies its violation report beside the routed database
+$(ROUTE_DIR)/drc.rpt: $(ROUTE_DIR)/ascoli_rnnt.odb
+	@test -f $@ || { echo "eco: $@ is missing"; exit 1; }
+
 # Keep the checksum of the inputs and the clock grade
 $(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
 	@mkdir -p $(@D)

@@ -48,6 +48,15 @@ early: place
 layout-picture: final
 	convert $(BUILD)/final/ascoli_rnnt.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_final.png
 
+# Picture of the spare groups for the README
+# KLayout draws the die, the macros, the keep-out, the logic and every spare cell from the final DEF.
+.PHONY: spare-picture
+spare-picture: final
+	DEF=$(BUILD)/final/ascoli_rnnt.def IMAGE=$(BUILD)/final/ascoli_rnnt_spares.png $${PYTHON_EXE:-python3} \
+		flow/spare_picture.py > $(BUILD)/final/spare_picture.log 2>&1 || { cat $(BUILD)/final/spare_picture.log; exit 1; }
+	@grep "^spare picture:" $(BUILD)/final/spare_picture.log
+	convert $(BUILD)/final/ascoli_rnnt_spares.png -resize 800x -colors 32 PNG8:doc/images/ascoli_rnnt_spares.png
+
 # Continuous integration
 # Two branches run side by side: the model, the reset check and the sign-off command's source, bench,
 # coverage and mutant checks; and synthesis and placement at the faster grade, followed by equivalence,

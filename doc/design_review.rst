@@ -555,3 +555,166 @@ release 2.0 section, and the grade's locked limits carry F1 and F2.
      - closed: ``signoff lock`` passes, and all five planted faults, the
        penalty's three among them, were caught in both configurations (runs
        signoff-13 and signoff-14)
+
+Release 2.1 review
+==================
+
+The plan of release 2.1, a base with spare cells and a first metal-only
+change on it, was reviewed twice by reading alone. The first review rastered
+the rows from the floorplan script, searched route distances to the nearest
+group on M1 to M4, and read the flow's hooks and the kit's clock routing
+layers (G1 to G8). The second read the interface, the specification, the
+host port, AHB-Lite slave, stall and sequencer RTL, the sign-off
+configurations and release 1.2's ECO record, and looked for failures of the
+change (H1 to H6). It found no fault in the register behaviour of STATUS[3]
+or REVISION. The fixes stand in the plan's release 2.1 section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - G1
+     - The rows outside the macros, halos and keep-out cover 39,100 um2. On
+       a square 25 um grid, rows along the wall's west face stay 37 to
+       40 um from a group, and covering every row within 30 um takes 76 to
+       88 groups (2.1% to 2.4% of placed cells).
+     - serious
+     - A staggered grid (50 um along a row of groups, rows 25 um apart,
+       every other row shifted 25 um), with groups along the wall's face,
+       the core's edges and two in each channel. Spares at most 2% of
+       placed standard cells, tie cells not counted.
+     - The floorplan check's spare count, groups and worst distance on the
+       base, and its failing line with a wall-face or channel-end group
+       removed
+     - closed on the base: 61 groups, 1,377 spare cells, 1.89% of 72,667
+       placed standard cells, worst reach 25.20 um (floorplan check, run
+       signoff-16); the check failed at 44.33 um with the wall-face group
+       ``spare_g29`` removed (``make check-floorplan-bad-spares``, in CI)
+   * - G2
+     - Clock nets route on M4 and up, so a spare flop a few rows from a
+       leaf needs a vertical run on M5, which a metal-only change holds.
+     - serious
+     - A clocked spare gets a branch from a nearby leaf on M2 to M4, for the
+       changed nets alone. The floorplan check reports each spare flop's
+       distance to the nearest clock leaf sink.
+     - That report on the base; the change's [frozen] layers check
+     - open: the base's report gives each spare flop's distance to a clock
+       sink (worst 75.60 um, median 3.41 um, run signoff-16); the change's
+       [frozen] check is still to come
+   * - G3
+     - The post-route ECO stage adds buffers, swaps and sizes cells, places
+       every filler again and reroutes on M2 to M7, so it breaks the frozen
+       base layers at its first use on the base.
+     - serious
+     - A metal-only stage that only rewires spares by name and routes only
+       the new connections on M2 to M4, with every other net held from the
+       DEF. Release 2.1 makes its first metal-only change on the base.
+     - The change's sign-off under both grades with the [frozen] table
+     - open: the metal-only change is still to come
+   * - G4
+     - Spares legalized in placement give the setup check an unclocked
+       register warning on their tied clock pins, which stops CI before
+       equivalence. Inserted in the stitching hook, they stop it on a clock
+       net driven by a tie cell.
+     - serious
+     - The spares go in the hook after global placement, and the setup
+       check passes that warning only when its pins are exactly the spare
+       flops' clock pins, found by query.
+     - CI on the base; the setup check failing on a design flop with its
+       clock pin left open
+     - closed: the setup check passed with 122 unclocked pins, all spare
+       flop clocks (runs base-1 to base-4 and CI), and stopped with FLW-0941
+       on ``u_ahb_slave.addr_q[10]`` with its clock pin open (``make
+       check-setup-fault``, in CI)
+   * - G5
+     - Release 2.0 closes 0.8 ns with 37.7 ps to spare and 4,232 SLVT
+       cells. An LVT x1 spare 30 um from a path costs about 50 ps, so a fix
+       on the logit, requantizer or symbol egress paths could be
+       impossible.
+     - serious
+     - Groups in SLVT-dense regions also hold SLVT twins of a NAND2, an
+       inverter and a buffer, and stronger buffers.
+     - The endpoints under 50 ps of setup slack at 0.8 ns by unit, on the
+       base, in the run record
+     - closed on the base: 7 dense groups with the twins; 153 endpoints
+       under 50 ps against release 2.0's 51, most in the requantizer (run
+       base-4, runs/signoff-16.rst)
+   * - G6
+     - The kit has no MUX2.
+     - minor
+     - A group holds AO22 cells and three inverters.
+     - The spare count by master in the floorplan check
+     - closed: every group holds the mix, counted by master in the
+       floorplan check
+   * - G7
+     - With one interior group removed the reach check still passes at
+       29 um, so it would not be seen to fail.
+     - minor
+     - The failing input removes a wall-face or channel-end group.
+     - ``make check-floorplan-bad-spares``
+     - closed: ``FAIL spare_reach: worst 44.33 um`` with ``spare_g29``
+       removed, 1.80 um from the wall's west face (in CI)
+   * - G8
+     - The router's lowest layer is M2 and it runs only horizontally, so a
+       tie net above M4 could not be rewired by metal alone.
+     - minor
+     - The tie nets route on M2 to M4 and never above M4.
+     - The floorplan check on the final layout
+     - closed on the base: the 122 tie nets have shapes on M1 to M4 and V1
+       to V3 only (floorplan check on the final layout, run signoff-16)
+   * - H1
+     - The snapshot bit's spare flop joins a gated leaf with M5 wires and V4
+       vias. Held, the clock pin stays open; routed again on M2 to M4, the
+       leaf loses its M5 and V4 shapes. A net that loses a pin keeps held
+       wiring on it, which LVS sees as a short.
+     - serious
+     - No existing net is routed again. A new pin gets a branch to an M2 or
+       M3 landing of its net, a cut removes only the stub, and the stage
+       lists every touched net with the layers its edit needs and stops
+       before an edit reaches V4.
+     - LVS and the [frozen] layers check in the change's sign-off at both
+       grades; the run record's touched nets
+     - open: the metal-only change is still to come
+   * - H2
+     - The layout tool refuses to rewire a pin of a dont_touch instance, so
+       the first rewire stops the stage.
+     - serious
+     - The stage clears dont_touch on exactly the spares that it uses and
+       lists them.
+     - The change's run record; the [frozen] check
+     - open: the metal-only change is still to come
+   * - H3
+     - The sign-off's DRC judges a sample of the die's windows (143 of 714
+       on release 2.0), so a spacing error on a new branch can pass.
+     - serious
+     - The router's DRC over the whole changed die is read at zero and
+       recorded.
+     - That report in the change's run record
+     - open: the metal-only change is still to come
+   * - H4
+     - The bench already has the sign-off's most runs.
+     - minor
+     - STATUS[3] and REVISION are checked inside the existing stall,
+       workload, reset and host bus runs.
+     - The patched testbench in the change's sign-off
+     - open: the metal-only change is still to come
+   * - H5
+     - REVISION's read after a reset needs a wait rule.
+     - minor
+     - REVISION joins STATUS's decode and follows its wait rule, stated
+       once in the interface.
+     - The reset runs of the patched testbench
+     - open: the metal-only change is still to come
+   * - H6
+     - The reach of the change's clock branches is not recorded.
+     - minor
+     - The change's run record gives the distances to the three leaves
+       that it uses.
+     - The change's run record
+     - open: the metal-only change is still to come

@@ -31,8 +31,8 @@ Clocks
 
 The block comes in two speed grades on one layout, which differ only in
 ``clk``: grade 1100 (909 ps, 27.3 ps of setup uncertainty) and grade 1250
-(800 ps, 24 ps). Read the plain constraints of the grade at which your chip
-runs the block; the abstract and the timing models serve both. The port
+(800 ps, 24 ps). Read the Liberty views and plain constraints of the grade
+at which your chip runs the block; the abstract serves both. The port
 budgets are the same in both grades (365 ps on the encoder stream, 500 ps on
 the symbol stream, 1,250 ps on the AHB-Lite port), because the NPU's output
 and the route to the DMA do not get faster with the block's clock. At
@@ -224,6 +224,11 @@ functional logic, which the functional mode times at its own periods. No
 mode of the constraints times capture with ``test_mode`` at 1. In functional
 mode you tie ``test_mode`` and ``scan_en`` to 0.
 
+From release 2.1 the block also holds 122 spare scan flops
+(``spare_gNN_ff0`` and ``ff1``). Their clock, scan enable and scan input are
+tied low inside the block, so they are on no chain, and the scan flush and
+the chain check count them apart.
+
 Power
 =====
 
@@ -234,16 +239,18 @@ to M7.
 
 The specification allows 3% of static IR drop on each rail at the slow
 corner (0.63 V), where sign-off judges power and the drop, and the drops of
-the block and of the chip's grid add. Release 2.0's own drop in run
-signoff-13 is 1.84% on VDD (11.6 mV) and 1.60% on VSS (10.1 mV) at
-1.25 GHz, and 1.64% and 1.41% at 1.1 GHz, so at the faster grade the block
-takes 1.84% of the budget and leaves 1.16% (7.3 mV) to the chip's grid up
-to the block's pins. Release 1.1's drop was 2.55% (run signoff-8) and
-release 1.0's 2.4% (run signoff-5); both had their worst point at the dead
-end of the rails that the keep-out cuts, just west of it. Release 2.0 feeds
-those rails by a pair of M3 straps beside each edge of the keep-out, and its
-worst points lie at clock buffers east of the keep-out (VDD at x = 197.7 um,
-y = 100.2 um; VSS at x = 166.4 um, y = 92.9 um). The drop is measured from
+the block and of the chip's grid add. Release 2.1's base drops 1.76% on
+VDD (11.1 mV) and 1.89% on VSS (11.9 mV) at 1.25 GHz, and 1.57% and 1.71%
+at 1.1 GHz (run signoff-16), so at the faster grade the block takes 1.89%
+of the budget and leaves 1.11% (7.0 mV) to the chip's grid up to the
+block's pins. Release 2.0 dropped 1.84% and 1.60% (run signoff-14), release
+1.1 2.55% (run signoff-8) and release 1.0 2.4% (run signoff-5); the last two
+had their worst point at the dead end of the rails that the keep-out cuts,
+just west of it. From release 2.0 a pair of M3 straps beside each edge of
+the keep-out feeds those rails, and the base's worst points lie at clock
+leaf buffers inside the weight wall (VDD at x = 280.0 um, y = 88.8 um in
+the gap between the wall's rows; VSS at x = 211.8 um, y = 76.1 um in a
+channel). The drop is measured from
 the M9 pins with every pin strip held at the supply over its full length, so
 your grid must reach each of the twelve strips of each rail along its length,
 with straps or bumps no further apart than the block's strap pitch. A grid
@@ -295,6 +302,31 @@ the routed DEF that no wire or via of the block lies in an opening, and
 ``make parent-trial`` places four kit cells in the square of a stand-in
 parent and routes one of their nets through the corridor to a pin on the
 parent's north edge.
+
+Spare cells
+===========
+
+From release 2.1 the block carries 61 groups of spare cells, 1,377 cells in
+all, for metal-only changes after its base layers are made. Each group holds
+two scan flops, NAND2, NOR2, AOI22, OAI22, XOR2, AO22, inverter and buffer
+cells, and a tie-low and a tie-high cell that hold every spare input. The
+groups stand on a staggered grid about 25 um apart, along the faces of the
+weight macro wall, along the core's edges and two in each channel, so that no
+placed standard cell of the block is more than 30 um from a group. *Ascoli-RNNT
+specification*, section Spare cells, gives the mix, the grid and the rules.
+
+The spares are in the netlist, the SPEF, the GDS and the Liberty views like
+any other cell. Their outputs are open, so they load no net of the block and
+add no timing arc at the ports, and a spare flop's clock is tied low, so it
+draws no clock power. Leave them in when you read the netlist, since a later
+metal-only change wires them up by name.
+
+A metal-only change of the block alters its M1 to M4 and V1 to V3 only. Its
+cells and their places, its abstract, its pins and pin order, its outline
+and every layer from V4 up (the M8 and M9 grid and the supply pins, the
+corridor's M7 tracks) stay as they are, so a parent takes it without a new
+floorplan. Its Liberty views and plain constraints change with its timing,
+and the views of each change come in a folder of their own.
 
 Hand-off views
 ==============

@@ -223,8 +223,8 @@ Speed grades
 ============
 
 The block is built once and signed off at two grades of the core clock. A
-parent reads the plain constraints of the grade that it runs the block at;
-the abstract and the timing models are the same for both.
+parent reads the Liberty views and plain constraints of the grade that it
+runs the block at; the abstract is the same for both.
 
 .. list-table::
    :header-rows: 1

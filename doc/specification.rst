@@ -948,6 +948,13 @@ change. Without it the 1.25 GHz layout dropped 5.7% on VSS at a clock leaf
 buffer at the west dead end (run signoff-12), and with it 1.6% (run
 signoff-ir-1).
 
+From release 2.1 no cell is legalized under a pair. A cell there reaches M3
+only sideways on M2, and two such cells side by side left M2 shorts that the
+router could not mend (run base-1). Placement blockages over each pair, two
+sites wider on each side and cut around the taps and end caps, stand from
+global placement, so that the placer sees them, to the fill, and fill cells
+then go under the pairs.
+
 The static IR drop must stay within 3% of 0.63 V, which is 18.9 mV on each
 rail, at the SS corner, where sign-off judges power and the drop. The block
 is signed off flat against this figure. In the chip its drop adds to that of
@@ -966,6 +973,139 @@ SLVT data cells, while every register, clock gate and clock tree buffer stays
 LVT, so that the tree's latency does not move with the swaps. The floorplan
 check counts the share and checks the registers and the tree on the final
 layout.
+
+Spare cells
+-----------
+
+A fix found after the base layers are made is cheapest in metal alone, and a
+metal-only change can only wire up cells that the base already holds. From
+release 2.1 the block therefore carries groups of spare cells. They serve no
+function of the base, are counted and reported apart from the logic, and
+are the one kind of cell in the block whose outputs are open.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 26 34 10 30
+
+   * - Instances
+     - Cell
+     - Count
+     - Inputs tied to
+   * - ``ff0``, ``ff1``
+     - ``SDFHx1_ASAP7_75t_L``, the design's scan flop
+     - 2
+     - tie-low (D, CLK, SE and SI)
+   * - ``nand0`` to ``nand3``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - tie-high
+   * - ``nor0`` to ``nor3``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - tie-low
+   * - ``aoi0``, ``aoi1``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 2
+     - tie-high
+   * - ``oai0``, ``oai1``
+     - ``OAI22x1_ASAP7_75t_L``
+     - 2
+     - tie-low
+   * - ``xor0``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - tie-low
+   * - ``ao0``, ``ao1``
+     - ``AO22x1_ASAP7_75t_L`` (the kit has no MUX2)
+     - 2
+     - tie-low
+   * - ``inv0`` to ``inv2``
+     - ``INVx1_ASAP7_75t_L``
+     - 3
+     - tie-high
+   * - ``buf0``, ``buf1``
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - tie-low
+   * - ``nand_slvt``, ``inv_slvt``, ``buf_slvt`` (dense groups only)
+     - ``NAND2x1``, ``INVx1`` and ``BUFx2`` in SLVT
+     - 3
+     - as their LVT twins
+   * - ``bufx4_0``, ``bufx4_1`` (dense groups only)
+     - ``BUFx4_ASAP7_75t_L``, twice the drive of the group's buffers
+     - 2
+     - tie-low
+   * - ``tielow``, ``tiehigh``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 2
+     - (not counted as spares)
+
+The cells are the synthesized netlist's common drive strengths. A group's
+instances are named ``spare_gNN_`` followed by the role above, and its tie
+nets ``spare_gNN_tie_low`` and ``spare_gNN_tie_high``, apart from the tie
+cells' names, because a net and a cell of one name stop the netlist readers.
+A spare flop's clock pin is tied low, so it is no sink of the clock tree and
+burns no clock power. Groups in regions where release 2.0's layout is dense
+in SLVT cells also hold the SLVT twins and the stronger buffers, because a
+metal-only change cannot swap or size a cell on a tight path at 0.8 ns. A
+group is dense when the standard cells within 25 um (Manhattan) of its point
+in release 2.0's layout (run route-11) number 100 or more and hold SLVT
+cells at more than twice the block's share of 5.9%. The map of those cells
+is generated from route-11's DEF by ``scripts/slvt_map`` into
+``flow/slvt_map.txt``.
+
+Groups stand on a staggered grid: points 50 um apart along a row of groups,
+rows of groups 25 um apart, every other row shifted by 25 um, which keeps
+every open point within 25 um of a point. The grid starts 37.5 um east of
+the core's south-west corner and runs one step past the core. A point that
+falls on a macro, its halo, the keep-out or outside the core moves to the
+nearest open row within 25 um, which puts groups along the wall's faces and
+the core's edges. Each channel of the wall gets two groups, at a quarter and
+three quarters of its height. A candidate within 20 um of a group already
+kept is dropped, grid points first, then channels, then the moved points,
+nearest first. The layout script finds rows, macros, the keep-out and the
+blocked strips by query and types in no coordinate.
+
+The spares are inserted in the hook after global placement and legalized
+with the logic before the clock tree, so that the tree, the repairs, the
+routing and the fill all see them. Spare gates and tie cells are dont_touch,
+so that no repair sizes or removes them. The spare flops are not, because
+the tree builder stops at a flop that it may not touch, and ``make
+spare-count`` shows that every stage's database holds the same spares. The
+tie nets route on M2 to M4 and never above, so that a change can cut and
+rewire them on those layers. The placement hook's setup check passes the
+warning on unclocked register pins only when its pins are exactly the spare
+flops' clock pins.
+
+In the base's build (run signoff-16) the 61 groups hold 1,377 spare cells,
+1.89% of the block's 72,667 placed standard cells, with 122 tie cells
+besides, and 7 groups are dense. No placed standard cell lies farther than
+25.2 um from a group, and the spare flops lie a median of 3.4 um and at most
+75.6 um from the nearest sink of a clock leaf net. The floorplan check gives
+the spare count, the groups, the worst Manhattan distance from any placed
+standard cell to a group, and each spare flop's distance to the nearest sink
+of a clock leaf net. The chain check and the
+scan flush count the spare flops apart, as scan cells outside the chains,
+and the equivalence checks read the spares as they are, without excluding
+them.
+
+Metal-only changes
+------------------
+
+A metal-only change leaves every base layer as it is: the cells, their
+places and orientations, the taps, tie cells, fillers and decaps. It may
+alter M1 to M4 and the vias V1 to V3 only. V4 and everything above, that is
+M5 to M9, the M8 and M9 grid, the supply pins, the corridor's M7 tracks and
+the M3 feed pairs beside the keep-out, are held. Such a change:
+
+- wires up spares by name and adds, removes, swaps, sizes and moves no cell,
+- clears dont_touch on exactly the spares that it uses,
+- routes no existing net again: a net that gains a load keeps its wiring,
+  and the new pin gets a branch on M2 to M4 to an M2 or M3 landing of that
+  net, and a net that loses a pin loses only the stub to it,
+- clocks a spare flop from an M2 or M3 landing of a nearby sink of the right
+  clock leaf, and puts it on a chain of its own clock beside its group,
+- meets hold with spare buffers alone.
 
 Quantization
 ============

@@ -52,7 +52,15 @@ The sign-off command's readers stopped on base-2's netlist, where each tie
 net had the name of its tie cell (``Cannot add cell `\spare_g01_tiehigh'
 because a signal with the same name was already created``). Base-3 named the
 tie nets ``spare_gNN_tie_low`` and ``spare_gNN_tie_high`` and gave the same
-layout figures. The sign-off probe signoff-15 ran on base-3.
+layout figures.
+
+Run signoff-15 ran both configurations on base-3's build with release
+2.0's committed views, so ``rebuilt`` could not pass. A first attempt on
+base-2 stopped at the netlist readers as above. On base-3, lock, size,
+placement, structure, design, grid, lvs, equiv, parasitics, electrical,
+corners, slack (36 of 36) and crossings passed in both, macros in the
+1.25 GHz run and coverage, bench and rtl in the 1.1 GHz run, before the runs
+were stopped to give the record run signoff-16 the cores.
 
 base-4
 ------

@@ -752,3 +752,53 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 0 judged
      - 12,530 (standard cells)
      - signoff-14.rst
+   * - base-1
+     - ``4c19db4`` (release 2.0's RTL), spares inserted
+     - detailed route, 2 M2 shorts under the east feed pair, not cleared by the ECO stage
+     - +24.1 at global route
+     - 0
+     - +9.5 after the tree
+     - 20 tracks
+     - 2 router
+     - not read
+     - base.rst
+   * - base-2, base-3
+     - ``4c19db4``, placement blockages under the feed pairs before detailed placement
+     - final
+     - +21.5
+     - 0
+     - +9.2
+     - 20 tracks
+     - 0 router
+     - not read
+     - base.rst
+   * - signoff-15
+     - base-3's build, both grades, release 2.0's views
+     - sign-off checks, stopped for the record run after 14 and 16 checks passed
+     - slack 36 of 36 passed
+     - 0
+     - passed
+     - not read
+     - not reached
+     - not read
+     - base.rst
+   * - base-4
+     - ``4c19db4``, the blockages from global placement on
+     - final
+     - +26.9
+     - 0
+     - +8.7
+     - 30 tracks
+     - 0 router
+     - not read
+     - base.rst
+   * - signoff-16
+     - ``6cdeab8`` (release 2.1 base), clean checkout
+     - everything rebuilt, both grades' sign-off with ``--record``, SIGNOFF PASS each
+     - +138.4 at 0.909 ns, +32.7 at 0.8 ns
+     - 0
+     - +8.5
+     - 30 tracks (base-4)
+     - 0 judged
+     - 12,596 (standard cells)
+     - signoff-16.rst

@@ -11,11 +11,73 @@ macros and a 64x256 frame buffer.
 
 ![Routed layout at 1.25 GHz](doc/images/ascoli_rnnt_final.png)
 
-The picture is the routed layout at 0.8 ns (run route-11, drawn by `make
-final` and scaled by `make layout-picture`). The weight macros form the east
-wall in two rows, the frame buffer sits at the south-west corner, and the
-keep-out for the die's monitor site lies left of the wall's middle, with its
-corridor to the north edge.
+The picture is the routed layout of release 2.1's base at 0.8 ns (run
+signoff-16's build, drawn by `make final` and scaled by `make
+layout-picture`). The weight macros form the east wall in two rows, the
+frame buffer sits at the south-west corner, and the keep-out for the die's
+monitor site lies left of the wall's middle, with its corridor to the north
+edge.
+
+## Release 2.1, in progress: a metal-only change on a spare-cell base
+
+Release 2.1 lays release 2.0 out again with groups of spare cells, signs
+that base off at both grades, and then makes the block's first metal-only
+change on it (STATUS[3] OUTPUT_STALLED and a REVISION register). The base is
+built and recorded. The change is not made yet.
+
+![Spare groups on the die](doc/images/ascoli_rnnt_spares.png)
+
+The picture shows the 61 spare groups (red, widened to show at this scale)
+among the logic (grey), with the weight macros, the frame buffer and the
+keep-out (run signoff-16's build, drawn by `make spare-picture`). The two
+thin gaps in the logic either side of the keep-out lie under the M3 feed
+pairs, where no cell is placed.
+
+The base's RTL, model, testbench, cases, constraints and synthesis are
+release 2.0's, and its synthesized netlist is byte-equal to release 2.0's
+(SHA-256 `134d9441...b0f380` in both). The spares are inserted by the hook
+after global placement (`flow/spares.tcl`), which finds the rows, macros,
+halos, keep-out and blocked strips by query and sets the groups on a
+staggered grid, 50 um apart along a row of groups and 25 um between rows of
+groups, with groups along the wall's faces, the core's edges and two in each
+channel. Each group holds two scan flops, four NAND2, four NOR2, two AOI22,
+two OAI22, one XOR2, two AO22, three inverters and two buffers, and the seven
+groups in regions that release 2.0 filled densely with SLVT cells add SLVT
+twins of a NAND2, an inverter and a buffer, and two BUFx4. Every input is
+tied, the outputs are open, and the tie nets route on M2 to M4. The rules
+are in doc/specification.rst (Spare cells, Metal-only changes), and the
+runs in runs/base.rst.
+
+The base is built and recorded: run signoff-16, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of `6cdeab8`, ended **SIGNOFF
+PASS** in both configurations, and its figures are in runs/signoff.csv
+(commit `3e45e35`, runs/signoff-16.rst). It is not released: the release
+runs come once the change is made, and until then release 2.0 (`4c19db4`)
+is the signed-off release. Every figure below comes from run signoff-16
+unless another run is named.
+
+| figure | release 2.0 | release 2.1 target | release 2.1 base | run |
+|---|---|---|---|---|
+| sign-off | PASS at both grades | SIGNOFF PASS with the release bars under the base's and the change's configurations | base: SIGNOFF PASS at both grades, recorded; change: not made | signoff-16 |
+| synthesized netlist | 61,718 cells | byte-equal to 2.0's | byte-equal (SHA-256 `134d9441...`) | signoff-16 |
+| spare cells | none | at most 2% of placed standard cells, every placed cell within 30 um of a group | 1,377 in 61 groups (7 dense), 1.89% of 72,667; worst 25.2 um | signoff-16, floorplan check |
+| setup slack at SS | +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns | every limit met | +32.7 ps at 0.8 ns, +138.4 ps at 0.909 ns | signoff-16 |
+| setup endpoints under 50 ps at 0.8 ns | 51 | given by unit | 153 (requantizer 96, symbol egress 35, MAC array 18, LSTM cell 4) | base-4, `make setup-by-unit` |
+| hold at FF, hold buffers | +7.6 ps, 4,688 | met | +8.5 ps, 4,104, all LVT | signoff-16, base-4 |
+| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546 | 1,817 and 534 | signoff-16 |
+| power at SS | 88.61 mW at 1.25 GHz, 78.48 mW at 1.1 GHz | at most 92 and 81 mW | 87.73 and 77.70 mW | signoff-16 |
+| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16 |
+| SLVT share | 5.9% of 72,088 | at most 28% | 4.0% of 72,667 | signoff-16, floorplan check |
+| standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | signoff-16 |
+| routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | base-4, signoff-16 |
+| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 16.1 min on a clean clone of `6cdeab8` beside the record run; not timed idle | CI script |
+
+Open in release 2.1: the metal-only change itself (the change's RTL and
+testbench patches in eco/, the metal-only stage, the configurations
+`signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, the
+change's views and its planted faults), and then the release runs of all
+four configurations. The design review's findings G2, G3 and H1 to H6 wait
+for the change.
 
 ## Release 2.0
 
@@ -33,15 +95,16 @@ build from a clean checkout of that commit, with every figure equal to its
 record (runs/signoff-14.rst). The figures were recorded by run signoff-13
 with `--record` (commit `3850159`, runs/signoff.csv, runs/signoff-13.rst),
 since the sign-off command refuses `--release` together with `--record`.
-Later commits add the stall bench on the netlists (`make stall-netlist`,
-part of `make signoff`), the stand-in parent's read of release 2.0's views
-and the manifest of the release build, and change the README, the run
-records, the integration notes and the review's states; the sources, the
-layout's scripts and settings, the views and the sign-off configurations
-are those of the release. Every figure below comes from run signoff-14
-unless another run is named.
+Up to commit `0d855c7`, later commits added only the stall bench on the
+netlists (`make stall-netlist`, part of `make signoff`), the stand-in
+parent's read of release 2.0's views and the manifest of the release build,
+and changed the README, the run records, the integration notes and the
+review's states. From there on, release 2.1's base changes the layout's
+scripts, the views, the record and the configurations' view entries, so
+release 2.0's layout builds from its own commit. Every figure below comes
+from run signoff-14 unless another run is named.
 
-What this checkout holds:
+What release 2.0 holds, and the checkout still does:
 
 - Release 1.2's blank penalty is rolled into rtl/, model/, tb/ and
   tests/cases: they are release 1.1's with the change's patches applied, the
@@ -277,6 +340,26 @@ restored (runs signoff-rebuilt-1 and -2, runs/views-2.rst); the synthesis
 log's message codes are read only in tools/ (the flow's include that read
 them is rewritten as the post-route ECO stage).
 
+Closed in release 2.1's base: the Liberty views are written for each speed
+grade, so that the minimum period of `clk` is exact at each (776.4 ps at
+1.1 GHz against 773.1 ps at 1.25 GHz at the slow corner in the base's
+views, run signoff-16; the two grades' views differ nowhere else), and each
+configuration compares its own grade's views.
+
+Open in release 2.1's base:
+
+- The spares cost 5 ps of setup slack at 0.8 ns, and 153 endpoints lie
+  within 50 ps against release 2.0's 51, most in the requantizer around the
+  keep-out (runs/signoff-16.rst). A metal-only change there has less room.
+- The spare flops lie a median of 3.4 um but up to 75.6 um from the nearest
+  clock sink (groups in the empty north-west corner), so a change that
+  clocks one of those needs a long branch on M2 to M4.
+- CI passed in 16.1 minutes on a clean clone beside the record run, and was
+  not timed on an idle machine this time.
+- No cell is placed under the M3 feed pairs beside the keep-out, which the
+  plan does not list; without it the router left two shorts there (run
+  base-1).
+
 Open for release 2.0:
 
 - The Liberty views and plain constraints rest on the SRAMs' typical-only
@@ -298,9 +381,6 @@ Open for release 2.0:
   whenever it places a cell it removes and places every filler again, so the
   GDS changes beyond the edit (runs/eco-stage.rst). It found nothing to fix
   on release 2.0's layout.
-- The Liberty views are written at the 1.25 GHz grade, whose 24 ps of setup
-  uncertainty sets the minimum period of `clk` there; at 1.1 GHz that figure
-  is 3.3 ps optimistic against a period 109 ps longer (runs/views-2.rst).
 - The abstract leaves the SLVT implant layers out of its obstructions, so
   that it stays equal to release 1.0's. The plan says the abstract is
   unchanged; written whole, it would gain obstructions on SLVTN and SLVTP
@@ -344,14 +424,14 @@ Open from release 1.1:
 
 ## Hand-off
 
-The abstract, the Liberty views of the three corners, the plain constraints
-of each speed grade, mode and corner (views/grade_1100 and views/grade_1250)
-and the manifest are committed in views/, and the sign-off compares each
-with a fresh build: both configurations compare the abstract and the Liberty
-views, and each its own grade's plain constraints. The GDS, the SPEF and the final
-netlist are not kept in the repository. They are handed over from the
-release build as `build/views/ascoli_rnnt.gds`, `ascoli_rnnt.spef` and
-`ascoli_rnnt.v`, and views/MANIFEST gives the SHA-256 of each with the run
+The abstract, and for each speed grade the Liberty views of the three
+corners and the plain constraints of each mode and corner (views/grade_1100
+and views/grade_1250), and the manifest are committed in views/, and the
+sign-off compares each with a fresh build: both configurations compare the
+abstract, and each its own grade's Liberty views and plain constraints. The
+GDS, the SPEF and the final netlist are not kept in the repository. They are
+handed over from the release build as `build/views/ascoli_rnnt.gds`,
+`ascoli_rnnt.spef` and `ascoli_rnnt.v`, and views/MANIFEST gives the SHA-256 of each with the run
 and commit that built them. `make views` rebuilds all three from a checkout
 of the release; a rebuilt GDS differs from the handed-over file only in the
 dates of its library and structure records, so its checksum differs too.
@@ -375,7 +455,9 @@ checkout as the sign-off command expects:
 | 2.0 | `4c19db4` | `git checkout 4c19db4 && make signoff` (builds the layout once and signs it off at both grades side by side) | `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
 
 `make final views` at each commit builds only the layout and views
-(`make eco-final eco-views` for release 1.2's change).
+(`make eco-final eco-views` for release 1.2's change). The views in views/
+are those of release 2.1's base (run signoff-16); release 2.0's stay in its
+commit.
 
 ## Using the repository
 
@@ -396,7 +478,11 @@ into views/, `make check-abstract` compares the abstract with release
 1.0's, `make check-floorplan-final` checks the final layout's floorplan,
 chains and thresholds, `make eco` runs the post-route ECO stage, and `make
 cell-report`, `make hold-report` and `make hold-by-vt` give the cell, hold
-buffer and hold-by-threshold breakdowns. `CLOCK_GRADE=1100` on make's command line builds against
+buffer and hold-by-threshold breakdowns. `make spare-count` lists the spares
+of every stage's database, `make setup-by-unit` counts the setup endpoints
+under 50 ps by unit, `make spare-picture` draws the spare groups, and `make
+check-floorplan-bad-spares` and `make check-setup-fault` show the floorplan
+check and the placement hook failing on a bad input. `CLOCK_GRADE=1100` on make's command line builds against
 the 1.1 GHz grade instead.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,

@@ -39,6 +39,7 @@ include flow/flow.mk
 include tools/backend-tools.mk
 include flow/backend.mk
 include flow/eco.mk
+include eco/m1.mk
 
 # Constraints and taps on the placed design, against the faster grade's limits
 early: place

@@ -380,6 +380,10 @@ Address map
      - SCALE_V
      - RW
      - Scale and shift of the vocabulary
+   * - 0x10028
+     - REVISION
+     - RO
+     - Base layers and metal change
    * - 0x10030
      - PERF_SYMBOL
      - RO
@@ -397,7 +401,9 @@ Address map
      - RO
      - Frames decoded
 
-Every other address is unmapped (0x10028, 0x1002C and 0x10040 to 0x1FFFF).
+Every other address is unmapped (0x1002C and 0x10040 to 0x1FFFF). REVISION
+and STATUS[3] come with release 2.1's metal change 1, and 0x10028 is unmapped
+in earlier releases.
 
 Registers
 ---------
@@ -432,6 +438,11 @@ copy of them taken at START.
      - [2] CORE_RESET
      - live
      - Core in reset, as the fabric sees it
+   * -
+     - [3] OUTPUT_STALLED
+     - 0
+     - The engine has stalled because the output FIFO was almost full since
+       the last START or core reset
    * - LIMIT
      - [3:0]
      - 4
@@ -468,9 +479,24 @@ copy of them taken at START.
      - [15:0]
      - 0
      - Frames decoded since START, wrapping
+   * - REVISION
+     - [15:8] BASE
+     - 0x21
+     - Base layers, 0x21 for release 2.1
+   * -
+     - [7:0] METAL
+     - 1
+     - Metal-only change on that base, one more with each later change
 
 The engine is idle exactly when it is disabled, so BUSY and ENABLED read
 alike. Both are set from START until the engine stops.
+
+OUTPUT_STALLED is set in every engine cycle in which the engine stalls while
+the output FIFO holds three or more words, which happens when ``sym_ready``
+stays low. A stall that waits for a frame does not set it. It stays set until
+the next START or core reset, so you can read it after an utterance to tell a
+slow symbol consumer from a slow encoder. REVISION reads 0x00002101 and never
+changes, not even in a core reset.
 
 PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS and COUNT_FRAMES count engine cycles
 and events only. Cycles spent waiting for a frame or an utterance, and stall
@@ -486,7 +512,9 @@ reaches LIMIT.
 
 STATUS and these four registers are snapshots that the core sends every 7 to
 12 ``hclk`` cycles, and they lag the core by at most 16 ``hclk`` cycles (see
-Reset windows for how this was measured).
+Reset windows for how this was measured). REVISION is decoded with STATUS, so
+a read of it waits for a fresh snapshot wherever a STATUS read does, after a
+CTRL write and after either reset.
 
 Weight window
 -------------
@@ -566,8 +594,8 @@ Error responses
      - ERROR, no effect
    * - Unmapped address
      - ERROR, no effect
-   * - Write to STATUS, PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS or
-       COUNT_FRAMES
+   * - Write to STATUS, PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS,
+       COUNT_FRAMES or REVISION
      - ERROR, no effect
    * - Weight window write or read while STATUS shows ENABLED, BUSY or
        CORE_RESET

@@ -545,8 +545,9 @@ There are four channels.
        a read, the row.
    * - Status
      - core to fabric
-     - ENABLED, BUSY and the four performance registers. A new snapshot is
-       sent as soon as the previous one is acknowledged.
+     - ENABLED, BUSY, OUTPUT_STALLED and the four performance registers
+       (``link_status``, 67 bits). A new snapshot is sent as soon as the
+       previous one is acknowledged.
    * - Core reset notice
      - core to fabric
      - Raised during a core reset and held after it until the fabric
@@ -567,6 +568,15 @@ CTRL write, and after either reset, the fabric waits for a snapshot taken
 after the event before it serves an access that needs the core. The rules
 that follow at the AHB port, with their windows, are given in *Ascoli-RNNT
 interface*, section Resets.
+
+OUTPUT_STALLED comes with release 2.1's metal change 1 and is the 67th bit
+of ``link_status``. Its record flop in ``host_port`` is set in every cycle in
+which ``run & fifo_almost_full_q`` holds and cleared by START and the core
+reset. That flop runs on the free ``clk``, because the stall that it records
+freezes the gated regions in the same cycle. The snapshot bit loads with the
+status snapshot group in ``host_port``, and its copy in ``ahb_slave`` loads
+with the fabric's status group, so the bit crosses inside the existing
+handshake.
 
 The constraints bound each crossing with a maximum delay and exclude it from
 hold checks, with the reason written beside them.

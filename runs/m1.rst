@@ -1,0 +1,82 @@
+Metal change 1, its RTL and testbench: run m1-bench-1
+=====================================================
+
+Release 2.1's metal change 1 adds STATUS[3] OUTPUT_STALLED and REVISION
+(0x10028, reading 0x00002101). It is written as patches in eco/, which ``make
+m1-sources`` applies without fuzz to copies of rtl/, model/ and tb/ in
+build/m1/src; the base's sources and the locked testbench stay as they are.
+The model reads no STATUS bit, so it has no patch. The RTL patch adds three
+flops (the sticky bit on the free ``clk`` in ``host_port``, its bit 66 of
+``link_status`` in the status snapshot group, and the fabric copy in the
+AHB-Lite slave's status group) and the decode of REVISION beside STATUS. The
+patched RTL synthesizes to 61,538 cells, 19,421 of them registers (``make
+m1-synth``; the base: 61,718 and 19,418).
+
+The layout change, its metal-only stage and its sign-off configurations are
+not built yet.
+
+Patched testbench
+-----------------
+
+The checks sit inside the bench's existing runs:
+
+- ``stalls`` (both seeds): STATUS[3] is set once the symbol stream backs up,
+  stays set after the stop, is clear after START before any word leaves, and
+  is set again in the penalty decodes.
+- ``workload``: STATUS[3] stays clear, since ``sym_ready`` never drops.
+- ``core_reset``: the run holds the symbol stream until STATUS[3] is set and
+  then applies the reset; every STATUS read during and after the reset shows
+  bit 3 clear, and REVISION reads 0x2101 with OKAY during the reset and in
+  the first cycle after it.
+- ``fabric_reset`` and ``ahb``: REVISION and then STATUS are read right
+  behind the first accesses after the reset and after a CTRL write; REVISION
+  must wait for a fresh snapshot as STATUS does, and STATUS behind it must
+  not wait again. A write to REVISION gets ERROR and leaves it unchanged, and
+  0x10028 is off the unmapped list.
+
+``signoff run --only lock,design,bench`` on the patched RTL and bench, with
+scratch configurations that include each grade's locked limits, in about 5
+minutes each, side by side:
+
+.. code-block:: text
+
+   1.25 GHz: lock PASS, design PASS, bench PASS 16 of 16, 1817 and 534 cycles
+   1.1 GHz:  lock PASS, design PASS, bench PASS 16 of 16, 1817 and 534 cycles
+
+The lock check compares the project's tb/, which the patch leaves as it is.
+
+Planted faults
+--------------
+
+Each fault in eco/faults/ applies on top of the patched RTL. The patched
+bench on the 1.25 GHz setup caught every one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - the bit never set
+     - ``stalls`` (both seeds), ``core_reset``
+   * - START does not clear it
+     - ``stalls`` (both seeds)
+   * - a core reset does not clear it
+     - ``core_reset``
+   * - set on every stall, frame waits too
+     - ``workload``, ``fabric_reset``
+   * - not masked while the core is in reset
+     - ``core_reset``
+   * - REVISION reads METAL 3
+     - ``ahb``, ``core_reset``, ``fabric_reset``
+   * - REVISION writable
+     - ``ahb``
+   * - REVISION read without the wait
+     - ``ahb``, ``fabric_reset``
+
+Not checked: the bench cannot see the cycle in which the fabric's CORE_RESET
+clears, so REVISION's wait after a core reset is not timed; only its value
+and response are checked there. Its wait is timed after the fabric reset and
+after a CTRL write, which take the same decode branch. The ``core_reset`` run
+took 13.5 s of its 18 s limit with both grades running at once. The faults
+were run from copies of the patched sources; they are not yet planted
+through a sign-off configuration.

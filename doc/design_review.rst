@@ -703,14 +703,19 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - STATUS[3] and REVISION are checked inside the existing stall,
        workload, reset and host bus runs.
      - The patched testbench in the change's sign-off
-     - open: the metal-only change is still to come
+     - open: the checks are in the patched bench and passed on the
+       patched RTL at both grades, each seen failing on a planted fault (run
+       m1-bench-1); the change's sign-off is still to come
    * - H5
      - REVISION's read after a reset needs a wait rule.
      - minor
      - REVISION joins STATUS's decode and follows its wait rule, stated
        once in the interface.
      - The reset runs of the patched testbench
-     - open: the metal-only change is still to come
+     - open: REVISION is decoded with STATUS and the patched bench times
+       its wait after the fabric reset and a CTRL write (run m1-bench-1); its
+       wait after a core reset is not timed; the change's sign-off is still
+       to come
    * - H6
      - The reach of the change's clock branches is not recorded.
      - minor

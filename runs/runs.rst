@@ -802,3 +802,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 0 judged
      - 12,596 (standard cells)
      - signoff-16.rst
+   * - m1-bench-1
+     - the base with eco/rtl.patch and eco/tb.patch applied
+     - patched bench on the patched RTL, both grades, 16 of 16 each; 8 of 8 planted faults caught
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1.rst

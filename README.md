@@ -23,7 +23,9 @@ edge.
 Release 2.1 lays release 2.0 out again with groups of spare cells, signs
 that base off at both grades, and then makes the block's first metal-only
 change on it (STATUS[3] OUTPUT_STALLED and a REVISION register). The base is
-built and recorded. The change is not made yet.
+built and recorded. The change's RTL and testbench patches are written in
+eco/ and pass the patched bench at both grades (run m1-bench-1,
+runs/m1.rst); its metal-only layout stage is not built yet.
 
 ![Spare groups on the die](doc/images/ascoli_rnnt_spares.png)
 
@@ -72,12 +74,13 @@ unless another run is named.
 | routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | base-4, signoff-16 |
 | CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 13.8 min (826 s) on a clean clone of `111d8f4` with only another worktree's bench runs beside it; 16.1 min on `6cdeab8` beside the record run | ci-2, CI script |
 
-Open in release 2.1: the metal-only change itself (the change's RTL and
-testbench patches in eco/, the metal-only stage, the configurations
-`signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, the
-change's views and its planted faults), and then the release runs of all
-four configurations. The design review's findings G2, G3 and H1 to H6 wait
-for the change.
+Open in release 2.1: the metal-only change on the layout (the metal-only
+stage on the base's routed database, the configurations
+`signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml` with
+their [frozen] table and the planted faults of eco/faults, the change's
+views and its picture), and then the release runs of all four
+configurations. The design review's findings G2, G3 and H1 to H6 wait for
+the change; H4 and H5 have their checks in the patched bench.
 
 ## Release 2.0
 

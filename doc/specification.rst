@@ -1094,19 +1094,18 @@ besides, and 7 groups are dense. No placed standard cell lies farther than
 75.6 um from the nearest sink of a clock leaf net. The floorplan check gives
 the spare count, the groups, the worst Manhattan distance from any placed
 standard cell to a group, and each spare flop's distance to the nearest sink
-of a clock leaf net. The chain check and the
-scan flush count the spare flops apart, as scan cells outside the chains,
-and the equivalence checks read the spares as they are, without excluding
-them.
+of a clock leaf net. The chain check and the scan flush count the spare
+flops apart, as scan cells outside the chains, and the equivalence checks
+read the spares as they are, without excluding them.
 
 Metal-only changes
 ------------------
 
 A metal-only change leaves every base layer as it is: the cells, their
 places and orientations, the taps, tie cells, fillers and decaps. It may
-alter M1 to M4 and the vias V1 to V3 only. V4 and everything above, that is
-M5 to M9, the M8 and M9 grid, the supply pins, the corridor's M7 tracks and
-the M3 feed pairs beside the keep-out, are held. Such a change:
+alter M1 to M4 and the vias V1 to V3 only. V4 and everything above it (M5
+to M9, the M8 and M9 grid, the supply pins and the corridor's M7 tracks) are
+held, and so are the M3 feed pairs beside the keep-out. Such a change:
 
 - wires up spares by name and adds, removes, swaps, sizes and moves no cell,
 - clears dont_touch on exactly the spares that it uses,

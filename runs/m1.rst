@@ -80,3 +80,43 @@ after a CTRL write, which take the same decode branch. The ``core_reset`` run
 took 13.5 s of its 18 s limit with both grades running at once. The faults
 were run from copies of the patched sources; they are not yet planted
 through a sign-off configuration.
+
+Where the layout change lands
+-----------------------------
+
+A first read of the base's final DEF (run signoff-16) places the registers
+that the change touches and the spare groups nearest to them (distance from
+the registers' mean place to the group's centre, Manhattan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - place (um)
+     - nearest groups
+   * - ``u_host_port.link_status[*]``, its status gate
+     - (145.4, 130.9)
+     - g39 at 8.2 um (dense), g42 at 39.8 um
+   * - ``u_ahb_slave`` status gate, ``status_enabled_q``, ``status_busy_q``
+     - (152.0, 125.8)
+     - g39 at 12.8 um
+   * - ``u_ahb_slave.ahb_hrdata[0]``, ``[3]``, ``[8]``, ``[13]``,
+       ``state_q``, ``ahb_hresp``
+     - (155, 130)
+     - g39 at 18 to 20 um, g42 at 28 to 30 um
+   * - ``u_host_port.eng_start``
+     - (152.4, 123.4)
+     - g39 at 15.8 um
+   * - ``u_sym_egress.almost_full_q``, ``u_seq_ctrl.run``
+     - (102, 117)
+     - g38 at 15.5 um, g28 at 23.4 um
+   * - ``u_ahb_slave.addr_q[*]``
+     - (159.5, 190.0)
+     - g53 at 16.6 um, g49 at 31.8 um
+
+The synthesized netlist keeps register names only, so the change takes its
+inputs from register outputs and lands at register D pins: the record flop
+near g38, the snapshot bit and the fabric copy in g39, the REVISION decode of
+``addr_q`` in g53 and g49, and the read data and response terms before the
+``ahb_hrdata`` and response registers. Whether one group near each place
+holds enough gates for its part is what the change will show.

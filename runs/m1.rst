@@ -120,3 +120,31 @@ near g38, the snapshot bit and the fabric copy in g39, the REVISION decode of
 ``addr_q`` in g53 and g49, and the read data and response terms before the
 ``ahb_hrdata`` and response registers. Whether one group near each place
 holds enough gates for its part is what the change will show.
+
+Branch routing, first trial: run m1-branch-1
+--------------------------------------------
+
+A scratch session tried the branch method on the base's final DEF (run
+signoff-16) in the layout tool, before any stage script was written. It
+read the DEF, turned the wiring of every other signal net into special
+wiring (77,606 nets in 2.1 s) and destroyed their regular wires, took
+``spare_g39_buf0/A`` off its tie net, and put it on a temporary net with one
+temporary pin: a box on the M2 segment of a chosen net (``_019255_``, the
+output of ``u_host_port.eng_start``) nearest to the spare. Global and
+detailed routing on M2 to M4 then routed the branch in 11.7 s, on M2, M3
+and M4 with vias V1 to V3 only (15 shapes, 14 um of wire), and no held net
+was touched. The router's report listed 7 violations:
+
+.. code-block:: text
+
+   4  Lef58EolKeepOut  _019255_  m1_branch_1    at the landing, on M2
+   1  Short            _019255_  m1_branch_1    at the landing, on M2
+   1  Short            spare_g39_tie_low  m1_branch_1   at the spare's pin
+   1  Min Area         spare_g39_tie_low
+
+The landing's five lie between the branch and the net that it joins, and
+must be read again once the branch is merged into that net. The tie net's
+two come from its old stub to the spare's pin, which the trial left in
+place; the stage must remove that stub before it routes. The trial wrote no
+layout and proves nothing about the merged result; it only shows that the
+held nets stay as they are and that the router reaches a landing on M2.

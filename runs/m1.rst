@@ -148,3 +148,26 @@ two come from its old stub to the spare's pin, which the trial left in
 place; the stage must remove that stub before it routes. The trial wrote no
 layout and proves nothing about the merged result; it only shows that the
 held nets stay as they are and that the router reaches a landing on M2.
+
+Branch routing with the stub cut and the merge: run m1-branch-2
+---------------------------------------------------------------
+
+The second trial repeated m1-branch-1 and added the two missing steps:
+
+- The cut: the tie net's special wiring was read as boxes, each box that
+  touches the leaving pin's shapes was removed, and then every box left as a
+  leaf (touching at most one other box and no remaining pin) that had
+  touched a removed box, until none was left. Here that removed one V1 via
+  with its M1 and M2 pads.
+- The merge: after routing, the branch's wiring was added to the joined
+  net as special wiring, the temporary pin and net were deleted, and the
+  spare pin was connected to the joined net.
+
+The route's own report then listed 5 violations, all between the branch and
+the net that it joins at the landing (4 Lef58EolKeepOut and 1 Short on M2).
+The layout tool's ``drt::check_drc`` over the whole merged die found **0
+violations** in 2.9 s. On m1-branch-1's unmerged result, with the stub left
+in place, the same check found 7 (4 Lef58EolKeepOut, 2 Short, 1 Min Area),
+so it sees such faults. The trial's merged layout was not passed to LVS or
+to the sign-off command, and the trial covered one data net only, not a
+clock leaf, which the change's snapshot flops need.

@@ -168,6 +168,15 @@ the net that it joins at the landing (4 Lef58EolKeepOut and 1 Short on M2).
 The layout tool's ``drt::check_drc`` over the whole merged die found **0
 violations** in 2.9 s. On m1-branch-1's unmerged result, with the stub left
 in place, the same check found 7 (4 Lef58EolKeepOut, 2 Short, 1 Min Area),
-so it sees such faults. The trial's merged layout was not passed to LVS or
-to the sign-off command, and the trial covered one data net only, not a
-clock leaf, which the change's snapshot flops need.
+so it sees such faults.
+
+Run m1-branch-3 did the same for a clock pin: ``spare_g39_ff0/CLK`` left its
+tie net and joined ``clknet_leaf_2__022052_``, the leaf of
+``u_host_port.link_status`` (23 pins), from the M2 or M3 pad of the via
+stack at one of its sinks. The cut again removed one V1 via, the branch took
+21 shapes on M1 to M4 and V1 to V3, the route's report listed the same five
+landing violations, and ``drt::check_drc`` over the merged die found 0.
+
+Neither trial's merged layout was passed to LVS, to timing or to the
+sign-off command, and neither wrote a patched DEF of the base. The trial
+scripts are scratch work and not part of the project.

@@ -680,7 +680,11 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
        before an edit reaches V4.
      - LVS and the [frozen] layers check in the change's sign-off at both
        grades; the run record's touched nets
-     - open: the metal-only change is still to come
+     - open: scratch trials routed a data branch and a clock-leaf branch on
+       M2 to M4 with every other net held, cut the tie stub and merged the
+       branch, and the router's check over the merged die read 0 (runs
+       m1-branch-2 and m1-branch-3); the change's LVS and [frozen] check are
+       still to come
    * - H2
      - The layout tool refuses to rewire a pin of a dont_touch instance, so
        the first rewire stops the stage.
@@ -696,7 +700,9 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - The router's DRC over the whole changed die is read at zero and
        recorded.
      - That report in the change's run record
-     - open: the metal-only change is still to come
+     - open: the router's whole-die check was seen reading 7 violations on an
+       unmerged trial and 0 on the merged ones (runs m1-branch-1 to
+       m1-branch-3); the change's own record is still to come
    * - H4
      - The bench already has the sign-off's most runs.
      - minor

@@ -80,7 +80,11 @@ stage on the base's routed database, the configurations
 their [frozen] table and the planted faults of eco/faults, the change's
 views and its picture), and then the release runs of all four
 configurations. The design review's findings G2, G3 and H1 to H6 wait for
-the change; H4 and H5 have their checks in the patched bench.
+the change; H4 and H5 have their checks in the patched bench. Scratch
+trials of the branch method (runs m1-branch-1 to m1-branch-3 in
+runs/m1.rst) routed a spare's data pin and a spare flop's clock pin to
+landings of their nets on M2 to M4 with every other net held, and the
+router's check over the merged die read 0 violations.
 
 ## Release 2.0
 

@@ -121,6 +121,18 @@ near g38, the snapshot bit and the fabric copy in g39, the REVISION decode of
 ``ahb_hrdata`` and response registers. Whether one group near each place
 holds enough gates for its part is what the change will show.
 
+A count by hand, not yet tried on the netlist: the record flop's next state
+is ``~rst & (run & almost_full | q & ~start)``, four gates with the flop's
+QN. REVISION can take STATUS's response path whole if the response logic
+sees index 10 as index 1 (STATUS is read-only too), which needs a decode of
+index 10, three gates on the index bits that feed the response logic, and
+cuts of those bits' loads in that logic. The read data needs the decodes of
+index 1 and 10 with ``~weight`` and ``~hresetn`` ORed into the D pins of
+``ahb_hrdata[3]``, ``[0]``, ``[8]`` and ``[13]``, whose base values are 0
+for index 10. That is some 25 to 30 gates in all, more than one group holds,
+so the AHB-Lite part would spread over g39, g42, g29 and g53 on ``hclk``,
+whose 2.5 ns period leaves room for the longer wires.
+
 Branch routing, first trial: run m1-branch-1
 --------------------------------------------
 

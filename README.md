@@ -72,7 +72,7 @@ unless another run is named.
 | SLVT share | 5.9% of 72,088 | at most 28% | 4.0% of 72,667 | signoff-16, floorplan check |
 | standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | signoff-16 |
 | routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | base-4, signoff-16 |
-| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 13.8 min (826 s) on a clean clone of `111d8f4` with only another worktree's bench runs beside it; 16.1 min on `6cdeab8` beside the record run | ci-2, CI script |
+| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 13.3 min (798 s) on a clean clone of `a47a6a5` with nothing else running | ci-3 |
 
 Open in release 2.1: the metal-only change on the layout (the metal-only
 stage on the base's routed database, the configurations
@@ -361,9 +361,6 @@ Open in release 2.1's base:
 - The spare flops lie a median of 3.4 um but up to 75.6 um from the nearest
   clock sink (groups in the empty north-west corner), so a change that
   clocks one of those needs a long branch on M2 to M4.
-- CI passed in 13.8 minutes on a clean clone of `111d8f4` (run ci-2), with
-  the spares in its placed database, while bench runs of another worktree
-  shared the machine; it was not timed on a fully idle machine.
 - No cell is placed under the M3 feed pairs beside the keep-out, which the
   plan does not list; without it the router left two shorts there (run
   base-1).

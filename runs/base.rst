@@ -114,3 +114,33 @@ The spares cost the base about 6 ps of setup slack against release 2.0. The
 requantizer and the MAC array, which lie around the keep-out where four of
 the seven dense groups stand, lost most. Their paths were not changed, and
 no spare cell lies on a timed path.
+
+Checks seen to fail
+-------------------
+
+``make check-floorplan-bad-spares`` removes the group nearest to the weight
+wall's west face from a copy of the placed DEF and runs the floorplan check
+on it. On base-3's placement, and again in CI on clean clones (run ci-3):
+
+.. code-block:: text
+
+   removing spare_g29 at 165.84 102.08, 1.80 um from the weight wall's west face (x 167.64 um, y 2.16 to 205.10 um)
+   removed spare_g29: 24 instances and 2 tie nets
+   FAIL spare_reach: worst 44.33 um from _085341_ (160.19 102.73) to spare_g23 (190.85 89.06) over 65145 cells, at most 30 um
+   bad spares: the check failed on the spare reach, as it must
+
+``make check-setup-fault`` leaves one design flop's clock pin open on the
+placed database and runs the placement hook's checks:
+
+.. code-block:: text
+
+   setup check fault: left u_ahb_slave.addr_q\[10\]$_DFF_P_/CLK open
+   [ERROR FLW-0941] open constraints: ... unclocked register pins other than the spare flops' clocks:
+                    1 extra (u_ahb_slave.addr_q[10]$_DFF_P_/CLK), 0 spare clock pins not listed
+   setup check fault: PASS, the hook stopped with FLW-0941 and named u_ahb_slave.addr_q\[10\]$_DFF_P_/CLK
+
+On the tie nets, a copy of the routed DEF with one tie net moved onto M5 and
+V4 and another stripped of its wiring failed the floorplan check's
+``spare_tie_layers`` (2 shapes above M4 or V3, 1 net without wiring). On
+release 2.0's layouts, which hold no spares, every spare line of the check
+fails rather than being skipped.

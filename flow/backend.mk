@@ -325,7 +325,7 @@ views: $(VIEWS_DIR)/MANIFEST
 
 # Whole sign-off run
 # The design's own checks run first, since the sign-off command does not cover them.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 
 # Hold buffers by the pins that they delay
 .PHONY: hold-report
@@ -403,16 +403,19 @@ spare-count: $(FINAL_DIR)/ascoli_rnnt.odb
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
-# One layout is signed off at both grades, in two runs side by side, each with its log in build/signoff-logs.
-# The target fails if either run does.
+# The base's layout is signed off at both grades, and so is metal change 1 on it: four runs side by side,
+# each with its log in build/signoff-logs. The target fails if any run does.
 SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250) signoff/ascoli_rnnt_m1.toml signoff/ascoli_rnnt_1250_m1.toml
 
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck stall-netlist check-floorplan-final \
-	check-keepout spare-count
+	check-keepout spare-count m1-synth m1-layout m1-views m1-scan-flush
 	@mkdir -p build/signoff-logs
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/ascoli_rnnt.log 2>&1 & first=$$!; \
-	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/ascoli_rnnt_1250.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	cat build/signoff-logs/ascoli_rnnt.log build/signoff-logs/ascoli_rnnt_1250.log; \
+	status=0; pids=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/$$(basename $$config .toml).log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff-logs/$$(basename $$config .toml).log; done; \
 	exit $$status

@@ -28,7 +28,7 @@ for box in re.findall(r"- PLACEMENT RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", t
         keepout = box
 used = set()
 if os.environ.get("USED"):
-    used = set(line.split()[0] for line in open(os.environ["USED"]) if line.strip())
+    used = set(line.split()[0] for line in open(os.environ["USED"]) if line.strip() and not line.startswith("#"))
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.findall(r"^\s*- (\S+) (\S+) .*?\( (-?\d+) (-?\d+) \) (\S+)", components, re.M)
 

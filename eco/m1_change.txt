@@ -149,12 +149,14 @@ connect spare_g42_ao1/B1            new:m1_rev_read
 connect spare_g42_ao1/B2            new:m1_rev_read
 connect spare_g42_ao1/Y             new:m1_hrdata8_d
 connect u_ahb_slave.ahb_hrdata[8]$_SDFF_PP0_/D   new:m1_hrdata8_d
-connect spare_g42_nor1/A            pin:u_ahb_slave.ahb_hrdata[13]$_SDFF_PP0_/D
-connect spare_g42_nor1/B            new:m1_rev_read
-connect spare_g42_nor1/Y            new:m1_hrdata13_n
-connect spare_g42_inv1/A            new:m1_hrdata13_n
-connect spare_g42_inv1/Y            new:m1_hrdata13_d
-connect u_ahb_slave.ahb_hrdata[13]$_SDFF_PP0_/D  new:m1_hrdata13_d
+# Bit 13's register abuts the NOR2 that drives it, so the change goes in at that gate's data input instead:
+# NOR2(x & ~rev, fabric_reset) is the old value ORed with rev & ~fabric_reset
+connect spare_g42_inv1/A            pin:_109298_/A                                  # x, read data bit 13 inverted
+connect spare_g42_inv1/Y            new:m1_hrdata13_x_n
+connect spare_g42_nor1/A            new:m1_hrdata13_x_n
+connect spare_g42_nor1/B            new:m1_rev_sel_far
+connect spare_g42_nor1/Y            new:m1_hrdata13_x
+connect _109298_/A                  new:m1_hrdata13_x
 connect spare_g42_inv2/A            pin:u_ahb_slave.ahb_hrdata[2]$_SDFF_PP0_/D
 connect spare_g42_inv2/Y            new:m1_hrdata2_n
 connect spare_g42_nor2/A            new:m1_hrdata2_n

@@ -150,6 +150,7 @@ class Element:
                 k += 1
         self.points = pts
         self.via = via
+        self.is_rect = rect is not None
         half = lef.width.get(self.layer, 18) // 2
         if rect is not None and pts:
             x, y = pts[0]
@@ -541,7 +542,6 @@ def prepare(args):
     temp = []
     removed = {}
     lone = defaultdict(list)
-    absorbed = {}
     patches = {}
     for name in touched:
         n = net(name)
@@ -566,20 +566,8 @@ def prepare(args):
                     if best is None or distance(r, cx, cy) < best[0]:
                         best = (distance(r, cx, cy), k, r)
             if best is None:
-                # A net whose wires the cut leaves no M2 or M3 wire of (a driver's pin and its via, say): the
-                # branch takes the net's remaining pins with it and routes to them, and the few shapes left
-                # at those pins go with the cut
-                if any(len(e.points) >= 2 and e.via is None and e.layer != "M1"
-                       for k, e in enumerate(n.elements) if k not in gone):
-                    fail(f"net {name} has no M2 or M3 wire of at least {LANDING_MIN} nm left for {key}")
-                if absorbed.get(name):
-                    fail(f"net {name} would be taken whole by two branches")
-                absorbed[name] = True
-                gone.update(range(len(n.elements)))
-                temp.append({"net": f"m1_branch_{len(temp)}", "joins": name, "pins": pins + stay_pins,
-                             "landings": [], "kind": "branch to the net's pins", "distance_nm": 0})
-                lone[name] += stay_pins
-                continue
+                # Routing to the net's own pins would route the net again
+                fail(f"net {name} has no M2 or M3 wire of at least {LANDING_MIN} nm left for the branch of {key}")
             box = landing_box(best[2], cx, cy)
             shared = [t for t in temp if t["joins"] == name and t["kind"] == "branch"
                       and any(touches([box], [b]) for b in t["landings"])]
@@ -618,7 +606,7 @@ def prepare(args):
         n.pins = stay_pins
         # Pieces left by the cut
         boxes = [a[1] for a in anchors.values()]
-        pieces = components_of(n, boxes, comps, lef) if not absorbed.get(name) else []
+        pieces = components_of(n, boxes, comps, lef)
         if len(pieces) > 1:
             pieces.sort(key=lambda piece: -len(piece))
             main = pieces[0]
@@ -697,8 +685,7 @@ def prepare(args):
     say("cells of the base with a pin moved: " + " ".join(others))
     say(f"touched nets of the base: {len(touched)}; new nets: {len(new_nets)}; temporary nets: {len(temp)} "
         f"({sum(t['kind'] == 'branch' for t in temp)} branches to a landing, "
-        f"{sum(t['kind'] == 'rejoin' for t in temp)} rejoins, "
-        f"{sum(t['kind'] != 'branch' and t['kind'] != 'rejoin' for t in temp)} branches to a net's pins)")
+        f"{sum(t['kind'] == 'rejoin' for t in temp)} rejoins)")
     say("")
     say("touched net | pins leaving | branches | rejoins | layers of the cut | landing layers")
     for name in touched:
@@ -733,6 +720,53 @@ def prepare(args):
 # Splice
 # Checks that every new wire lies on M1 to M4 and V1 to V3 and merges each branch into the net that it
 # joins. Every other net keeps its DEF text. Each touched and new net must come out as one connected piece.
+SPLITS = []
+
+
+def nodes(element, layer):
+    """Points at which a DEF path element can be joined on a layer: its ends and its via."""
+    if element.is_rect:
+        return set()
+    if element.via is not None:
+        return {element.points[-1]} if any(r[0] == layer for r in element.rects) else set()
+    if element.layer != layer:
+        return set()
+    return set(element.points)
+
+
+def join_at_node(name, branch, elements, new, box, lef, vias):
+    """Split the landing wire where the branch meets it, so that the join is a node of the net's paths.
+
+    A path that starts in the middle of another path's segment touches it but is not joined to it in the
+    DEF's wire graph, which leaves the net open for extraction. The split changes no shape."""
+    layer = box[0]
+    points = set()
+    for e in new:
+        if touches(e.rects, [box]):
+            points |= nodes(e, layer)
+    points = {p for p in points if box[1] <= p[0] <= box[3] and box[2] <= p[1] <= box[4]}
+    if not points:
+        fail(f"{branch} has no node on its landing of {name}")
+    out = list(elements)
+    for px, py in sorted(points):
+        if any((px, py) in nodes(e, layer) for e in out):
+            continue
+        for k, e in enumerate(out):
+            if e.is_rect or e.via is not None or e.layer != layer or len(e.points) != 2:
+                continue
+            (x1, y1), (x2, y2) = e.points
+            inside = (x1 == x2 == px and min(y1, y2) < py < max(y1, y2)) or \
+                     (y1 == y2 == py and min(x1, x2) < px < max(x1, x2))
+            if inside:
+                out[k:k + 1] = [Element(f"{layer} ( {x1} {y1} ) ( {px} {py} )", lef, vias),
+                                Element(f"{layer} ( {px} {py} ) ( {x2} {y2} )", lef, vias)]
+                SPLITS.append((name, layer, px, py))
+                break
+        else:
+            fail(f"{branch} meets {name} at ({px}, {py}) on {layer}, off the centre line of its wires")
+    return out
+
+
 def splice(args):
     lef = Lef(args.lef)
     plan = json.load(open(args.plan))
@@ -779,6 +813,8 @@ def splice(args):
             n = parse_net(block, lef, vias)
             for t in joins[name]:
                 n.pins += [tuple(p) for p in t["pins"]]
+                for box in t["landings"]:
+                    n.elements = join_at_node(name, t["net"], n.elements, added[t["net"]], box, lef, vias)
                 n.elements += added[t["net"]]
             merged[name] = n
             out.append(n.text())
@@ -820,13 +856,15 @@ def splice(args):
             add = added[name]
         for t in joins.get(name, []):
             add += added[t["net"]]
+        add += [Element(t, lef, vias) for t in plan["patches"].get(name, [])]
         pins = len(merged[name].pins) if name in merged else "-"
         say(f"{name} | {pins} | {count(rem) or '-'} | {count(add) or '-'}")
     all_added = [e for v in added.values() for e in v]
     layers = sorted({l for e in all_added for l in e.layers}, key=ORDER.index)
     say("")
     say(f"m1 splice: {len(plan['temporary'])} branches merged into {len(joins)} nets of the base, "
-        f"{len(plan['new_nets'])} new nets, {len(all_added)} wire elements added on {' '.join(layers)}; "
+        f"{len(plan['new_nets'])} new nets, {len(all_added)} wire elements added on {' '.join(layers)}, "
+        f"{len(SPLITS)} landing wires split at their joins; "
         f"every touched and new net is one connected piece")
     text = "\n".join(report)
     print(text)

@@ -13,9 +13,10 @@ gds = "build/m1/layout/ascoli_rnnt.gds"
 # so every cell stays where the base put it and V4 to V9 and M5 to M9 are the base's.
 [frozen]
 start = "build/final/ascoli_rnnt.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "metal change 1 may change only M1 to M4 and V1 to V3"
+except = ["spare_g38_ff0", "spare_g39_ff0", "spare_g39_ff1"]
+reason = "metal change 1 may change only M1 to M4 and V1 to V3; the three spare flops that it uses are the clock tree's new sinks, each joined to its leaf by a branch on M2 to M4 in place of its tie-low clock"
 
 [[goal]]
 figure = "cells_added"

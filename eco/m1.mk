@@ -101,3 +101,17 @@ m1-picture: $(M1_LAYOUT)/ascoli_rnnt.def
 
 # The base's final DEF comes with its database
 $(M1_BASE_DEF): $(FINAL_DIR)/ascoli_rnnt.odb ;
+
+# The stage seen stopping on a cut that would reach V4
+.PHONY: m1-check-bad-cut
+m1-check-bad-cut: $(M1_BASE_DEF)
+	@mkdir -p $(M1_DIR)/check_bad_cut
+	@if $(PYTHON) flow/m1_stage.py prepare --def $(M1_BASE_DEF) --changes eco/checks/cut_reaches_v4.txt \
+		--lef $(M1_LEFS) --out-def $(M1_DIR)/check_bad_cut/cut.def --out-tcl $(M1_DIR)/check_bad_cut/branches.tcl \
+		--plan $(M1_DIR)/check_bad_cut/plan.json --report $(M1_DIR)/check_bad_cut/prepare.txt \
+		> $(M1_DIR)/check_bad_cut/prepare.log 2>&1; then \
+		echo "m1 check bad cut: FAIL, the stage accepted eco/checks/cut_reaches_v4.txt"; exit 1; fi
+	@grep -q "STOP: net .* the cut reaches" $(M1_DIR)/check_bad_cut/prepare.log \
+		|| { echo "m1 check bad cut: FAIL, the stage stopped for another reason"; cat $(M1_DIR)/check_bad_cut/prepare.log; exit 1; }
+	@echo "m1 check bad cut: PASS, $$(grep STOP $(M1_DIR)/check_bad_cut/prepare.log)"
+include eco/m1_views.mk

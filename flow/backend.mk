@@ -409,7 +409,7 @@ SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
 SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250) signoff/ascoli_rnnt_m1.toml signoff/ascoli_rnnt_1250_m1.toml
 
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck stall-netlist check-floorplan-final \
-	check-keepout spare-count m1-synth m1-layout m1-views m1-scan-flush
+	check-keepout spare-count m1-synth m1-layout m1-views m1-scan-flush m1-check-bad-cut
 	@mkdir -p build/signoff-logs
 	status=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \

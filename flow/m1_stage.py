@@ -723,6 +723,17 @@ def prepare(args):
 SPLITS = []
 
 
+def on_landing(element, box):
+    """A wire that the router drew along its landing pin, inside the landed wire's own shape.
+
+    Merged, it would lie on the landed wire twice and close a loop between the join and the wire's end."""
+    if element.via is not None or element.layer != box[0]:
+        return False
+    return all(box[1] <= r[1] and r[3] <= box[3] and box[2] <= r[2] and r[4] <= box[4] for r in element.rects) or \
+        (not element.is_rect and len(element.points) == 2 and
+         all(box[1] <= x <= box[3] and box[2] <= y <= box[4] for x, y in element.points))
+
+
 def nodes(element, layer):
     """Points at which a DEF path element can be joined on a layer: its ends and its via."""
     if element.is_rect:
@@ -814,6 +825,7 @@ def splice(args):
             for t in joins[name]:
                 n.pins += [tuple(p) for p in t["pins"]]
                 for box in t["landings"]:
+                    added[t["net"]] = [e for e in added[t["net"]] if not on_landing(e, box)]
                     n.elements = join_at_node(name, t["net"], n.elements, added[t["net"]], box, lef, vias)
                 n.elements += added[t["net"]]
             merged[name] = n

@@ -21,3 +21,19 @@ vars = { CLOCK_GRADE = "1100" }
 [[goal]]
 figure = "power_mw"
 max = 81
+
+# Committed views of the change against a fresh build
+# make m1-update-views copies them from build/views-m1. The manifest is left out, because it names the run and
+# the commit and holds the checksum of the GDS. The abstract serves both grades, and the timing models and the
+# plain constraints come per grade.
+[[rebuilt]]
+committed = "views-m1/ascoli_rnnt.lef"
+built = "build/views-m1/ascoli_rnnt.lef"
+
+[[rebuilt]]
+committed = "views-m1/grade_1100/ascoli_rnnt_*.lib"
+built = "build/views-m1/grade_1100/ascoli_rnnt_*.lib"
+
+[[rebuilt]]
+committed = "views-m1/grade_1100/*.sdc"
+built = "build/views-m1/grade_1100/*.sdc"

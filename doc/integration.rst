@@ -227,7 +227,10 @@ mode you tie ``test_mode`` and ``scan_en`` to 0.
 From release 2.1 the block also holds 122 spare scan flops
 (``spare_gNN_ff0`` and ``ff1``). Their clock, scan enable and scan input are
 tied low inside the block, so they are on no chain, and the scan flush and
-the chain check count them apart.
+the chain check count them apart. Metal change 1 puts the three that it uses
+(``spare_g38_ff0``, ``spare_g39_ff0`` and ``spare_g39_ff1``) on chains, each
+between two flops of its own clock leaf, so its chains hold 19,421 flops
+against the base's 19,418, and patterns for it come from the change's netlist.
 
 Power
 =====
@@ -327,6 +330,17 @@ and every layer from V4 up (the M8 and M9 grid and the supply pins, the
 corridor's M7 tracks) stay as they are, so a parent takes it without a new
 floorplan. Its Liberty views and plain constraints change with its timing,
 and the views of each change come in a folder of their own.
+
+Metal change 1's views are in ``views-m1/``, laid out as ``views/``: the
+abstract, and for each grade the Liberty views of the three corners and the
+plain constraints of each mode and corner. Its abstract has the base's pins,
+obstructions and size, so a parent that takes the change reads the new
+Liberty views and constraints and keeps its floorplan. The change's own
+timing is in its hclk paths: the minimum period of ``hclk`` and the setup of
+``hresetn`` grow, since REVISION's decode and the remap of its index sit
+between the address registers and the read data, and every other arc moves
+by a few picoseconds at most. ``make m1-views`` builds them from the change's
+layout, and ``make m1-update-views`` copies them into ``views-m1/``.
 
 Hand-off views
 ==============

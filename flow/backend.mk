@@ -325,7 +325,7 @@ views: $(VIEWS_DIR)/MANIFEST
 
 # Whole sign-off run
 # The design's own checks run first, since the sign-off command does not cover them.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 
 # Hold buffers by the pins that they delay
 .PHONY: hold-report
@@ -403,19 +403,24 @@ spare-count: $(FINAL_DIR)/ascoli_rnnt.odb
 check-keepout: $(FINAL_DIR)/ascoli_rnnt.odb
 	$(PYTHON) scripts/check_keepout_wires.py $(FINAL_DIR)/ascoli_rnnt.def
 
-# The base's layout is signed off at both grades, and so is metal change 1 on it: four runs side by side,
-# each with its log in build/signoff-logs. The target fails if any run does.
+# The base's layout is signed off at both grades, and so is metal change 1 on it. The four runs go in two
+# waves of two, the change's first, since four side by side would need more memory than the machine has.
+# Each run's log is in build/signoff-logs, and the target fails if any run does.
 SIGNOFF_CONFIG_1250 := signoff/ascoli_rnnt_1250.toml
-SIGNOFF_CONFIGS := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250) signoff/ascoli_rnnt_m1.toml signoff/ascoli_rnnt_1250_m1.toml
+SIGNOFF_WAVE_1 := signoff/ascoli_rnnt_m1.toml signoff/ascoli_rnnt_1250_m1.toml
+SIGNOFF_WAVE_2 := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250)
 
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck stall-netlist check-floorplan-final \
 	check-keepout spare-count m1-synth m1-layout m1-views m1-scan-flush m1-check-bad-cut
 	@mkdir -p build/signoff-logs
-	status=0; pids=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/$$(basename $$config .toml).log 2>&1 & \
-		pids="$$pids $$!"; \
+	status=0; \
+	for wave in "$(SIGNOFF_WAVE_1)" "$(SIGNOFF_WAVE_2)"; do \
+		pids=""; \
+		for config in $$wave; do \
+			signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-logs/$$(basename $$config .toml).log 2>&1 & \
+			pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do wait $$pid || status=1; done; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do cat build/signoff-logs/$$(basename $$config .toml).log; done; \
+	for config in $(SIGNOFF_WAVE_1) $(SIGNOFF_WAVE_2); do cat build/signoff-logs/$$(basename $$config .toml).log; done; \
 	exit $$status

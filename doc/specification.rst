@@ -1116,6 +1116,69 @@ held, and so are the M3 feed pairs beside the keep-out. Such a change:
   clock leaf, and puts it on a chain of its own clock beside its group,
 - meets hold with spare buffers alone.
 
+Metal change 1
+--------------
+
+Release 2.1's change (STATUS[3] OUTPUT_STALLED and REVISION) is written as
+connections of spare pins, one line each, in ``eco/m1_change.txt``, and
+``make m1-layout`` builds it on the base's final layout. It uses 39 spares
+of four groups:
+
+.. list-table:: Spares of metal change 1
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Group
+     - Beside
+     - Function
+   * - g38
+     - the run and almost-full registers
+     - the output stall record on ``clk`` (``spare_g38_ff0``) and its next
+       state, three gates
+   * - g39
+     - the status registers
+     - the snapshot bit 66 (``spare_g39_ff0``, on the status snapshot's
+       gate), the fabric copy (``spare_g39_ff1``, on the AHB-Lite slave's
+       status gate), a hold buffer, and the read data of STATUS[3] and
+       REVISION bit 1
+   * - g42
+     - the read data registers
+     - REVISION's read data bits 0, 2, 8 and 13
+   * - g53
+     - the address registers
+     - the decodes of index 10 and index 1, and the remap of index 10 to
+       index 1
+     
+REVISION takes STATUS's decode whole: while ``addr_q`` holds index 10 of the
+register page, the slave's logic sees index 1 (``addr_q[2]`` set, ``[3]`` and
+``[5]`` cleared), so its response, its wait for a fresh snapshot and its
+read-only rule are STATUS's. Its read data then has bits 0, 8 and 13 set and
+bits 1 and 2 cleared at the read data registers' inputs, while the fabric is
+out of reset. Each remapped address bit keeps its scan successor on the
+register's own output, and each new flop joins a chain of its own clock
+between two neighbours on its leaf, with their scan enable.
+
+The stage makes the change in four steps, each with its own check:
+
+1. ``flow/m1_stage.py prepare`` moves the pins, cuts each leaving pin's stub
+   (the wires that touch the pin, and then every wire that the cut leaves
+   as a dead end), stops if a cut reaches V4, and picks each branch's
+   landing on the nearest M2 or M3 wire of its net. A net that used a
+   leaving pin's metal as a path is split by the cut, and each split-off
+   piece gets a branch back to the main piece. A piece of metal that the cut
+   leaves under the minimum area gets a patch on its own layer.
+2. ``flow/m1_route.tcl`` turns every other net's wires into special wiring,
+   puts a pin of the block on each landing, and routes the branches and new
+   nets on M2 to M4.
+3. ``flow/m1_stage.py splice`` merges each branch into its net in the
+   base's DEF, leaves every other net's text as it was, and checks that
+   every new wire is on M1 to M4 and V1 to V3 and that every touched and new
+   net is one connected piece.
+4. ``flow/m1_check.tcl`` runs the router's design-rule check over the whole
+   changed die, which must read 0, keeps dont_touch on every unused spare
+   gate and tie and on no used spare, and writes the database and the
+   netlist.
+
 Quantization
 ============
 

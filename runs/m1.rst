@@ -192,3 +192,165 @@ landing violations, and ``drt::check_drc`` over the merged die found 0.
 Neither trial's merged layout was passed to LVS, to timing or to the
 sign-off command, and neither wrote a patched DEF of the base. The trial
 scripts are scratch work and not part of the project.
+
+Metal-only stage: run m1-layout-1
+---------------------------------
+
+``make m1-layout`` on the base's final layout (run signoff-16's build, DEF
+SHA-256 ``dce2264e...``) with ``eco/m1_change.txt`` at commit ``ad49fe1``.
+The change maps onto 39 spares of four groups, each beside the registers
+that its part reads or writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares used
+     - part of the change
+   * - g38
+     - ``ff0``, ``nor0``, ``nor1``, ``ao0``
+     - the output stall record on ``clk`` and its next state
+   * - g39
+     - ``ff0``, ``ff1``, ``buf0``, ``inv0`` to ``inv2``, ``nand0``,
+       ``nor0``, ``nor1``, ``ao0``, ``ao1``
+     - snapshot bit 66, the fabric copy, a hold buffer, STATUS[3]'s read
+       data and REVISION's bit 1
+   * - g42
+     - ``inv0`` to ``inv2``, ``nor0`` to ``nor2``, ``ao0``, ``ao1``
+     - REVISION's bits 0, 2, 8 and 13
+   * - g53
+     - ``nand0`` to ``nand3``, ``nor0`` to ``nor3``, ``ao0``, ``ao1``,
+       ``aoi0``, ``aoi1``, ``inv0``, ``inv1``, ``buf0``, ``buf1``
+     - the decodes of index 10 and 1, and the remap of index 10 to index 1
+
+By kind: 11 NOR2, 8 inverters, 7 AO22, 5 NAND2, 3 BUFx2, 3 SDFHx1 and 2
+AOI22. No group ran short, so the change records no finding against the
+spare plan. The stage's report (``build/m1/layout/prepare.txt``):
+
+.. code-block:: text
+
+   m1 stage: 143 connections, 39 spares used, 15 cells of the base with a pin moved
+   touched nets of the base: 37; new nets: 39; temporary nets: 31 (29 branches to a landing, 2 rejoins)
+   m1 splice: 31 branches merged into 29 nets of the base, 39 new nets, 901 wire elements added
+     on M1 V1 M2 V2 M3 V3 M4, 33 landing wires split at their joins; every touched and new net is one
+     connected piece
+   m1 check: dont_touch cleared on 39 used spares, kept on 1341 unused spare gates and ties
+   m1 check: the router's check over the whole die: 0 violations
+
+The 15 cells of the base with a moved pin are the seven read data and
+address registers whose input or output the change takes over, the scan
+successors of the three new flops and of the remapped address bits, two
+address buffers and the NOR2 that drives read data bit 13. None is moved or
+resized. Every cut stopped at M4 or below: 20 cuts end on M3, two reach V3
+and M4 (``_062062_`` and ``net2839``), and the stage refuses a change whose
+cut would reach V4 (``make m1-check-bad-cut``, below).
+
+Each branch is listed with its landing in the report. The three clock
+branches, one to each leaf that the change uses, start at M2 or M3 landings
+beside a sink of that leaf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare flop
+     - leaf
+     - landing, next to the sink of
+     - distance from the clock pin
+   * - ``spare_g38_ff0``
+     - ``clknet_leaf_36_clk`` (free ``clk``)
+     - ``u_sym_egress.tail_q[1]``, M3
+     - 12.41 um
+   * - ``spare_g39_ff0``
+     - ``clknet_leaf_2__022052_`` (status snapshot gate)
+     - ``u_host_port.link_status[35]``, M2
+     - 8.78 um
+   * - ``spare_g39_ff1``
+     - ``clknet_leaf_2__022050_`` (slave's status gate)
+     - ``u_ahb_slave.status_perf_q[37]``, M2
+     - 7.01 um
+
+The shapes that the cut removed and the branches added, per net and by
+layer, are in ``build/m1/layout/splice.txt``; the tie nets of the four
+groups lose the most (``spare_g39_tie_low``: 14 V1 vias, 41 M2 pieces),
+and the longest branch is the start bit's, 68 um from g38 to
+``rebuffer971``'s output.
+
+What the first attempts showed, in the order met:
+
+- Cutting only the shapes on a leaving pin left the tie nets in pieces,
+  because the router had run them through the pins' own M2 shapes (the scan
+  flop's pins have M2). The stage now removes every wire that touches a
+  leaving pin, since it would short the pin's new net to the old one, and
+  joins each split-off piece back to the main piece by a temporary net
+  between two landings (two rejoins on ``spare_g39_tie_low``).
+- An M2 wire over a NOR2's pin, left as a dead end by the cut, blocked the
+  router's access to it (DRT-0073). Dead ends of wires and vias are now
+  pruned too.
+- The router's check over the whole die first read 22 violations (19 Min
+  Area on the stubs' remains, 3 end-of-line spacings), then 2 Min Area on M4
+  pieces that must stay under a V4 via. The stage now adds a patch on the
+  piece's own layer where the cut leaves it under the minimum area (two on
+  M4, one on M2), and the check reads 0. The stage fails on any count above 0.
+- Read data bit 13's register abuts the NOR2 that drives it, so its net had
+  no M2 or M3 wire left once the register's pin moved. The change takes
+  that bit at the NOR2's data input instead, and the stage stops rather than
+  route a net to its own pins.
+- The first sign-off trial (run m1-signoff-1, below) found two nets
+  without whole parasitics, where a branch's path began in the middle of a
+  landing wire's segment: the extractor joins paths at their points, not
+  where their shapes overlap. Splitting the landing wire at the join then
+  left nine such nets (run m1-signoff-2), because the router had also drawn
+  wires along each landing pin, which doubled the landed wire and closed a
+  loop. The splice now drops those wires, which lie inside the landed
+  wire's shape, and splits the landed wire at the join; neither changes a
+  shape.
+
+``make m1-check-bad-cut`` runs the stage on ``eco/checks/cut_reaches_v4.txt``
+(``addr_q[2]`` and its scan successor leave their net with nothing joining
+it) and requires the stop:
+
+.. code-block:: text
+
+   m1 check bad cut: PASS, m1 stage: STOP: net _014988_: the cut reaches M5 (M5 ( 159132 166736 ) ( * 191820 ))
+
+``make m1-scan-flush`` shifts a random pattern through the change's eight
+chains: 19,421 scan flops on chains, three of them the used spares, 119
+unused spare flops apart, and every compared bit right.
+
+Sign-off trials: runs m1-signoff-1, m1-frozen-1 and -2, m1-signoff-2
+--------------------------------------------------------------------
+
+Run m1-signoff-1 ran ``signoff/ascoli_rnnt_1250_m1.toml`` whole on the
+change's first layout (commit ``a2eab19``, before the views of the change
+existed). Every check that it reached passed but one, among them lock,
+design, structure, crossings (with the spare flop of snapshot bit 66 in its
+own ``qualified`` entry), frozen, equiv, rtl, lvs, electrical, slack,
+corners, clocks, sdc, constrained, macros, power, routing, ir, coverage and
+gatesim. It was stopped after about 100 minutes, before its bench, mutant,
+fault and drc checks had ended, to leave the machine to the record run. The
+one that failed:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 1582 s
+        fail SS: 2 of 77645 loaded nets have no or partial parasitics (unrouted or open?): _019279_, net963
+
+Both nets had gained a branch whose path began in the middle of a segment
+of the landed wire. The frozen check passed with ports, pins, pin order,
+outline and base layers kept. With the clock tree kept as well, it failed on
+exactly the three new sinks (run m1-frozen-1):
+
+.. code-block:: text
+
+   fail clock_tree: 3 changes: spare_g38_ff0 (was on spare_g38_tielow.L, is on clkbuf_leaf_36_clk.Y),
+     spare_g39_ff0 (was on spare_g39_tielow.L, is on clkbuf_leaf_2__022052_.Y), spare_g39_ff1 (was on
+     spare_g39_tielow.L, is on clkbuf_leaf_2__022050_.Y)
+
+and with those three listed under ``except`` it passed 18 of 18 (run
+m1-frozen-2), which the configurations now hold. Run m1-signoff-2 (``--only
+parasitics,routing,lvs`` on commit ``84fe7ae``, the landing wires split)
+found nine nets open for extraction, caused by the wires that the router
+drew along the landing pins, which the splice now drops. A scratch
+extraction of the next layout in OpenROAD, with the sign-off's rules, left
+every one of the 77,645 loaded nets in one piece, and read the nine on
+m1-signoff-2's parasitics.

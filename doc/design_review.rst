@@ -604,9 +604,13 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
        changed nets alone. The floorplan check reports each spare flop's
        distance to the nearest clock leaf sink.
      - That report on the base; the change's [frozen] layers check
-     - open: the base's report gives each spare flop's distance to a clock
+     - closed: the base's report gives each spare flop's distance to a clock
        sink (worst 75.60 um, median 3.41 um, run signoff-16); the change's
-       [frozen] check is still to come
+       three clock branches start at M2 or M3 landings beside a sink of
+       their leaf, 7.01, 8.78 and 12.41 um from the spare's clock pin (run
+       m1-layout-1), and the change's [frozen] check holds V4 to V9 and M5
+       to M9 and the clock tree with those three flops as its listed new
+       sinks (run signoff-17; it fails without the list, run m1-frozen-1)
    * - G3
      - The post-route ECO stage adds buffers, swaps and sizes cells, places
        every filler again and reroutes on M2 to M7, so it breaks the frozen
@@ -616,7 +620,10 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
        the new connections on M2 to M4, with every other net held from the
        DEF. Release 2.1 makes its first metal-only change on the base.
      - The change's sign-off under both grades with the [frozen] table
-     - open: the metal-only change is still to come
+     - closed: ``make m1-layout`` (flow/m1_stage.py, flow/m1_route.tcl,
+       flow/m1_check.tcl) makes metal change 1 on the base's final layout
+       with no cell added, removed, resized or moved, and the change's
+       sign-off at both grades holds its [frozen] table (run signoff-17)
    * - G4
      - Spares legalized in placement give the setup check an unclocked
        register warning on their tied clock pins, which stops CI before
@@ -680,11 +687,13 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
        before an edit reaches V4.
      - LVS and the [frozen] layers check in the change's sign-off at both
        grades; the run record's touched nets
-     - open: scratch trials routed a data branch and a clock-leaf branch on
-       M2 to M4 with every other net held, cut the tie stub and merged the
-       branch, and the router's check over the merged die read 0 (runs
-       m1-branch-2 and m1-branch-3); the change's LVS and [frozen] check are
-       still to come
+     - closed: the stage routes no net of the base again; 29 branches land
+       on M2 or M3 wires of their nets and two rejoin a tie net that the cut
+       split, every cut stops at M4 or below, and the stage's table lists
+       the 37 touched nets with their layers (run m1-layout-1); it stops on
+       a cut that would reach V4 (``make m1-check-bad-cut``); LVS and the
+       [frozen] layers check pass in the change's sign-off at both grades
+       (run signoff-17)
    * - H2
      - The layout tool refuses to rewire a pin of a dont_touch instance, so
        the first rewire stops the stage.
@@ -692,7 +701,9 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - The stage clears dont_touch on exactly the spares that it uses and
        lists them.
      - The change's run record; the [frozen] check
-     - open: the metal-only change is still to come
+     - closed: the stage clears dont_touch on exactly the 39 spares that it
+       uses, lists them in ``build/m1/layout/spares_used.txt``, and keeps it
+       on the 1,341 unused spare gates and ties (run m1-layout-1)
    * - H3
      - The sign-off's DRC judges a sample of the die's windows (143 of 714
        on release 2.0), so a spacing error on a new branch can pass.
@@ -700,32 +711,37 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - The router's DRC over the whole changed die is read at zero and
        recorded.
      - That report in the change's run record
-     - open: the router's whole-die check was seen reading 7 violations on an
-       unmerged trial and 0 on the merged ones (runs m1-branch-1 to
-       m1-branch-3); the change's own record is still to come
+     - closed: the router's check over the whole changed die reads 0
+       violations, and the stage fails on any other count (run m1-layout-1,
+       runs/m1.rst); it read 22 and then 2 on the stage's first attempts,
+       before the stubs' dead ends were pruned and the short pieces patched
    * - H4
      - The bench already has the sign-off's most runs.
      - minor
      - STATUS[3] and REVISION are checked inside the existing stall,
        workload, reset and host bus runs.
      - The patched testbench in the change's sign-off
-     - open: the checks are in the patched bench and passed on the
-       patched RTL at both grades, each seen failing on a planted fault (run
-       m1-bench-1); the change's sign-off is still to come
+     - closed: the checks are in the patched bench, which passes on the
+       patched RTL and the change's netlists at both grades, and the eight
+       planted faults are caught in both change configurations (runs
+       m1-bench-1 and signoff-17)
    * - H5
      - REVISION's read after a reset needs a wait rule.
      - minor
      - REVISION joins STATUS's decode and follows its wait rule, stated
        once in the interface.
      - The reset runs of the patched testbench
-     - open: REVISION is decoded with STATUS and the patched bench times
-       its wait after the fabric reset and a CTRL write (run m1-bench-1); its
-       wait after a core reset is not timed; the change's sign-off is still
-       to come
+     - open in part: REVISION is decoded with STATUS, in the layout as well
+       (its index is remapped to STATUS's, runs/m1.rst), and the patched
+       bench times its wait after the fabric reset and a CTRL write in the
+       change's sign-off (run signoff-17); its wait after a core reset is not
+       timed, since the bench cannot see when CORE_RESET clears
    * - H6
      - The reach of the change's clock branches is not recorded.
      - minor
      - The change's run record gives the distances to the three leaves
        that it uses.
      - The change's run record
-     - open: the metal-only change is still to come
+     - closed: 12.41 um to ``clknet_leaf_36_clk``, 8.78 um to
+       ``clknet_leaf_2__022052_`` and 7.01 um to ``clknet_leaf_2__022050_``
+       (run m1-layout-1, runs/m1.rst)

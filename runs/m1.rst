@@ -354,3 +354,57 @@ drew along the landing pins, which the splice now drops. A scratch
 extraction of the next layout in OpenROAD, with the sign-off's rules, left
 every one of the 77,645 loaded nets in one piece, and read the nine on
 m1-signoff-2's parasitics.
+
+Shapes removed and added, by net and layer
+------------------------------------------
+
+From ``build/m1/layout/splice.txt`` of the record run's build (signoff-17,
+commit ``b0a1902``; the same DEF as run m1-layout-1's rebuild). A via
+counts once on each of its three layers, so a V1 via shows as M1, V1 and M2.
+The 37 nets of the base that the change touches:
+
+.. code-block:: text
+
+   net | pins after | shapes removed, by layer | shapes added, by layer
+   _014988_ | 4 | M1 1 V1 1 M2 4 V2 2 M3 3 | M1 1 V1 1 M2 3 V2 1 M3 5 V3 2 M4 3
+   _014989_ | 6 | M1 1 V1 1 M2 3 V2 1 M3 1 | M1 4 V1 4 M2 13 V2 5 M3 12 V3 3 M4 5
+   _014990_ | 3 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   _014991_ | 6 | M1 1 V1 1 M2 3 V2 1 M3 1 | M1 4 V1 4 M2 18 V2 6 M3 13 V3 3 M4 5
+   _014992_ | 5 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   _014993_ | 5 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   _015002_ | 4 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   _018366_ | 3 | M2 1 V2 1 M3 1 | M2 7 V2 5 M3 13 V3 4 M4 6
+   _018684_ | 3 | M2 1 V2 1 M3 2 | M2 1 V2 1 M3 4 V3 2 M4 3
+   _019183_ | 5 | M2 2 V2 1 M3 2 | M2 2 V2 2 M3 7 V3 2 M4 3
+   _019226_ | 6 | - | M1 2 V1 2 M2 7 V2 2 M3 9 V3 4 M4 6
+   _019247_ | 12 | - | M1 1 V1 1 M2 6 V2 3 M3 10 V3 4 M4 6
+   _019278_ | 5 | - | M1 1 V1 1 M2 6 V2 3 M3 19 V3 10 M4 15
+   _019279_ | 5 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   _062056_ | 3 | M2 1 V2 1 M3 1 | M1 2 V1 2 M2 7 V2 2 M3 9 V3 4 M4 6
+   _062062_ | 2 | M2 1 V2 1 M3 3 V3 1 M4 1 | M1 1 V1 1 M2 6 V2 3 M3 10 V3 4 M4 7
+   _064280_ | 2 | M2 1 V2 1 M3 1 | M1 1 V1 1 M2 7 V2 3 M3 19 V3 10 M4 15
+   _064289_ | 3 | M2 1 V2 1 M3 1 | M1 2 V1 2 M2 6 V2 1 M3 7 V3 4 M4 6
+   _064291_ | 2 | M2 2 V2 1 M3 1 | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   _066794_ | 2 | M1 1 V1 1 M2 3 V2 1 M3 1 | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   clknet_leaf_2__022050_ | 23 | - | M1 1 V1 1 M2 4 V2 2 M3 6 V3 2 M4 3
+   clknet_leaf_2__022052_ | 24 | - | M1 1 V1 1 M2 4 V2 2 M3 6 V3 2 M4 3
+   clknet_leaf_36_clk | 5 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   net2839 | - | M2 1 V2 1 M3 3 V3 1 M4 2 | M4 1
+   net2842 | - | M2 2 V2 1 M3 2 | -
+   net436 | 67 | - | M2 1 V2 1 M3 4 V3 2 M4 3
+   net470 | 35 | - | M1 1 V1 1 M2 3 V2 1 M3 4 V3 2 M4 3
+   net828 | 34 | - | M1 1 V1 1 M2 6 V2 3 M3 7 V3 2 M4 3
+   net948 | 30 | - | M1 3 V1 3 M2 10 V2 4 M3 21 V3 10 M4 15
+   net963 | 3 | - | M1 1 V1 1 M2 9 V2 5 M3 16 V3 6 M4 9
+   spare_g38_tie_low | - | M1 9 V1 9 M2 21 V2 6 M3 10 | -
+   spare_g39_tie_high | - | M1 5 V1 5 M2 7 V2 1 M3 1 | -
+   spare_g39_tie_low | 21 | M1 14 V1 14 M2 41 V2 11 M3 16 V3 1 M4 2 | M2 1 V2 1 M3 9 V3 6 M4 9
+   spare_g42_tie_high | - | M1 3 V1 3 M2 7 V2 2 M3 3 | -
+   spare_g42_tie_low | - | M1 14 V1 14 M2 19 V2 2 M3 3 | -
+   spare_g53_tie_high | - | M1 18 V1 18 M2 32 V2 5 M3 9 | -
+   spare_g53_tie_low | - | M1 18 V1 18 M2 41 V2 7 M3 14 | M2 1
+
+The 39 new nets (``m1_*``) add only shapes, on M1 to M4 and V1 to
+V3. A ``-`` under pins marks a net that only loses pins and their stubs
+(tie nets and the two address buffers' outputs), whose pin count the splice
+does not print.

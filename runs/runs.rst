@@ -812,3 +812,73 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 
      - 
      - m1.rst
+   * - m1-layout-1
+     - the base's final layout (run signoff-16) with eco/m1_change.txt
+     - metal change 1's stage: 39 spares rewired, 37 base nets touched, cuts at M4 or below
+     - not timed
+     - 
+     - 
+     - 
+     - 0 router, whole die
+     - 12,596 (no cell added)
+     - m1.rst
+   * - m1-signoff-1
+     - ``a2eab19``, change configuration at 1.1 GHz
+     - sign-off trial; parasitics failed on 2 nets opened by mid-segment branches, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1.rst
+   * - m1-frozen-1
+     - ``84fe7ae``, change configuration, ``--only frozen``
+     - clock tree item failed on the 3 used spare flops as unlisted sinks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1.rst
+   * - m1-frozen-2
+     - ``84fe7ae`` with the 3 sinks under except
+     - ``--only frozen``, 18 of 18 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1.rst
+   * - m1-signoff-2
+     - ``84fe7ae``, change configuration at 1.1 GHz
+     - sign-off trial; parasitics failed on 9 nets (doubled landing wires)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1.rst
+   * - m1-views-1
+     - ``ad49fe1``
+     - metal change 1's hand-off views, committed as views-m1/
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1.rst
+   * - signoff-17
+     - ``b0a1902``, clean checkout
+     - all four configurations with ``--record``; both change configurations SIGNOFF PASS; the base's wave lost with the machine
+     - +138.4 at 0.909 ns, +32.7 at 0.8 ns (change)
+     - 0
+     - +8.5
+     - 
+     - 0 judged
+     - 12,596 (standard cells)
+     - signoff-17.rst

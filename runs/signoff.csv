@@ -29,3 +29,33 @@ ascoli_rnnt_1250,setup_slack_ns,0.03274
 ascoli_rnnt_1250,synth_cells,61718
 ascoli_rnnt_1250,timed_endpoints,83283
 ascoli_rnnt_1250,wire_length_um,640276
+ascoli_rnnt_1250_m1,bench_blank_cycles,534
+ascoli_rnnt_1250_m1,bench_symbol_cycles,1817
+ascoli_rnnt_1250_m1,cell_area_um2,12596
+ascoli_rnnt_1250_m1,core_area_um2,66070
+ascoli_rnnt_1250_m1,die_area_um2,68835.6
+ascoli_rnnt_1250_m1,excepted_endpoints,3020
+ascoli_rnnt_1250_m1,exceptions,16
+ascoli_rnnt_1250_m1,hold_slack_ns,0.008516
+ascoli_rnnt_1250_m1,max_delays_ns,10.8
+ascoli_rnnt_1250_m1,period_ns,0.8
+ascoli_rnnt_1250_m1,power_mw,87.7332
+ascoli_rnnt_1250_m1,setup_slack_ns,0.03274
+ascoli_rnnt_1250_m1,synth_cells,61529
+ascoli_rnnt_1250_m1,timed_endpoints,83295
+ascoli_rnnt_1250_m1,wire_length_um,641263
+ascoli_rnnt_m1,bench_blank_cycles,534
+ascoli_rnnt_m1,bench_symbol_cycles,1817
+ascoli_rnnt_m1,cell_area_um2,12596
+ascoli_rnnt_m1,core_area_um2,66070
+ascoli_rnnt_m1,die_area_um2,68835.6
+ascoli_rnnt_m1,excepted_endpoints,3020
+ascoli_rnnt_m1,exceptions,16
+ascoli_rnnt_m1,hold_slack_ns,0.008516
+ascoli_rnnt_m1,max_delays_ns,10.909
+ascoli_rnnt_m1,period_ns,0.909
+ascoli_rnnt_m1,power_mw,77.699
+ascoli_rnnt_m1,setup_slack_ns,0.13844
+ascoli_rnnt_m1,synth_cells,61529
+ascoli_rnnt_m1,timed_endpoints,83295
+ascoli_rnnt_m1,wire_length_um,641263

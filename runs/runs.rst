@@ -882,3 +882,23 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 0 judged
      - 12,596 (standard cells)
      - signoff-17.rst
+   * - signoff-18
+     - ``74c5d56``, clean checkout
+     - ``make signoff`` with ``--release``: both change configurations SIGNOFF PASS (32 passed each); the base's wave stopped unfinished
+     - +138.4 at 0.909 ns, +32.7 at 0.8 ns (change)
+     - 0
+     - +8.5
+     - 
+     - 0 judged
+     - 12,596 (standard cells)
+     - signoff-18.rst
+   * - ci-4
+     - ``74c5d56``, clean clone
+     - ``.ci/run`` with an empty HOME, beside run signoff-18's build: passed in 12.7 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

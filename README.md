@@ -18,22 +18,43 @@ frame buffer sits at the south-west corner, and the keep-out for the die's
 monitor site lies left of the wall's middle, with its corridor to the north
 edge.
 
-## Release 2.1, in progress: a metal-only change on a spare-cell base
+## Release 2.1: a metal-only change on a spare-cell base
 
 Release 2.1 lays release 2.0 out again with groups of spare cells, signs
 that base off at both grades, and then makes the block's first metal-only
-change on it (STATUS[3] OUTPUT_STALLED and a REVISION register). The base is
-built and recorded. The change's RTL and testbench patches are written in
-eco/ and pass the patched bench at both grades (run m1-bench-1,
-runs/m1.rst); its metal-only layout stage is not built yet.
+change on it: STATUS[3] OUTPUT_STALLED and a read-only REVISION register at
+0x10028 that reads 0x00002101 (doc/interface.rst). Both are built and
+recorded:
 
-![Spare groups on the die](doc/images/ascoli_rnnt_spares.png)
+- **The base** is commit `6cdeab8`. Run signoff-16, `make signoff
+  SIGNOFF_FLAGS=--record` on a clean checkout of it, ended **SIGNOFF PASS**
+  in `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml`; its
+  record is commit `3e45e35` (runs/signoff-16.rst).
+- **Metal change 1** is commit `b0a1902` (its stage, views and
+  configurations). Run signoff-17, `make signoff SIGNOFF_FLAGS=--record` on
+  a clean checkout of it, ended **SIGNOFF PASS** in
+  `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`;
+  its record is commit `74c5d56` (runs/signoff-17.rst). The run's second
+  wave, the base's two configurations again, was lost with the machine.
+- **The release run** of all four configurations with `--release`, one
+  `make signoff` on a clean checkout of `74c5d56`, is half made: run signoff-18 signed off
+  the change's two configurations **SIGNOFF PASS** with the release bars
+  (32 passed each, runs/signoff-18.rst), but its second wave, the base's two
+  configurations, was stopped after about 40 minutes (20 checks passed and
+  none failed in each) when the session's time ran out. The base's release
+  run is still to be made, so release 2.1 is not yet released; release 2.0
+  (`4c19db4`) stays the released block.
+
+![Spare groups and the spares that metal change 1 uses](doc/images/ascoli_rnnt_m1_spares.png)
 
 The picture shows the 61 spare groups (red, widened to show at this scale)
 among the logic (grey), with the weight macros, the frame buffer and the
-keep-out (run signoff-16's build, drawn by `make spare-picture`). The two
-thin gaps in the logic either side of the keep-out lie under the M3 feed
-pairs, where no cell is placed.
+keep-out; the four groups in green hold the 39 spares that metal change 1
+uses (run m1-layout-1's layout, drawn by `make m1-picture`). The two thin
+gaps in the logic either side of the keep-out lie under the M3 feed pairs,
+where no cell is placed.
+
+### The base
 
 The base's RTL, model, testbench, cases, constraints and synthesis are
 release 2.0's, and its synthesized netlist is byte-equal to release 2.0's
@@ -50,41 +71,75 @@ tied, the outputs are open, and the tie nets route on M2 to M4. The rules
 are in doc/specification.rst (Spare cells, Metal-only changes), and the
 runs in runs/base.rst.
 
-The base is built and recorded: run signoff-16, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of `6cdeab8`, ended **SIGNOFF
-PASS** in both configurations, and its figures are in runs/signoff.csv
-(commit `3e45e35`, runs/signoff-16.rst). It is not released: the release
-runs come once the change is made, and until then release 2.0 (`4c19db4`)
-is the signed-off release. Every figure below comes from run signoff-16
-unless another run is named.
+### Metal change 1
 
-| figure | release 2.0 | release 2.1 target | release 2.1 base | run |
-|---|---|---|---|---|
-| sign-off | PASS at both grades | SIGNOFF PASS with the release bars under the base's and the change's configurations | base: SIGNOFF PASS at both grades, recorded; change: not made | signoff-16 |
-| synthesized netlist | 61,718 cells | byte-equal to 2.0's | byte-equal (SHA-256 `134d9441...`) | signoff-16 |
-| spare cells | none | at most 2% of placed standard cells, every placed cell within 30 um of a group | 1,377 in 61 groups (7 dense), 1.89% of 72,667; worst 25.2 um | signoff-16, floorplan check |
-| setup slack at SS | +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns | every limit met | +32.7 ps at 0.8 ns, +138.4 ps at 0.909 ns | signoff-16 |
-| setup endpoints under 50 ps at 0.8 ns | 51 | given by unit | 153 (requantizer 96, symbol egress 35, MAC array 18, LSTM cell 4) | base-4, `make setup-by-unit` |
-| hold at FF, hold buffers | +7.6 ps, 4,688 | met | +8.5 ps, 4,104, all LVT | signoff-16, base-4 |
-| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546 | 1,817 and 534 | signoff-16 |
-| power at SS | 88.61 mW at 1.25 GHz, 78.48 mW at 1.1 GHz | at most 92 and 81 mW | 87.73 and 77.70 mW | signoff-16 |
-| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16 |
-| SLVT share | 5.9% of 72,088 | at most 28% | 4.0% of 72,667 | signoff-16, floorplan check |
-| standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | signoff-16 |
-| routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | base-4, signoff-16 |
-| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 13.3 min (798 s) on a clean clone of `a47a6a5` with nothing else running | ci-3 |
+The change is written as patches to the RTL and the testbench in eco/, which
+make applies to copies under build/m1; the base's sources and the locked
+testbench stay as they are. `make m1-layout` takes the base's final layout
+and rewires 39 spares of groups g38, g39, g42 and g53 (eco/m1_change.txt:
+11 NOR2, 8 inverters, 7 AO22, 5 NAND2, 3 buffers, 3 scan flops, 2 AOI22),
+with no cell added, removed, resized or moved. It cuts only the stubs to the
+pins that move, routes each new load as a branch to an M2 or M3 landing of
+its net and each new net on M2 to M4 with every other net held, and splices
+them into the base's DEF; it touches 37 of the base's nets, every cut stops
+at M4 or below, and it stops on an edit that would reach V4. The router's
+check over the whole changed die reads 0 violations. The three used spare
+flops are clocked by branches 7.01, 8.78 and 12.41 um long from sinks of
+their leaves and join a scan chain of their own clock beside their group.
+The stage is described in doc/specification.rst (Metal change 1), and its
+run, each touched net with the shapes removed and added by layer, and its
+trials in runs/m1.rst.
 
-Open in release 2.1: the metal-only change on the layout (the metal-only
-stage on the base's routed database, the configurations
-`signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml` with
-their [frozen] table and the planted faults of eco/faults, the change's
-views and its picture), and then the release runs of all four
-configurations. The design review's findings G2, G3 and H1 to H6 wait for
-the change; H4 and H5 have their checks in the patched bench. Scratch
-trials of the branch method (runs m1-branch-1 to m1-branch-3 in
-runs/m1.rst) routed a spare's data pin and a spare flop's clock pin to
-landings of their nets on M2 to M4 with every other net held, and the
-router's check over the merged die read 0 violations.
+### Figures
+
+Every figure comes from the record runs signoff-16 (the base) and
+signoff-17 (the change) unless another run is named.
+
+| figure | release 2.0 | release 2.1 target | base | metal change 1 | run |
+|---|---|---|---|---|---|
+| sign-off | PASS at both grades | SIGNOFF PASS with the release bars in all four configurations, one clean-checkout build | SIGNOFF PASS at both grades, recorded | SIGNOFF PASS at both grades, recorded | signoff-16, signoff-17; release: change PASS with --release (signoff-18); base not yet run with --release |
+| synthesized netlist | 61,718 cells | byte-equal to 2.0's; at most 66,000 cells | byte-equal (SHA-256 `134d9441...`), 61,718 | patched RTL resynthesized for the proof: 61,529 | signoff-16, signoff-17 |
+| spare cells | none | at most 2% of placed standard cells, every placed cell within 30 um of a group | 1,377 in 61 groups (7 dense), 1.89% of 72,667; worst 25.2 um | 39 used, 1,338 left | signoff-16, m1-layout-1 |
+| cells added, removed, resized, moved | | all 0 | | 0, 0, 0, 0 ([frozen] goals) | signoff-17 |
+| layers that differ from the base | | only M1 to M4 and V1 to V3 | | only M1 to M4 and V1 to V3 ([frozen]) | signoff-17 |
+| setup slack at SS | +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns | every limit met | +32.7 ps at 0.8 ns, +138.4 ps at 0.909 ns | +32.7 ps, +138.4 ps | signoff-16, signoff-17 |
+| setup endpoints under 50 ps at 0.8 ns | 51 | given by unit | 153 (requantizer 96, symbol egress 35, MAC array 18, LSTM cell 4) | not counted | base-4, `make setup-by-unit` |
+| hold at FF, hold buffers | +7.6 ps, 4,688 | met | +8.5 ps, 4,104, all LVT | +8.5 ps, one spare buffer added to hold | signoff-16, signoff-17 |
+| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546, bit-exact | 1,817 and 534 | 1,817 and 534 | signoff-16, signoff-17 |
+| power at SS | 88.61 mW at 1.25 GHz, 78.48 mW at 1.1 GHz | at most 92 and 81 mW | 87.73 and 77.70 mW | 87.73 and 77.70 mW | signoff-16, signoff-17 |
+| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16, signoff-18 |
+| SLVT share | 5.9% of 72,088 | at most 28% | 4.0% of 72,667 | the base's cells | signoff-16 |
+| standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | 12,596 um2 | signoff-16, signoff-17 |
+| routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | 0 router violations over the whole die | base-4, m1-layout-1 |
+| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 12.7 min on a clean clone of `74c5d56`, with the release build running beside it (not idle); 13.3 min idle on `a47a6a5` (run ci-3) | | ci-4, ci-3 |
+
+Open in release 2.1:
+
+- The release run of the base's two configurations (run signoff-18's
+  second wave did not finish).
+- REVISION's wait after a core reset is not timed: the bench cannot see the
+  cycle in which the fabric's CORE_RESET clears, so only its value and
+  response are checked there (design review finding H5, open in part). Its
+  wait is timed after the fabric reset and after a CTRL write, which take
+  the same decode branch.
+- The equivalence checker of the tools notes gives no answer on the change's
+  netlist against the patched RTL (tools/README.rst); the sign-off's own
+  proof of the change's netlist against the resynthesized patched RTL
+  passes in both change configurations (run signoff-17).
+- The spares cost 5 ps of setup slack at 0.8 ns, and 153 endpoints lie
+  within 50 ps against release 2.0's 51, most in the requantizer around the
+  keep-out (runs/signoff-16.rst). A later metal-only change there has less
+  room.
+- The spare flops lie a median of 3.4 um but up to 75.6 um from the nearest
+  clock sink (groups in the empty north-west corner), so a change that
+  clocks one of those needs a long branch on M2 to M4. Metal change 1's
+  three branches are 7.0 to 12.4 um long.
+- No cell is placed under the M3 feed pairs beside the keep-out, which the
+  plan does not list; without it the router left two shorts there (run
+  base-1).
+- The plan's spare share rests on the count of placed cells; the base has 61
+  groups and 1.89%, judged on the routed layout, since the repair and hold
+  stages add cells after the groups are placed.
 
 ## Release 2.0
 
@@ -444,6 +499,14 @@ views/release-1.0/ascoli_rnnt.lef is release 1.0's abstract, against which
 `make check-abstract` holds every later one. The integration notes are in
 doc/integration.rst.
 
+Metal change 1's views are committed in views-m1/, laid out as views/ (the
+abstract, each grade's Liberty views and plain constraints, and the
+manifest), and the change's two configurations compare them with a fresh
+build. Its abstract has the base's content; its Liberty views and plain
+constraints carry the change's paths on `hclk`. A parent that takes the
+change reads views-m1/ at both grades, and the GDS, SPEF and netlist of
+`build/views-m1` (doc/integration.rst, Metal change 1).
+
 Release 1.2's views were committed in views-eco1/ of its commit, and its
 GDS, SPEF and netlist were handed over from `build/eco/views`. Its abstract
 equals release 1.1's.
@@ -458,11 +521,13 @@ checkout as the sign-off command expects:
 | 1.1 | `eb56129` | `git checkout eb56129 && make signoff` | `signoff/ascoli_rnnt.toml` |
 | 1.2 | `6709e12` | `git checkout 6709e12 && make signoff` (builds release 1.1's layout, then the change on it) | `signoff/ascoli_rnnt_eco1.toml`, then `signoff/ascoli_rnnt.toml` for release 1.1 |
 | 2.0 | `4c19db4` | `git checkout 4c19db4 && make signoff` (builds the layout once and signs it off at both grades side by side) | `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
+| 2.1 | base `6cdeab8`, change `b0a1902`, both recorded in `74c5d56` | `git checkout 74c5d56 && make signoff` (builds the base's layout and metal change 1 on it, then signs off the change's two configurations side by side and then the base's two) | `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, then `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
 
 `make final views` at each commit builds only the layout and views
-(`make eco-final eco-views` for release 1.2's change). The views in views/
-are those of release 2.1's base (run signoff-16); release 2.0's stay in its
-commit.
+(`make eco-final eco-views` for release 1.2's change, `make m1-layout
+m1-views` for release 2.1's). The views in views/ are those of release 2.1's
+base (run signoff-16), and those in views-m1/ metal change 1's (run
+m1-views-1); release 2.0's stay in its commit.
 
 ## Using the repository
 
@@ -490,6 +555,15 @@ check-floorplan-bad-spares` and `make check-setup-fault` show the floorplan
 check and the placement hook failing on a bad input. `CLOCK_GRADE=1100` on make's command line builds against
 the 1.1 GHz grade instead.
 
+Metal change 1 has targets of its own: `make m1-sources` patches copies of
+the sources under build/m1, `make m1-synth` synthesizes the patched RTL,
+`make m1-layout` runs the metal-only stage on the base's final layout, `make
+m1-views` and `make m1-update-views` build and copy its views, `make
+m1-scan-flush` runs the scan flush on its netlist, `make m1-picture` draws
+the spares that it uses, and `make m1-check-bad-cut` shows the stage
+refusing a cut that reaches V4. `make signoff` builds the base and the
+change and runs all four configurations.
+
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,
 OpenSTA, Verilator, KLayout and the machine's `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off. Which tool
@@ -505,6 +579,8 @@ runs each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and view scripts and settings |
 | integration/ | the stand-in parent that reads the views |
 | views/ | the committed hand-off views and release 1.0's abstract |
+| views-m1/ | metal change 1's committed hand-off views |
+| eco/ | metal change 1: its patches, planted faults, change list, make rules and checks |
 | faults/ | deliberate faults that the sign-off plants to show that the gate and reset assertions catch them |
 | tools/ | tool-specific make include, synthesis scripts and notes |
 | scripts/ | the project's own checks and reports |

@@ -6,8 +6,8 @@ THREADS=8 VIEW_THREADS=4`` on a clean clone of commit ``74c5d56`` with its own e
 built the base and metal change 1 from the sources (about 25 minutes) and ran the change's two
 configurations side by side, in about 100 minutes; both ended **SIGNOFF PASS** with the release bars,
 32 checks passed each, their figures within the record's bounds. The second wave, the base's two
-configurations, had run for about 40 minutes, with 20 checks passed and none failed in each, when the session's time
-ran out; it did not finish, and the base's last whole sign-off stays run signoff-16 (with
+configurations, had run for about 40 minutes, with 20 checks passed and none failed in each, when it was
+stopped; it did not finish, and the base's last whole sign-off stays run signoff-16 (with
 ``--record``). The base's release run is still to be made.
 
 Metal change 1 at 1.1 GHz (``signoff/ascoli_rnnt_m1.toml``), the log's check lines

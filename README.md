@@ -41,7 +41,7 @@ recorded:
   the change's two configurations **SIGNOFF PASS** with the release bars
   (32 passed each, runs/signoff-18.rst), but its second wave, the base's two
   configurations, was stopped after about 40 minutes (20 checks passed and
-  none failed in each) when the session's time ran out. The base's release
+  none failed in each). The base's release
   run is still to be made, so release 2.1 is not yet released; release 2.0
   (`4c19db4`) stays the released block.
 

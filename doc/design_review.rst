@@ -14,7 +14,8 @@ Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
 ``limit``, ``saturation``, ``stop``). The state of each row names the commit
 or run in which the test was last seen to pass. Run signoff-6, release 1.0's release run, ran
 every bench run on the RTL and on the synthesized and final netlists, and so did run signoff-14,
-release 2.0's release run, in both configurations.
+release 2.0's release run, in both configurations, and run signoff-19, release 2.1's release run, in
+the base's two configurations and metal change 1's two.
 
 .. list-table::
    :header-rows: 1

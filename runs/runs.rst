@@ -902,3 +902,23 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 
      - 
      - 
+   * - signoff-19
+     - ``4949b51``, clean checkout
+     - ``make signoff`` with ``--release``: all four configurations SIGNOFF PASS (change 32 passed each, base 31 each), make exited 0
+     - +138.4 at 0.909 ns, +32.7 at 0.8 ns (base and change)
+     - 0
+     - +8.5
+     - 
+     - 0 judged
+     - 12,596 (standard cells)
+     - signoff-19.rst
+   * - ci-5
+     - ``4949b51``, clean clone
+     - ``.ci/run`` with an empty HOME on an otherwise idle machine, after run signoff-19: passed in 11.3 minutes (678 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

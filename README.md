@@ -23,27 +23,31 @@ edge.
 Release 2.1 lays release 2.0 out again with groups of spare cells, signs
 that base off at both grades, and then makes the block's first metal-only
 change on it: STATUS[3] OUTPUT_STALLED and a read-only REVISION register at
-0x10028 that reads 0x00002101 (doc/interface.rst). Both are built and
-recorded:
+0x10028 that reads 0x00002101 (doc/interface.rst). Release 2.1 is commit
+`4949b51`, and it is signed off: one `make signoff` with `--release` on a
+clean checkout of it built the base and the change from the sources and
+ended **SIGNOFF PASS** with the release bars in all four configurations
+(run signoff-19, runs/signoff-19.rst). Later commits change only the README
+and the run records.
 
 - **The base** is commit `6cdeab8`. Run signoff-16, `make signoff
   SIGNOFF_FLAGS=--record` on a clean checkout of it, ended **SIGNOFF PASS**
   in `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml`; its
-  record is commit `3e45e35` (runs/signoff-16.rst).
+  record is commit `3e45e35` (runs/signoff-16.rst). In the release run
+  signoff-19 both ended SIGNOFF PASS with the release bars, 31 checks
+  passed each.
 - **Metal change 1** is commit `b0a1902` (its stage, views and
   configurations). Run signoff-17, `make signoff SIGNOFF_FLAGS=--record` on
   a clean checkout of it, ended **SIGNOFF PASS** in
   `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`;
   its record is commit `74c5d56` (runs/signoff-17.rst). The run's second
-  wave, the base's two configurations again, was lost with the machine.
-- **The release run** of all four configurations with `--release`, one
-  `make signoff` on a clean checkout of `74c5d56`, is half made: run signoff-18 signed off
-  the change's two configurations **SIGNOFF PASS** with the release bars
-  (32 passed each, runs/signoff-18.rst), but its second wave, the base's two
-  configurations, was stopped after about 40 minutes (20 checks passed and
-  none failed in each). The base's release
-  run is still to be made, so release 2.1 is not yet released; release 2.0
-  (`4c19db4`) stays the released block.
+  wave, the base's two configurations again, was lost with the machine. In
+  the release runs signoff-18 (on `74c5d56`) and signoff-19 (on `4949b51`)
+  both ended SIGNOFF PASS with the release bars, 32 checks passed each.
+- **The release run** signoff-19 took about 27 minutes to build, then about
+  70 minutes for the change's two configurations side by side and about 75
+  for the base's two. Run signoff-18, the first attempt on `74c5d56`, passed
+  the change's two and was stopped in the base's wave (runs/signoff-18.rst).
 
 ![Spare groups and the spares that metal change 1 uses](doc/images/ascoli_rnnt_m1_spares.png)
 
@@ -97,7 +101,7 @@ signoff-17 (the change) unless another run is named.
 
 | figure | release 2.0 | release 2.1 target | base | metal change 1 | run |
 |---|---|---|---|---|---|
-| sign-off | PASS at both grades | SIGNOFF PASS with the release bars in all four configurations, one clean-checkout build | SIGNOFF PASS at both grades, recorded | SIGNOFF PASS at both grades, recorded | signoff-16, signoff-17; release: change PASS with --release (signoff-18); base not yet run with --release |
+| sign-off | PASS at both grades | SIGNOFF PASS with the release bars in all four configurations, one clean-checkout build | SIGNOFF PASS at both grades, recorded; with the release bars, 31 passed each | SIGNOFF PASS at both grades, recorded; with the release bars, 32 passed each | signoff-16, signoff-17; release: signoff-19, one clean-checkout build of `4949b51` |
 | synthesized netlist | 61,718 cells | byte-equal to 2.0's; at most 66,000 cells | byte-equal (SHA-256 `134d9441...`), 61,718 | patched RTL resynthesized for the proof: 61,529 | signoff-16, signoff-17 |
 | spare cells | none | at most 2% of placed standard cells, every placed cell within 30 um of a group | 1,377 in 61 groups (7 dense), 1.89% of 72,667; worst 25.2 um | 39 used, 1,338 left | signoff-16, m1-layout-1 |
 | cells added, removed, resized, moved | | all 0 | | 0, 0, 0, 0 ([frozen] goals) | signoff-17 |
@@ -107,16 +111,14 @@ signoff-17 (the change) unless another run is named.
 | hold at FF, hold buffers | +7.6 ps, 4,688 | met | +8.5 ps, 4,104, all LVT | +8.5 ps, one spare buffer added to hold | signoff-16, signoff-17 |
 | cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546, bit-exact | 1,817 and 534 | 1,817 and 534 | signoff-16, signoff-17 |
 | power at SS | 88.61 mW at 1.25 GHz, 78.48 mW at 1.1 GHz | at most 92 and 81 mW | 87.73 and 77.70 mW | 87.73 and 77.70 mW | signoff-16, signoff-17 |
-| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16, signoff-18 |
+| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16, signoff-19 |
 | SLVT share | 5.9% of 72,088 | at most 28% | 4.0% of 72,667 | the base's cells | signoff-16 |
 | standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | 12,596 um2 | signoff-16, signoff-17 |
 | routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | 0 router violations over the whole die | base-4, m1-layout-1 |
-| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 12.7 min on a clean clone of `74c5d56`, with the release build running beside it (not idle); 13.3 min idle on `a47a6a5` (run ci-3) | | ci-4, ci-3 |
+| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 11.3 min idle on a clean clone of `4949b51` (run ci-5); 12.7 min on `74c5d56` beside a release build (run ci-4) | | ci-5, ci-4 |
 
 Open in release 2.1:
 
-- The release run of the base's two configurations (run signoff-18's
-  second wave did not finish).
 - REVISION's wait after a core reset is not timed: the bench cannot see the
   cycle in which the fabric's CORE_RESET clears, so only its value and
   response are checked there (design review finding H5, open in part). Its
@@ -521,7 +523,7 @@ checkout as the sign-off command expects:
 | 1.1 | `eb56129` | `git checkout eb56129 && make signoff` | `signoff/ascoli_rnnt.toml` |
 | 1.2 | `6709e12` | `git checkout 6709e12 && make signoff` (builds release 1.1's layout, then the change on it) | `signoff/ascoli_rnnt_eco1.toml`, then `signoff/ascoli_rnnt.toml` for release 1.1 |
 | 2.0 | `4c19db4` | `git checkout 4c19db4 && make signoff` (builds the layout once and signs it off at both grades side by side) | `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
-| 2.1 | base `6cdeab8`, change `b0a1902`, both recorded in `74c5d56` | `git checkout 74c5d56 && make signoff` (builds the base's layout and metal change 1 on it, then signs off the change's two configurations side by side and then the base's two) | `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, then `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
+| 2.1 | `4949b51` (base `6cdeab8`, change `b0a1902`, both recorded in `74c5d56`) | `git checkout 4949b51 && make signoff` (builds the base's layout and metal change 1 on it, then signs off the change's two configurations side by side and then the base's two) | `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, then `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
 
 `make final views` at each commit builds only the layout and views
 (`make eco-final eco-views` for release 1.2's change, `make m1-layout

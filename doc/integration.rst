@@ -44,7 +44,10 @@ The two clocks need no phase or frequency relation, because every crossing
 inside the block is synchronized. If the chip derives either clock by
 division, you must bring the divided clock itself, or a clock in phase with
 it, to the pin, because the ports are timed against the clock at the block's
-own registers. Both clocks must run while their resets are asserted.
+own registers. Both clocks must run while their resets are asserted. At
+other times ``hclk`` may stop between AHB transfers, and the engine keeps
+decoding, because every crossing is a level handshake that waits for the
+other side.
 
 Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. Shift mode is
 described in *Ascoli-RNNT specification*, section Test.
@@ -110,10 +113,10 @@ again before the next START.
      - Poll STATUS until CORE_RESET reads 0 before the first weight access
        or CTRL write.
 
-The windows were measured in a simulation of the host interface alone at
-909 ps and 2.5 ns, and *Ascoli-RNNT interface*, section Reset windows, gives
-them with the window after ``rst_n`` falls. They are not bounds for other
-clock periods.
+The windows hold at both grades, 909 and 800 ps, with ``hclk`` at 2.5 ns.
+*Ascoli-RNNT interface*, section Reset windows, gives them with the window
+after ``rst_n`` falls and says how they were measured and counted. They are
+not bounds for other clock periods.
 
 Streams
 =======

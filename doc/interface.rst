@@ -254,7 +254,9 @@ Encoder stream
 ==============
 
 A beat is transferred at a rising ``clk`` edge at which ``enc_valid`` and
-``enc_ready`` are both 1. A frame is four beats, beat 0 first.
+``enc_ready`` are both 1. A frame is four beats, beat 0 first. The block takes
+only the beats at such edges, so ``enc_valid`` may fall again before its beat
+is taken.
 
 .. list-table:: Frame layout
    :header-rows: 1
@@ -323,7 +325,10 @@ transfers (``ahb_hsize`` = 2) to word-aligned addresses are accepted. Every
 transfer takes at least one wait state (``ahb_hreadyout`` is low in the first
 cycle of its data phase). A CTRL write, a word 7 write and a read miss take
 more while they wait for the core. ERROR takes two cycles, the first with
-``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, the second with both 1.
+``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, the second with both 1. These two
+cycles follow at least one wait state with ``ahb_hresp`` = 0, so the data
+phase of a transfer that is refused without waiting for the core takes three
+cycles.
 
 Address map
 -----------
@@ -469,7 +474,7 @@ copy of them taken at START.
    * - PERF_BLANK
      - [15:0]
      - 0
-     - Longest interval from the start of a frame's read to its first
+     - Longest interval from the request of a frame's read to its first
        decision, over the frames whose first decision is blank
    * - COUNT_SYMBOLS
      - [15:0]
@@ -493,22 +498,27 @@ alike. Both are set from START until the engine stops.
 
 OUTPUT_STALLED is set in every engine cycle in which the engine stalls while
 the output FIFO holds three or more words, which happens when ``sym_ready``
-stays low. A stall that waits for a frame does not set it. It stays set until
-the next START or core reset, so you can read it after an utterance to tell a
-slow symbol consumer from a slow encoder. REVISION reads 0x00002101 and never
+stays low. A stall that waits for a frame does not set it. The
+end-of-utterance word is pushed once the engine has left its utterance. When
+it is the FIFO's third word, OUTPUT_STALLED is therefore set only if the next
+utterance starts before a word is taken. The bit stays set until the next
+START or core reset, so you can read it after an utterance to tell a slow
+symbol consumer from a slow encoder. REVISION reads 0x00002101 and never
 changes, not even in a core reset.
 
 PERF_SYMBOL, PERF_BLANK, COUNT_SYMBOLS and COUNT_FRAMES count engine cycles
 and events only. Cycles spent waiting for a frame or an utterance, and stall
 cycles, are not counted. All four clear at START.
 
-The read of a complete frame starts in the cycle of the previous decision.
-After a frame that reached LIMIT, it starts one row before the last projection
-row of that symbol's predictor step, so that the vocabulary passes follow with
-no gap. A frame that is not yet complete is read as soon as it is, and the
-first frame of an utterance is read at the utterance start. COUNT_FRAMES
-counts a frame at its last decision, which is a blank or the symbol that
-reaches LIMIT.
+The read of a complete frame is requested in the cycle of the previous
+decision and issued to the frame buffer in the next cycle. After a frame that
+reached LIMIT, it is requested one row before the last projection row of that
+symbol's predictor step, so that the vocabulary passes follow with no gap. A
+frame that is not yet complete is requested as soon as it is, and the first
+frame of an utterance is requested at the utterance start. *Ascoli-RNNT
+specification*, section Cycle budget, gives the intervals that result.
+COUNT_FRAMES counts a frame at its last decision, which is a blank or the
+symbol that reaches LIMIT.
 
 STATUS and these four registers are snapshots that the core sends every 7 to
 12 ``hclk`` cycles, and they lag the core by at most 16 ``hclk`` cycles (see
@@ -573,10 +583,11 @@ decoded after the next START. Words in the output FIFO leave normally.
 The CTRL write is not posted. It completes when the core has taken the
 command, which is when START has been issued and the engine reads as enabled,
 or when the stop has been set. CTRL then reads the value written. The next
-access that needs the core waits for a fresh snapshot, so a STATUS read after
-the write shows the command's effect. After ENABLE = 1, STATUS reads
-ENABLED = 1. After ENABLE = 0, ENABLED clears only when the engine reaches the
-utterance boundary, and you poll STATUS for it.
+access that needs the core waits for a fresh snapshot (see Reset windows for
+its bound), so a STATUS read after the write shows the command's effect.
+After ENABLE = 1, STATUS reads ENABLED = 1. After ENABLE = 0, ENABLED clears
+only when the engine reaches the utterance boundary, and you poll STATUS for
+it.
 
 The engine does not stop while it waits inside an utterance for a frame that
 does not come. In that case only a core reset ends the wait.
@@ -711,7 +722,9 @@ A fabric reset alone does the following at the ports.
   write lands once or not at all, and ENABLE = 1 either starts the engine
   with all of the configuration it carried or does not start it. The AHB
   transfer itself ends with the reset, so you read STATUS or the row back to
-  find out which.
+  find out which. A cut ENABLE = 0 may or may not have set the stop, and
+  STATUS shows which only at the utterance boundary, so you write ENABLE = 0
+  again.
 
 Configuration across resets
 ---------------------------
@@ -758,11 +771,21 @@ Reset windows
        served normally within 17
    * - ``hresetn`` rises
      - Accesses that need the core are served within 30
+   * - CTRL write ends
+     - Accesses that need the core are served within 30
+
+Each window counts ``hclk`` edges from the edge of the reset pin, or from the
+edge that ends the CTRL write. The windows of 6 and 11 cycles end at the edge
+that samples the access's address phase, and those of 17 and 30 cycles at the
+edge that ends the transfer. When the two resets overlap, the windows of the
+core reset count from the later of the two releases.
 
 These windows and the status lag given under Registers were measured in a
 simulation of the host interface alone, at 909 ps and 2.5 ns, with a random
-delay of up to one cycle in each synchronizer. They are not bounds derived for
-other clock periods.
+delay of up to one cycle in each synchronizer. The figures hold at both
+grades, 909 and 800 ps, with ``hclk`` at 2.5 ns, because the core's part of
+each window is a fixed number of ``clk`` edges, which take less time at
+800 ps. They are not bounds derived for other clock periods.
 
 Meeting requests
 ================

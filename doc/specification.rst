@@ -197,8 +197,9 @@ The state at the start of an utterance is the result of one predictor step on
 blank (symbol 0) from h = 0 and c = 0. Because it depends only on the weights,
 it is computed once when the engine is started (START, about 1,300 cycles),
 kept as h_start, c_start and pred_start, and loaded in one cycle at each
-utterance start. An utterance's first frame then costs the same as any other
-frame.
+utterance start. Counted from the request of its read, an utterance's first
+frame then costs the same as any other frame. Cycle budget gives the cost of
+the boundary itself.
 
 Each frame t of an utterance is decoded as follows.
 
@@ -354,7 +355,8 @@ next issue and the 2-cycle argmax latency of ``logit_unit``.
      - Cycle
    * - Decision
      - D
-   * - First frame-buffer read (next frame already complete)
+   * - First frame-buffer read issued (next frame already complete,
+       requested at D)
      - D+1
    * - First vocabulary row (beat 0 captured at t+1)
      - D+2
@@ -373,12 +375,21 @@ cycles are not counted.
 
 After the symbol that reaches LIMIT, the predictor step is followed by the
 next frame's vocabulary passes. When that frame is complete and not marked
-first, its read starts one row before the last projection row, and its first
-vocabulary row follows the last projection row with no gap. The blank
-interval is counted from the start of the frame's read, which gives 534
+first, its read is requested one row before the last projection row, and its
+first vocabulary row follows the last projection row with no gap. If that
+frame is not complete one row before the last projection row, its read is
+requested when it is, and the symbol interval is 1,818 cycles. Any wait for
+the frame is not counted, and loading it takes one counted cycle. The blank
+interval is counted from the request of the frame's read, which gives 534
 cycles after a LIMIT frame as well. The registers PERF_SYMBOL and PERF_BLANK
 record the longest intervals, as defined in *Ascoli-RNNT interface*, section
 Registers.
+
+An utterance boundary after a blank decision adds 4 cycles, because the next
+utterance starts only when the last vocabulary row of the previous frame has
+drained. The first decision of the next utterance therefore comes 538 cycles
+after the last one when its frame is complete, after an end-of-utterance word
+and at a cut alike.
 
 Argmax stage 1
 --------------

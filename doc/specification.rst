@@ -1125,6 +1125,8 @@ held, and so are the M3 feed pairs beside the keep-out. Such a change:
   net, and a net that loses a pin loses only the stub to it,
 - clocks a spare flop from an M2 or M3 landing of a nearby sink of the right
   clock leaf, and puts it on a chain of its own clock beside its group,
+- routes with the base's routing obstructions over the keep-out and the
+  corridor in place, so that no new wire enters the keep-out below M5,
 - meets hold with spare buffers alone.
 
 Metal change 1
@@ -1179,8 +1181,9 @@ The stage makes the change in four steps, each with its own check:
    piece gets a branch back to the main piece. A piece of metal that the cut
    leaves under the minimum area gets a patch on its own layer.
 2. ``flow/m1_route.tcl`` turns every other net's wires into special wiring,
-   puts a pin of the block on each landing, and routes the branches and new
-   nets on M2 to M4.
+   puts a pin of the block on each landing, puts back the base's routing
+   obstructions over the keep-out and the corridor (its final DEF leaves
+   them out), and routes the branches and new nets on M2 to M4.
 3. ``flow/m1_stage.py splice`` merges each branch into its net in the
    base's DEF, leaves every other net's text as it was, and checks that
    every new wire is on M1 to M4 and V1 to V3 and that every touched and new
@@ -1189,6 +1192,20 @@ The stage makes the change in four steps, each with its own check:
    changed die, which must read 0, keeps dont_touch on every unused spare
    gate and tie and on no used spare, and writes the database and the
    netlist.
+
+The change's final database gets the base's routing obstructions back, and
+``make signoff`` checks the delivered layout and netlists as it checks the
+base's: the keep-out and corridor wiring on the change's DEF (``make
+m1-check-keepout``), the floorplan, chains, thresholds and routing layers on
+its final database, with the used spare flops on the chains (``make
+m1-check-floorplan-final``), the four-state reset check on the patched RTL
+and on the change's synthesized and final netlists (``make
+m1-reset-xcheck``), and the stall bench on both netlists (``make
+m1-stall-netlist``). The abstract step stops on any wire or via below M5 in
+the keep-out. ``make m1-check-keepout-bad`` shows the wiring check and the
+abstract step failing on a copy of the change's database with an M3 wire
+planted in the keep-out, and the floorplan check failing on the database
+that the stage writes, before the obstructions are added back.
 
 Quantization
 ============

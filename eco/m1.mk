@@ -38,8 +38,9 @@ m1-synth: m1-sources
 		'RTL_FILES=$$(sort $$(wildcard $(M1_SRC)/rtl/*.v $(M1_SRC)/rtl/*.sv))' $(M1_SYNTH_DIR)/ascoli_rnnt.v
 
 # Metal-only stage of the change on the base's final layout
-# flow/m1_stage.py prepare cuts the stubs and lists the branches, flow/m1_route.tcl routes the change's
-# temporary and new nets on M2 to M4 with every other net held, flow/m1_stage.py splice merges them into the
+# flow/m1_stage.py prepare cuts the stubs and lists the branches, flow/m1_obstructions.tcl lists the base's
+# routing obstructions over the keep-out and the corridor, flow/m1_route.tcl routes the change's temporary
+# and new nets on M2 to M4 with those obstructions and every other net held, flow/m1_stage.py splice merges them into the
 # base's DEF, and flow/m1_check.tcl runs the router's check over the whole changed die (it must read 0) and
 # writes the database and the netlist. The flow's own merge writes the GDS from the changed DEF.
 M1_LAYOUT := $(M1_DIR)/layout
@@ -47,7 +48,8 @@ M1_BASE_DEF := $(FINAL_DIR)/ascoli_rnnt.def
 M1_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 M1_LEFS := $(M1_KIT_LEF)/asap7_tech_1x_201209.lef $(M1_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(M1_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(M1_KIT_LEF)/fakeram7_256x256.lef $(M1_KIT_LEF)/fakeram7_64x256.lef
-M1_STAGE_INPUTS := $(M1_BASE_DEF) eco/m1_change.txt flow/m1_stage.py flow/m1_route.tcl flow/m1_check.tcl
+M1_STAGE_INPUTS := $(M1_BASE_DEF) eco/m1_change.txt flow/m1_stage.py flow/m1_obstructions.tcl flow/m1_route.tcl \
+	flow/m1_check.tcl
 M1_ORFS := $(M1_DIR)/orfs
 M1_ORFS_RESULTS := $(M1_ORFS)/results/asap7/ascoli_rnnt/base
 
@@ -60,8 +62,10 @@ $(M1_LAYOUT)/ascoli_rnnt.def: $(M1_LAYOUT)/inputs.sha256
 	$(PYTHON) flow/m1_stage.py prepare --def $(M1_BASE_DEF) --changes eco/m1_change.txt --lef $(M1_LEFS) \
 		--out-def $(M1_LAYOUT)/cut.def --out-tcl $(M1_LAYOUT)/branches.tcl --plan $(M1_LAYOUT)/plan.json \
 		--report $(M1_LAYOUT)/prepare.txt > $(M1_LAYOUT)/prepare.log 2>&1 || { tail -5 $(M1_LAYOUT)/prepare.log; exit 1; }
+	ODB=$(FINAL_DIR)/ascoli_rnnt.odb OBSTRUCTIONS=$(M1_LAYOUT)/obstructions.txt $(OPENROAD_EXE) -exit \
+		flow/m1_obstructions.tcl > $(M1_LAYOUT)/obstructions.log 2>&1 || { tail -5 $(M1_LAYOUT)/obstructions.log; exit 1; }
 	LEFS="$(M1_LEFS)" CUT_DEF=$(M1_LAYOUT)/cut.def BRANCHES=$(M1_LAYOUT)/branches.tcl OUTPUT_DEF=$(M1_LAYOUT)/routed.def \
-		DRC_REPORT=$(M1_LAYOUT)/route_drc.rpt THREADS=$(THREADS) \
+		OBSTRUCTIONS=$(M1_LAYOUT)/obstructions.txt DRC_REPORT=$(M1_LAYOUT)/route_drc.rpt THREADS=$(THREADS) \
 		$(OPENROAD_EXE) -exit flow/m1_route.tcl > $(M1_LAYOUT)/route.log 2>&1 || { tail -20 $(M1_LAYOUT)/route.log; exit 1; }
 	$(PYTHON) flow/m1_stage.py splice --cut-def $(M1_LAYOUT)/cut.def --routed-def $(M1_LAYOUT)/routed.def \
 		--plan $(M1_LAYOUT)/plan.json --lef $(M1_LEFS) --out-def $(M1_LAYOUT)/spliced.def \
@@ -70,7 +74,8 @@ $(M1_LAYOUT)/ascoli_rnnt.def: $(M1_LAYOUT)/inputs.sha256
 		OUTPUT_ODB=$(M1_LAYOUT)/ascoli_rnnt.odb OUTPUT_VERILOG=$(M1_LAYOUT)/ascoli_rnnt.v \
 		SPARE_LIST=$(M1_LAYOUT)/spares_used.txt THREADS=$(THREADS) \
 		$(OPENROAD_EXE) -exit flow/m1_check.tcl > $(M1_LAYOUT)/check.log 2>&1 || { tail -5 $(M1_LAYOUT)/check.log; exit 1; }
-	@grep "^m1 " $(M1_LAYOUT)/prepare.log $(M1_LAYOUT)/splice.log $(M1_LAYOUT)/check.log | sed 's/^[^:]*://'
+	@grep "^m1 " $(M1_LAYOUT)/prepare.log $(M1_LAYOUT)/obstructions.log $(M1_LAYOUT)/route.log $(M1_LAYOUT)/splice.log \
+		$(M1_LAYOUT)/check.log | sed 's/^[^:]*://'
 	cp $(M1_LAYOUT)/spliced.def $@
 
 # GDS of the change, by the flow's merge of the changed DEF with the cells' and macros' GDS
@@ -115,3 +120,4 @@ m1-check-bad-cut: $(M1_BASE_DEF)
 		|| { echo "m1 check bad cut: FAIL, the stage stopped for another reason"; cat $(M1_DIR)/check_bad_cut/prepare.log; exit 1; }
 	@echo "m1 check bad cut: PASS, $$(grep STOP $(M1_DIR)/check_bad_cut/prepare.log)"
 include eco/m1_views.mk
+include eco/m1_checks.mk

@@ -42,6 +42,63 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Check that no wire or via below M5 enters the square
+# The abstract opens the square on those layers, so a parent may route there. Signal and supply wiring both
+# count, since a metal-only change adds wires to a routed database.
+proc below_m5 {layers} {
+    foreach layer $layers {
+        set level [$layer getRoutingLevel]
+        if {$level >= 1 && $level <= 4} { return 1 }
+    }
+    return 0
+}
+proc via_layers {via} {
+    return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+set intruders {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layers [via_layers $via]
+            } else {
+                set layers [list [$shape getTechLayer]]
+            }
+            if {[$shape xMin] < $right && [$shape xMax] > $left && [$shape yMin] < $top && [$shape yMax] > $bottom
+                    && [below_m5 $layers]} {
+                lappend intruders [$net getName]
+                break
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                set layers [via_layers $via]
+            } else {
+                set layers [list [$box getTechLayer]]
+            }
+            if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom
+                    && [below_m5 $layers]} {
+                lappend intruders [$net getName]
+                break
+            }
+        }
+    }
+}
+set intruders [lsort -unique $intruders]
+if {$intruders ne {}} {
+    utl::error FLW 916 "[llength $intruders] nets have wiring below M5 in the keep-out: [lrange $intruders 0 9]"
+}
+
 # Open the implant layers with the square too, because it holds no cells
 set highest 0
 foreach layer [dict keys $openings] {

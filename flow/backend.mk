@@ -411,7 +411,8 @@ SIGNOFF_WAVE_1 := signoff/ascoli_rnnt_m1.toml signoff/ascoli_rnnt_1250_m1.toml
 SIGNOFF_WAVE_2 := $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250)
 
 signoff: final views check-plain-sdc check-abstract scan-flush reset-xcheck stall-netlist check-floorplan-final \
-	check-keepout spare-count m1-synth m1-layout m1-views m1-scan-flush m1-check-bad-cut
+	check-keepout spare-count m1-synth m1-layout m1-views m1-scan-flush m1-check-bad-cut m1-check-keepout \
+	m1-check-floorplan-final m1-reset-xcheck m1-stall-netlist m1-check-keepout-bad
 	@mkdir -p build/signoff-logs
 	status=0; \
 	for wave in "$(SIGNOFF_WAVE_1)" "$(SIGNOFF_WAVE_2)"; do \

@@ -6,7 +6,8 @@ set tech [ord::get_db_tech]
 
 # List the obstructions of the base's final database
 # The final stage deletes them before it writes the DEF, so the change's database, which is read from that DEF,
-# has none. The abstract finds the keep-out and the corridor by them.
+# has none. The metal-only stage routes with them in place, and the abstract finds the keep-out and the
+# corridor by them.
 if {![info exists ::env(OUTPUT_ODB)]} {
     set out [open $::env(OBSTRUCTIONS) w]
     set count 0

@@ -4,9 +4,12 @@
 # new net has its pins and no wires. Every net that has wires is turned into special wiring first, so that the
 # router sees it as a fixed obstacle and routes none of it again. Each temporary net gets a pin of the block on
 # each of its landings (an M2 or M3 shape of the net that it joins). The router then routes only the new and
-# temporary nets, on M2 to M4, and the DEF that it writes goes back to flow/m1_stage.py splice.
+# temporary nets, on M2 to M4, and the DEF that it writes goes back to flow/m1_stage.py splice. The base's
+# routing obstructions over the keep-out and the corridor, which its final DEF leaves out, are put back before
+# routing, so that no new wire enters the keep-out below M5 or the corridor's layers.
 #
-# Environment: LEFS, CUT_DEF, BRANCHES (the Tcl list of prepare), OUTPUT_DEF, DRC_REPORT, THREADS.
+# Environment: LEFS, CUT_DEF, BRANCHES (the Tcl list of prepare), OBSTRUCTIONS (the list that
+# flow/m1_obstructions.tcl writes from the base's database), OUTPUT_DEF, DRC_REPORT, THREADS.
 
 foreach lef $::env(LEFS) { read_lef $lef }
 read_def $::env(CUT_DEF)
@@ -70,6 +73,19 @@ foreach name $routed {
   if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} { error "m1 route: $name has wires already" }
 }
 puts "m1 route: [llength $m1_branches] temporary nets and [llength $m1_new_nets] new nets to route on M2 to M4"
+
+# Put back the base's routing obstructions
+set source [open $::env(OBSTRUCTIONS) r]
+set listed [split [string trim [read $source]] \n]
+close $source
+if {[llength $listed] == 0} { error "m1 route: no routing obstruction in $::env(OBSTRUCTIONS)" }
+foreach entry $listed {
+  lassign $entry layer x0 y0 x1 y1
+  set level [$tech findLayer $layer]
+  if {$level eq "NULL"} { error "m1 route: no layer $layer in the technology" }
+  odb::dbObstruction_create $block $level $x0 $y0 $x1 $y1
+}
+puts "m1 route: [llength [$block getObstructions]] routing obstructions of the base in place"
 
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M4

@@ -395,6 +395,28 @@ foreach inst [$block getInsts] {
     }
 }
 set chain_flops [expr {$scan_flops - $spare_flops}]
+
+# Spare flops that a metal-only change uses belong on a chain
+# USED_SPARES names the change's list of used spares, one name a line.
+set used_flops {}
+if {[info exists ::env(USED_SPARES)]} {
+    set source [open $::env(USED_SPARES) r]
+    foreach line [split [read $source] \n] {
+        set name [string trim $line]
+        if {$name eq {} || [string match #* $name]} { continue }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "check_floorplan: used spare $name is not in the layout"
+        }
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend used_flops $name
+        }
+    }
+    close $source
+    set used_flops [lsort $used_flops]
+    set chain_flops [expr {$chain_flops + [llength $used_flops]}]
+    puts "check_floorplan: [llength $used_flops] used spare flops from $::env(USED_SPARES) belong on the chains"
+}
 result scan_flops [expr {$plain_flops eq {} && $chain_flops > 0}] \
     "$scan_flops scan flops ($spare_flops spares), [llength $plain_flops] without scan [lrange $plain_flops 0 4]"
 
@@ -430,9 +452,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
         lappend lengths $length
     }
 }
-result chains_cover_flops [expr {$on_chain == $chain_flops && $spares_on_chain eq {}}] \
-    "$on_chain of $chain_flops scan flops on the chains, $spare_flops spare scan flops outside the chains,\
-    [llength $spares_on_chain] spares on a chain[expr {[llength $spares_on_chain] ? " ([join [lrange $spares_on_chain 0 4] {, }])" : ""}]"
+set spares_on_chain [lsort $spares_on_chain]
+result chains_cover_flops [expr {$on_chain == $chain_flops && $spares_on_chain eq $used_flops}] \
+    "$on_chain of $chain_flops scan flops on the chains, [expr {$spare_flops - [llength $used_flops]}] spare scan flops outside the chains,\
+    [llength $spares_on_chain] spares on a chain[expr {[llength $spares_on_chain] ? " ([join [lrange $spares_on_chain 0 4] {, }])" : ""}],\
+    [llength $used_flops] used by a metal-only change"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 result chains_balanced [expr {$longest - $shortest <= max(2, 0.01 * $longest)}] "core chains from $shortest to $longest flops"

@@ -199,7 +199,12 @@ Metal-only stage: run m1-layout-1
 ``make m1-layout`` on the base's final layout (run signoff-16's build, DEF
 SHA-256 ``dce2264e...``) with ``eco/m1_change.txt`` at commit ``ad49fe1``.
 The change maps onto 39 spares of four groups, each beside the registers
-that its part reads or writes:
+that its part reads or writes. This layout has wiring of seven of the
+change's nets on M2 to M4 inside the keep-out, since the stage routed
+without the base's obstructions. Run m1-layout-2 routes the same change
+around it (runs/m1-keepout.rst).
+
+The spares by group:
 
 .. list-table::
    :header-rows: 1

@@ -922,3 +922,43 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 
      - 
      - 
+   * - m1-keepout-1
+     - ``9f035fa`` (release 2.1's stage), the change's layout of run m1-layout-1 rebuilt byte-equal
+     - keep-out wiring check and abstract step on the change's layout: FAIL, 25 shapes of 7 nets on M2 to M4 in the keep-out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1-keepout.rst
+   * - m1-layout-2
+     - ``6a6cb51``, the base's final layout (run signoff-16's DEF) with eco/m1_change.txt
+     - metal change 1's stage with the base's routing obstructions in place: 986 wire elements, no wire below M5 in the keep-out
+     - not timed
+     - 
+     - 
+     - 
+     - 0 router, whole die
+     - 12,596 (no cell added)
+     - m1-keepout.rst
+   * - m1-views-2
+     - ``6a6cb51``
+     - metal change 1's hand-off views of m1-layout-2, committed as views-m1/
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - m1-keepout.rst
+   * - signoff-20
+     - ``946c4b3``
+     - the change's two configurations with ``--record``: SIGNOFF PASS, 31 passed each
+     - +138.4 at 0.909 ns, +32.7 at 0.8 ns
+     - 0
+     - +8.5
+     - 
+     - 0 judged
+     - 12,596 (standard cells)
+     - signoff-20.rst

@@ -39,11 +39,11 @@ ascoli_rnnt_1250_m1,exceptions,16
 ascoli_rnnt_1250_m1,hold_slack_ns,0.008516
 ascoli_rnnt_1250_m1,max_delays_ns,10.8
 ascoli_rnnt_1250_m1,period_ns,0.8
-ascoli_rnnt_1250_m1,power_mw,87.7332
+ascoli_rnnt_1250_m1,power_mw,87.7336
 ascoli_rnnt_1250_m1,setup_slack_ns,0.03274
 ascoli_rnnt_1250_m1,synth_cells,61529
 ascoli_rnnt_1250_m1,timed_endpoints,83295
-ascoli_rnnt_1250_m1,wire_length_um,641263
+ascoli_rnnt_1250_m1,wire_length_um,641266
 ascoli_rnnt_m1,bench_blank_cycles,534
 ascoli_rnnt_m1,bench_symbol_cycles,1817
 ascoli_rnnt_m1,cell_area_um2,12596
@@ -54,8 +54,8 @@ ascoli_rnnt_m1,exceptions,16
 ascoli_rnnt_m1,hold_slack_ns,0.008516
 ascoli_rnnt_m1,max_delays_ns,10.909
 ascoli_rnnt_m1,period_ns,0.909
-ascoli_rnnt_m1,power_mw,77.699
+ascoli_rnnt_m1,power_mw,77.6993
 ascoli_rnnt_m1,setup_slack_ns,0.13844
 ascoli_rnnt_m1,synth_cells,61529
 ascoli_rnnt_m1,timed_endpoints,83295
-ascoli_rnnt_m1,wire_length_um,641263
+ascoli_rnnt_m1,wire_length_um,641266

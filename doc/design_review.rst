@@ -14,7 +14,7 @@ Bench runs are the runs of the top-level testbench (``workload``, ``stalls``,
 ``limit``, ``saturation``, ``stop``). The state of each row names the commit
 or run in which the test was last seen to pass. Run signoff-6, release 1.0's release run, ran
 every bench run on the RTL and on the synthesized and final netlists, and so did run signoff-14,
-release 2.0's release run, in both configurations, and run signoff-19, release 2.1's release run, in
+release 2.0's release run, in both configurations, and run signoff-21, release 2.1's release run, in
 the base's two configurations and metal change 1's two.
 
 .. list-table::
@@ -608,10 +608,11 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - closed: the base's report gives each spare flop's distance to a clock
        sink (worst 75.60 um, median 3.41 um, run signoff-16); the change's
        three clock branches start at M2 or M3 landings beside a sink of
-       their leaf, 7.01, 8.78 and 12.41 um from the spare's clock pin (run
-       m1-layout-1), and the change's [frozen] check holds V4 to V9 and M5
-       to M9 and the clock tree with those three flops as its listed new
-       sinks (run signoff-17; it fails without the list, run m1-frozen-1)
+       their leaf, 7.01, 8.78 and 12.41 um from the spare's clock pin (runs
+       m1-layout-1 and m1-layout-2), and the change's [frozen] check holds
+       V4 to V9 and M5 to M9 and the clock tree with those three flops as
+       its listed new sinks (run signoff-20; it fails without the list, run
+       m1-frozen-1)
    * - G3
      - The post-route ECO stage adds buffers, swaps and sizes cells, places
        every filler again and reroutes on M2 to M7, so it breaks the frozen
@@ -624,7 +625,7 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - closed: ``make m1-layout`` (flow/m1_stage.py, flow/m1_route.tcl,
        flow/m1_check.tcl) makes metal change 1 on the base's final layout
        with no cell added, removed, resized or moved, and the change's
-       sign-off at both grades holds its [frozen] table (run signoff-17)
+       sign-off at both grades holds its [frozen] table (run signoff-20)
    * - G4
      - Spares legalized in placement give the setup check an unclocked
        register warning on their tied clock pins, which stops CI before
@@ -691,10 +692,10 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - closed: the stage routes no net of the base again; 29 branches land
        on M2 or M3 wires of their nets and two rejoin a tie net that the cut
        split, every cut stops at M4 or below, and the stage's table lists
-       the 37 touched nets with their layers (run m1-layout-1); it stops on
+       the 37 touched nets with their layers (run m1-layout-2); it stops on
        a cut that would reach V4 (``make m1-check-bad-cut``); LVS and the
        [frozen] layers check pass in the change's sign-off at both grades
-       (run signoff-17)
+       (run signoff-20)
    * - H2
      - The layout tool refuses to rewire a pin of a dont_touch instance, so
        the first rewire stops the stage.
@@ -704,7 +705,7 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - The change's run record; the [frozen] check
      - closed: the stage clears dont_touch on exactly the 39 spares that it
        uses, lists them in ``build/m1/layout/spares_used.txt``, and keeps it
-       on the 1,341 unused spare gates and ties (run m1-layout-1)
+       on the 1,341 unused spare gates and ties (run m1-layout-2)
    * - H3
      - The sign-off's DRC judges a sample of the die's windows (143 of 714
        on release 2.0), so a spacing error on a new branch can pass.
@@ -713,8 +714,8 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
        recorded.
      - That report in the change's run record
      - closed: the router's check over the whole changed die reads 0
-       violations, and the stage fails on any other count (run m1-layout-1,
-       runs/m1.rst); it read 22 and then 2 on the stage's first attempts,
+       violations, and the stage fails on any other count (run m1-layout-2,
+       runs/m1-keepout.rst); it read 22 and then 2 on the stage's first attempts,
        before the stubs' dead ends were pruned and the short pieces patched
    * - H4
      - The bench already has the sign-off's most runs.
@@ -725,7 +726,7 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - closed: the checks are in the patched bench, which passes on the
        patched RTL and the change's netlists at both grades, and the eight
        planted faults are caught in both change configurations (runs
-       m1-bench-1 and signoff-17)
+       m1-bench-1 and signoff-20)
    * - H5
      - REVISION's read after a reset needs a wait rule.
      - minor
@@ -735,7 +736,7 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - open in part: REVISION is decoded with STATUS, in the layout as well
        (its index is remapped to STATUS's, runs/m1.rst), and the patched
        bench times its wait after the fabric reset and a CTRL write in the
-       change's sign-off (run signoff-17); its wait after a core reset is not
+       change's sign-off (run signoff-20); its wait after a core reset is not
        timed, since the bench cannot see when CORE_RESET clears
    * - H6
      - The reach of the change's clock branches is not recorded.
@@ -745,4 +746,4 @@ or REVISION. The fixes stand in the plan's release 2.1 section.
      - The change's run record
      - closed: 12.41 um to ``clknet_leaf_36_clk``, 8.78 um to
        ``clknet_leaf_2__022052_`` and 7.01 um to ``clknet_leaf_2__022050_``
-       (run m1-layout-1, runs/m1.rst)
+       (runs m1-layout-1 and m1-layout-2, runs/m1.rst)

@@ -338,7 +338,10 @@ Metal change 1's views are in ``views-m1/``, laid out as ``views/``: the
 abstract, and for each grade the Liberty views of the three corners and the
 plain constraints of each mode and corner. Its abstract has the base's pins,
 obstructions and size, so a parent that takes the change reads the new
-Liberty views and constraints and keeps its floorplan. The change's own
+Liberty views and constraints and keeps its floorplan. The change's wiring,
+like the base's, stays out of the keep-out below M5 and out of the
+corridor's layers, so the monitor site may use M1 to M4 in the square as the
+abstract opens it. The change's own
 timing is in its hclk paths: the minimum period of ``hclk`` and the setup of
 ``hresetn`` grow, since REVISION's decode and the remap of its index sit
 between the address registers and the read data, and every other arc moves

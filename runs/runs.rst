@@ -962,3 +962,23 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 0 judged
      - 12,596 (standard cells)
      - signoff-20.rst
+   * - signoff-21
+     - ``5a2b3e0``, clean checkout
+     - ``make signoff`` with ``--release``: all four configurations SIGNOFF PASS (change 32 passed each, base 31 each), record 17 of 17 each, make exited 0
+     - +138.4 at 0.909 ns, +32.7 at 0.8 ns (base and change)
+     - 0
+     - +8.5
+     - 
+     - 0 judged
+     - 12,596 (standard cells)
+     - signoff-21.rst
+   * - ci-6
+     - ``5a2b3e0``, clean clone
+     - ``.ci/run`` with an empty HOME, beside the build of run signoff-21: passed in 5.6 minutes (336 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

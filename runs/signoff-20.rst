@@ -1,5 +1,5 @@
 Record run signoff-20: metal change 1 routed around the keep-out, with --record
-==============================================================================
+===============================================================================
 
 Run signoff-20 is ``signoff run`` with ``--record`` and ``-j 6`` on
 ``signoff/ascoli_rnnt_m1.toml`` and ``signoff/ascoli_rnnt_1250_m1.toml``

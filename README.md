@@ -24,37 +24,44 @@ Release 2.1 lays release 2.0 out again with groups of spare cells, signs
 that base off at both grades, and then makes the block's first metal-only
 change on it: STATUS[3] OUTPUT_STALLED and a read-only REVISION register at
 0x10028 that reads 0x00002101 (doc/interface.rst). Release 2.1 is commit
-`4949b51`, and it is signed off: one `make signoff` with `--release` on a
+`5a2b3e0`, and it is signed off: one `make signoff` with `--release` on a
 clean checkout of it built the base and the change from the sources and
 ended **SIGNOFF PASS** with the release bars in all four configurations
-(run signoff-19, runs/signoff-19.rst). Later commits change only the README
-and the run records.
+(run signoff-21, runs/signoff-21.rst). Later commits change only documents
+and run records: the README, the tools notes, a sentence of the integration
+notes on the change's keep-out, and the design review's run names.
+
+Commit `4949b51`, signed off as release 2.1 before (run signoff-19), holds
+a metal change 1 whose layout has wiring of seven nets on M2 to M4 inside
+the monitor keep-out (run m1-keepout-1, runs/m1-keepout.rst). Do not use
+its views-m1/ or the change's GDS, SPEF and netlist from its build. The base
+is the same in both commits: its netlist, layout and views are byte-equal.
 
 - **The base** is commit `6cdeab8`. Run signoff-16, `make signoff
   SIGNOFF_FLAGS=--record` on a clean checkout of it, ended **SIGNOFF PASS**
   in `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml`; its
   record is commit `3e45e35` (runs/signoff-16.rst). In the release run
-  signoff-19 both ended SIGNOFF PASS with the release bars, 31 checks
+  signoff-21 both ended SIGNOFF PASS with the release bars, 31 checks
   passed each.
-- **Metal change 1** is commit `b0a1902` (its stage, views and
-  configurations). Run signoff-17, `make signoff SIGNOFF_FLAGS=--record` on
-  a clean checkout of it, ended **SIGNOFF PASS** in
-  `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`;
-  its record is commit `74c5d56` (runs/signoff-17.rst). The run's second
-  wave, the base's two configurations again, was lost with the machine. In
-  the release runs signoff-18 (on `74c5d56`) and signoff-19 (on `4949b51`)
-  both ended SIGNOFF PASS with the release bars, 32 checks passed each.
-- **The release run** signoff-19 took about 27 minutes to build, then about
-  70 minutes for the change's two configurations side by side and about 75
-  for the base's two. Run signoff-18, the first attempt on `74c5d56`, passed
-  the change's two and was stopped in the base's wave (runs/signoff-18.rst).
+- **Metal change 1** is commit `946c4b3`: its stage, which routes with the
+  base's keep-out and corridor obstructions in place (from `6a6cb51`), its
+  views (run m1-views-2) and its configurations. Run signoff-20, `signoff
+  run --record` of the change's two configurations in that commit's build,
+  ended **SIGNOFF PASS** in `signoff/ascoli_rnnt_m1.toml` and
+  `signoff/ascoli_rnnt_1250_m1.toml`; its record is commit `5a2b3e0`
+  (runs/signoff-20.rst). In the release run signoff-21 both ended SIGNOFF
+  PASS with the release bars, 32 checks passed each.
+- **The release run** signoff-21 took about 11 minutes to build, then about
+  46 minutes for the change's two configurations side by side and about 43
+  for the base's two.
 
 ![Spare groups and the spares that metal change 1 uses](doc/images/ascoli_rnnt_m1_spares.png)
 
 The picture shows the 61 spare groups (red, widened to show at this scale)
 among the logic (grey), with the weight macros, the frame buffer and the
 keep-out; the four groups in green hold the 39 spares that metal change 1
-uses (run m1-layout-1's layout, drawn by `make m1-picture`). The two thin
+uses (drawn by `make m1-picture` from run m1-layout-1's layout; run
+m1-layout-2's draws the same, pixel for pixel). The two thin
 gaps in the logic either side of the keep-out lie under the M3 feed pairs,
 where no cell is placed.
 
@@ -84,38 +91,46 @@ and rewires 39 spares of groups g38, g39, g42 and g53 (eco/m1_change.txt:
 11 NOR2, 8 inverters, 7 AO22, 5 NAND2, 3 buffers, 3 scan flops, 2 AOI22),
 with no cell added, removed, resized or moved. It cuts only the stubs to the
 pins that move, routes each new load as a branch to an M2 or M3 landing of
-its net and each new net on M2 to M4 with every other net held, and splices
-them into the base's DEF; it touches 37 of the base's nets, every cut stops
-at M4 or below, and it stops on an edit that would reach V4. The router's
-check over the whole changed die reads 0 violations. The three used spare
+its net and each new net on M2 to M4 with every other net held and with the
+base's routing obstructions over the keep-out and the corridor in place,
+and splices them into the base's DEF; it touches 37 of the base's nets,
+every cut stops at M4 or below, and it stops on an edit that would reach V4.
+The router's check over the whole changed die reads 0 violations, and no
+wire of the change lies below M5 in the keep-out. `make signoff` checks the
+change's layout and netlists as it checks the base's: the keep-out and
+corridor wiring, the final floorplan and chains, the four-state reset check
+and the stall bench on the netlists, and the abstract step stops on any
+wire below M5 in the keep-out. The three used spare
 flops are clocked by branches 7.01, 8.78 and 12.41 um long from sinks of
 their leaves and join a scan chain of their own clock beside their group.
-The stage is described in doc/specification.rst (Metal change 1), and its
-run, each touched net with the shapes removed and added by layer, and its
-trials in runs/m1.rst.
+The stage is described in doc/specification.rst (Metal change 1), its
+first run, each touched net with the shapes removed and added by layer, and
+its trials in runs/m1.rst, and the run that routes it around the keep-out in
+runs/m1-keepout.rst.
 
 ### Figures
 
 Every figure comes from the record runs signoff-16 (the base) and
-signoff-17 (the change) unless another run is named.
+signoff-20 (the change) unless another run is named.
 
 | figure | release 2.0 | release 2.1 target | base | metal change 1 | run |
 |---|---|---|---|---|---|
-| sign-off | PASS at both grades | SIGNOFF PASS with the release bars in all four configurations, one clean-checkout build | SIGNOFF PASS at both grades, recorded; with the release bars, 31 passed each | SIGNOFF PASS at both grades, recorded; with the release bars, 32 passed each | signoff-16, signoff-17; release: signoff-19, one clean-checkout build of `4949b51` |
-| synthesized netlist | 61,718 cells | byte-equal to 2.0's; at most 66,000 cells | byte-equal (SHA-256 `134d9441...`), 61,718 | patched RTL resynthesized for the proof: 61,529 | signoff-16, signoff-17 |
-| spare cells | none | at most 2% of placed standard cells, every placed cell within 30 um of a group | 1,377 in 61 groups (7 dense), 1.89% of 72,667; worst 25.2 um | 39 used, 1,338 left | signoff-16, m1-layout-1 |
-| cells added, removed, resized, moved | | all 0 | | 0, 0, 0, 0 ([frozen] goals) | signoff-17 |
-| layers that differ from the base | | only M1 to M4 and V1 to V3 | | only M1 to M4 and V1 to V3 ([frozen]) | signoff-17 |
-| setup slack at SS | +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns | every limit met | +32.7 ps at 0.8 ns, +138.4 ps at 0.909 ns | +32.7 ps, +138.4 ps | signoff-16, signoff-17 |
+| sign-off | PASS at both grades | SIGNOFF PASS with the release bars in all four configurations, one clean-checkout build | SIGNOFF PASS at both grades, recorded; with the release bars, 31 passed each | SIGNOFF PASS at both grades, recorded; with the release bars, 32 passed each | signoff-16, signoff-20; release: signoff-21, one clean-checkout build of `5a2b3e0` |
+| synthesized netlist | 61,718 cells | byte-equal to 2.0's; at most 66,000 cells | byte-equal (SHA-256 `134d9441...`), 61,718 | patched RTL resynthesized for the proof: 61,529 | signoff-16, signoff-20 |
+| spare cells | none | at most 2% of placed standard cells, every placed cell within 30 um of a group | 1,377 in 61 groups (7 dense), 1.89% of 72,667; worst 25.2 um | 39 used, 1,338 left | signoff-16, m1-layout-2 |
+| cells added, removed, resized, moved | | all 0 | | 0, 0, 0, 0 ([frozen] goals) | signoff-20 |
+| layers that differ from the base | | only M1 to M4 and V1 to V3 | | only M1 to M4 and V1 to V3 ([frozen]) | signoff-20 |
+| setup slack at SS | +37.7 ps at 0.8 ns, +143.4 ps at 0.909 ns | every limit met | +32.7 ps at 0.8 ns, +138.4 ps at 0.909 ns | +32.7 ps, +138.4 ps | signoff-16, signoff-20 |
 | setup endpoints under 50 ps at 0.8 ns | 51 | given by unit | 153 (requantizer 96, symbol egress 35, MAC array 18, LSTM cell 4) | not counted | base-4, `make setup-by-unit` |
-| hold at FF, hold buffers | +7.6 ps, 4,688 | met | +8.5 ps, 4,104, all LVT | +8.5 ps, one spare buffer added to hold | signoff-16, signoff-17 |
-| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546, bit-exact | 1,817 and 534 | 1,817 and 534 | signoff-16, signoff-17 |
-| power at SS | 88.61 mW at 1.25 GHz, 78.48 mW at 1.1 GHz | at most 92 and 81 mW | 87.73 and 77.70 mW | 87.73 and 77.70 mW | signoff-16, signoff-17 |
-| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16, signoff-19 |
+| hold at FF, hold buffers | +7.6 ps, 4,688 | met | +8.5 ps, 4,104, all LVT | +8.5 ps, one spare buffer added to hold | signoff-16, signoff-20 |
+| cycles per symbol and per blank frame | 1,817 and 534 | at most 1,858 and 546, bit-exact | 1,817 and 534 | 1,817 and 534 | signoff-16, signoff-20 |
+| power at SS | 88.61 mW at 1.25 GHz, 78.48 mW at 1.1 GHz | at most 92 and 81 mW | 87.73 and 77.70 mW | 87.73 and 77.70 mW | signoff-16, signoff-20 |
+| IR drop at SS, VDD and VSS | 1.84% and 1.60% (1.25 GHz) | at most 3% per rail | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | 1.76% and 1.89% (1.25 GHz), 1.57% and 1.71% (1.1 GHz) | signoff-16, signoff-20 |
 | SLVT share | 5.9% of 72,088 | at most 28% | 4.0% of 72,667 | the base's cells | signoff-16 |
-| standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | 12,596 um2 | signoff-16, signoff-17 |
-| routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | 0 router violations over the whole die | base-4, m1-layout-1 |
-| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 11.3 min idle on a clean clone of `4949b51` (run ci-5); 12.7 min on `74c5d56` beside a release build (run ci-4) | | ci-5, ci-4 |
+| standard cell area | 12,530 um2 | at most 13,600 um2 | 12,596 um2 | 12,596 um2 | signoff-16, signoff-20 |
+| routing | 0 router violations | clean | 0 router violations, 30 tracks of global overflow resolved | 0 router violations over the whole die | base-4, m1-layout-2 |
+| keep-out of the monitor site | | no cells and no routing below M5 | none (keep-out wiring check) | none (keep-out wiring check, abstract step); 25 shapes of 7 nets in the layout of `4949b51` | signoff-16, m1-layout-2, m1-keepout-1 |
+| CI | 12.1 min idle | at most 20 min idle, spares in the placed database | passed in 5.6 min (336 s) on a clean clone of `5a2b3e0` beside a release build (run ci-6); 11.3 min idle on `4949b51` (run ci-5) | | ci-6, ci-5 |
 
 Open in release 2.1:
 
@@ -127,7 +142,7 @@ Open in release 2.1:
 - The equivalence checker of the tools notes gives no answer on the change's
   netlist against the patched RTL (tools/README.rst); the sign-off's own
   proof of the change's netlist against the resynthesized patched RTL
-  passes in both change configurations (run signoff-17).
+  passes in both change configurations (run signoff-20).
 - The spares cost 5 ps of setup slack at 0.8 ns, and 153 endpoints lie
   within 50 ps against release 2.0's 51, most in the requantizer around the
   keep-out (runs/signoff-16.rst). A later metal-only change there has less
@@ -142,6 +157,11 @@ Open in release 2.1:
 - The plan's spare share rests on the count of placed cells; the base has 61
   groups and 1.89%, judged on the routed layout, since the repair and hold
   stages add cells after the groups are placed.
+- The sign-off's DRC judges the block alone, where a wire in the keep-out is
+  legal, so the keep-out rests on the project's own checks: the keep-out
+  wiring check on the DEF, the abstract step on the database and the final
+  floorplan check, each run on the base and on the change and each seen
+  failing on a bad input (`make m1-check-keepout-bad`).
 
 ## Release 2.0
 
@@ -523,13 +543,13 @@ checkout as the sign-off command expects:
 | 1.1 | `eb56129` | `git checkout eb56129 && make signoff` | `signoff/ascoli_rnnt.toml` |
 | 1.2 | `6709e12` | `git checkout 6709e12 && make signoff` (builds release 1.1's layout, then the change on it) | `signoff/ascoli_rnnt_eco1.toml`, then `signoff/ascoli_rnnt.toml` for release 1.1 |
 | 2.0 | `4c19db4` | `git checkout 4c19db4 && make signoff` (builds the layout once and signs it off at both grades side by side) | `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
-| 2.1 | `4949b51` (base `6cdeab8`, change `b0a1902`, both recorded in `74c5d56`) | `git checkout 4949b51 && make signoff` (builds the base's layout and metal change 1 on it, then signs off the change's two configurations side by side and then the base's two) | `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, then `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
+| 2.1 | `5a2b3e0` (base `6cdeab8`, recorded in `3e45e35`; change `946c4b3`, recorded in `5a2b3e0`) | `git checkout 5a2b3e0 && make signoff` (builds the base's layout and metal change 1 on it, then signs off the change's two configurations side by side and then the base's two) | `signoff/ascoli_rnnt_m1.toml` and `signoff/ascoli_rnnt_1250_m1.toml`, then `signoff/ascoli_rnnt.toml` and `signoff/ascoli_rnnt_1250.toml` |
 
 `make final views` at each commit builds only the layout and views
 (`make eco-final eco-views` for release 1.2's change, `make m1-layout
 m1-views` for release 2.1's). The views in views/ are those of release 2.1's
 base (run signoff-16), and those in views-m1/ metal change 1's (run
-m1-views-1); release 2.0's stay in its commit.
+m1-views-2); release 2.0's stay in its commit.
 
 ## Using the repository
 
@@ -561,9 +581,14 @@ Metal change 1 has targets of its own: `make m1-sources` patches copies of
 the sources under build/m1, `make m1-synth` synthesizes the patched RTL,
 `make m1-layout` runs the metal-only stage on the base's final layout, `make
 m1-views` and `make m1-update-views` build and copy its views, `make
-m1-scan-flush` runs the scan flush on its netlist, `make m1-picture` draws
-the spares that it uses, and `make m1-check-bad-cut` shows the stage
-refusing a cut that reaches V4. `make signoff` builds the base and the
+m1-scan-flush` runs the scan flush on its netlist, `make m1-check-keepout`
+and `make m1-check-floorplan-final` check its keep-out wiring and its final
+floorplan, `make m1-reset-xcheck` and `make m1-stall-netlist` run the
+four-state reset check and the stall bench on its RTL and netlists, `make
+m1-picture` draws the spares that it uses, `make m1-check-bad-cut` shows
+the stage refusing a cut that reaches V4, and `make m1-check-keepout-bad`
+shows the keep-out checks failing on a planted wire and on a database
+without the obstructions. `make signoff` builds the base and the
 change and runs all four configurations.
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, OpenROAD,

@@ -163,6 +163,11 @@ Open in release 2.1:
   after that symbol (within the 1,900 allowed), and after a last frame that
   reaches LIMIT the boundary also waits for the log-softmax word. No bench
   run has timed either case.
+- When `hclk` stops between transfers, the status snapshots stop with it, so
+  the first STATUS read after it resumes can return the snapshot taken
+  before the stop. The status lag of at most 16 `hclk` cycles counts running
+  cycles only. This follows from reading the crossings; no bench run stops
+  `hclk`.
 - The sign-off's DRC judges the block alone, where a wire in the keep-out is
   legal, so the keep-out rests on the project's own checks: the keep-out
   wiring check on the DEF, the abstract step on the database and the final

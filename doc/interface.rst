@@ -522,7 +522,9 @@ symbol that reaches LIMIT.
 
 STATUS and these four registers are snapshots that the core sends every 7 to
 12 ``hclk`` cycles, and they lag the core by at most 16 ``hclk`` cycles (see
-Reset windows for how this was measured). REVISION is decoded with STATUS, so
+Reset windows for how this was measured). The lag counts ``hclk`` cycles
+while ``hclk`` runs, so the first read after ``hclk`` resumes can return the
+snapshot taken before it stopped. REVISION is decoded with STATUS, so
 a read of it waits for a fresh snapshot wherever a STATUS read does, after a
 CTRL write and after either reset.
 

@@ -389,7 +389,9 @@ An utterance boundary after a blank decision adds 4 cycles, because the next
 utterance starts only when the last vocabulary row of the previous frame has
 drained. The first decision of the next utterance therefore comes 538 cycles
 after the last one when its frame is complete, after an end-of-utterance word
-and at a cut alike.
+and at a cut alike. After a symbol that reaches LIMIT, the next utterance's
+first decision comes 1,843 cycles after it at a cut and 672 cycles after it
+when the symbol's frame was the last, when its frame is complete.
 
 Argmax stage 1
 --------------

@@ -157,17 +157,6 @@ Open in release 2.1:
 - The plan's spare share rests on the count of placed cells; the base has 61
   groups and 1.89%, judged on the routed layout, since the repair and hold
   stages add cells after the groups are placed.
-- The specification gives the cost of an utterance boundary only after a
-  blank decision (4 cycles). After a symbol that reaches LIMIT, reading the
-  sequencer gives the next utterance's first decision about 1,843 cycles
-  after that symbol (within the 1,900 allowed), and after a last frame that
-  reaches LIMIT the boundary also waits for the log-softmax word. No bench
-  run has timed either case.
-- When `hclk` stops between transfers, the status snapshots stop with it, so
-  the first STATUS read after it resumes can return the snapshot taken
-  before the stop. The status lag of at most 16 `hclk` cycles counts running
-  cycles only. This follows from reading the crossings; no bench run stops
-  `hclk`.
 - The sign-off's DRC judges the block alone, where a wire in the keep-out is
   legal, so the keep-out rests on the project's own checks: the keep-out
   wiring check on the DEF, the abstract step on the database and the final

@@ -29,7 +29,9 @@ clean checkout of it built the base and the change from the sources and
 ended **SIGNOFF PASS** with the release bars in all four configurations
 (run signoff-21, runs/signoff-21.rst). Later commits change only documents
 and run records: the README, the tools notes, a sentence of the integration
-notes on the change's keep-out, and the design review's run names.
+notes on the change's keep-out, a sentence each of the specification's Cycle
+budget and the interface's Registers section, and the design review's run
+names.
 
 Commit `4949b51`, signed off as release 2.1 before (run signoff-19), holds
 a metal change 1 whose layout has wiring of seven nets on M2 to M4 inside

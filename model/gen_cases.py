@@ -518,6 +518,149 @@ def ties():
                 f"a saturated logit LSB error in requant unit {unit} hands the decision to {higher}")
 
 
+# Requantizer rounding
+# Each fault rounds exact ties toward zero, where the requantizer rounds them away from it, for one sign
+# or both and in the 8-bit or the 16-bit values.
+
+def ties_toward_zero(signs, names):
+    def requant(acc, scale, shift, bits, stats=None, name=None):
+        product = acc * scale
+        value = model.rnd(product, shift)
+        if shift and name in names and product % (1 << shift) == 1 << (shift - 1):
+            if product > 0 and "+" in signs:
+                value -= 1
+            elif product < 0 and "-" in signs:
+                value += 1
+        return model.sat(value, bits)
+    return requant
+
+
+ROUNDING_FAULTS = {
+    "ties toward zero": ties_toward_zero("+-", "ifgopv"),
+    "positive gate and projection ties toward zero": ties_toward_zero("+", "ifgop"),
+    "negative gate and projection ties toward zero": ties_toward_zero("-", "ifgop"),
+    "positive logit ties toward zero": ties_toward_zero("+", "v"),
+    "negative logit ties toward zero": ties_toward_zero("-", "v"),
+}
+
+
+def rounding_shown(weights, config, frames):
+    words = model.decode(weights, config, frames).words
+    plain = model.requant
+    shown = set()
+    try:
+        for name, requant in ROUNDING_FAULTS.items():
+            model.requant = requant
+            if model.decode(weights, config, frames).words != words:
+                shown.add(name)
+    finally:
+        model.requant = plain
+    return shown
+
+
+def count_ties(weights, config, frames):
+    counts = {(path, sign): 0 for path in ("ifgop", "v") for sign in "+-"}
+    plain = model.requant
+
+    def requant(acc, scale, shift, bits, stats=None, name=None):
+        product = acc * scale
+        if shift and product % (1 << shift) == 1 << (shift - 1):
+            counts[("v" if name == "v" else "ifgop", "+" if product > 0 else "-")] += 1
+        return plain(acc, scale, shift, bits, stats, name)
+
+    model.requant = requant
+    try:
+        model.decode(weights, config, frames)
+    finally:
+        model.requant = plain
+    return counts
+
+
+def logit_tie_frame(weights, config, pred, fault, seed):
+    # Step single elements of a frame until the fault changes the first word. A tie moves one logit by an
+    # LSB, which shows where the winner's distance to a logit sits at a step of the exponent table, or
+    # where the logit is the winner. The accumulators are updated in place of a full pass.
+    generator = random.Random(seed)
+    label = [(generator.randrange(1, model.VOCAB), generator.uniform(20, 50))]
+    enc = make_frames(seed, weights, [[label]])[0][0]
+    z = model.joint(enc, pred)
+    accs = model.matrix_vector(weights.vocabulary, z)
+    scale, shift = config.scale["v"], config.shift["v"]
+
+    def outcome(values):
+        k = model.decide(values)
+        return k, model.log_softmax(values, k) if k else None
+
+    for _ in range(20000):
+        values = [model.requant(a, scale, shift, 16) for a in accs]
+        faulty = [fault(a, scale, shift, 16, name="v") for a in accs]
+        inside = all(-32768 < v < 32767 for v in values)
+        if inside and faulty != values and outcome(values)[0] != 0 and outcome(faulty) != outcome(values):
+            return (enc, True, True)
+        n = generator.randrange(model.PRED)
+        value = max(-128, min(127, enc[n] + generator.choice((-1, 1))))
+        change = model.TANH[model.sat(value + pred[n], 8)] - z[n]
+        enc[n] = value
+        z[n] += change
+        accs = [a + row[n] * change for a, row in zip(accs, weights.vocabulary)]
+    return (enc, True, True)
+
+
+def rounding():
+    weights, config = make_weights(901, limit=3)
+    generator = random.Random(902)
+    calibrate_vocabulary(weights, config, make_frames(903, weights, [plan_utterance(generator, 8, 1)
+                                                                    for _ in range(4)]))
+
+    # Round each multiplier to a power of two, so that ties are common: one gate or projection value in
+    # 256 and one logit in 64. The projection and logit scales sit in the upper byte.
+    for m in model.MATRICES:
+        shift = round(-math.log2(config.scale[m] / (1 << config.shift[m])))
+        config.scale[m], config.shift[m] = (256, shift + 8) if m in "pv" else (1, shift)
+
+    # Keep utterances of six frames whose words change with the ties of the gates and projections
+    shown = {name: 0 for name in ROUNDING_FAULTS}
+    frames = []
+    seed = 910
+    gate_faults = [name for name in ROUNDING_FAULTS if "gate" in name]
+    while min(shown[name] for name in gate_faults) < 2 and seed < 1100:
+        candidate = make_frames(seed, weights, [plan_utterance(generator, 6, 1)])
+        seed += 1
+        faults = rounding_shown(weights, config, candidate)
+        if any(shown[name] < 2 for name in faults if name in gate_faults):
+            frames.extend(candidate)
+            for name in faults:
+                shown[name] += 1
+    require(min(shown[name] for name in gate_faults) >= 2,
+            "two utterances each show the gate and projection faults within 190 draws")
+
+    # Add one-frame utterances whose word changes with the ties of the logits
+    start = model.start_state(weights, config)
+    logit_faults = [name for name in ROUNDING_FAULTS if "logit" in name]
+    for name in logit_faults:
+        while shown[name] < 2 and seed < 1200:
+            candidate = [logit_tie_frame(weights, config, start.pred, ROUNDING_FAULTS[name], seed)]
+            seed += 1
+            faults = rounding_shown(weights, config, candidate)
+            if name in faults:
+                frames.extend(candidate)
+                for fault in faults:
+                    shown[fault] += 1
+        require(shown[name] >= 2, f"two one-frame utterances show '{name}'")
+
+    [(decoder, stats)] = write_case("rounding", weights, config, frames)
+    ties = count_ties(weights, config, frames)
+    print("  exact ties " + ", ".join(f"{sign}{'logits' if path == 'v' else 'gates and projection'} {count}"
+                                      for (path, sign), count in ties.items()))
+    for name, count in shown.items():
+        print(f"  '{name}' changes the words of {count} utterances")
+    case_faults = rounding_shown(weights, config, frames)
+    for name in ROUNDING_FAULTS:
+        require(name in case_faults, f"the case shows '{name}'")
+    require(decoder.utterance + 1 <= 40 and len(frames) <= 160, "at most 40 utterances and 160 frames")
+    require(stats["sat_high_v"] + stats["sat_low_v"] == 0, "no logit saturates")
+
+
 # Blank penalty cases
 # Each reuses the weights and scales of a release 1.1 case, so that a run decodes it after that case
 # without loading weights again. P counts in logit units (UQ6.10 against Q5.10).
@@ -749,9 +892,9 @@ def main():
         print("generating the blank penalty cases")
         penalty_cases()
         return
-    names = arguments or ["workload", "limit", "saturation", "reload", "cut", "ties", "stalls"]
+    names = arguments or ["workload", "limit", "saturation", "reload", "cut", "ties", "stalls", "rounding"]
     cases = {"workload": workload, "limit": limit, "saturation": saturation, "reload": reload, "cut": cut,
-             "ties": ties, "stalls": stalls}
+             "ties": ties, "stalls": stalls, "rounding": rounding}
     for name in names:
         print(f"generating {name}")
         cases[name]()

@@ -389,6 +389,22 @@ def test_penalty_cases():
         check(f"penalty fault '{name}' changes the words of a penalty case", name in shown)
 
 
+def test_rounding_case():
+    print("rounding case against requantizer ties rounded toward zero")
+    import gen_cases
+    directory = CASES / "rounding"
+    check("rounding case present", (directory / "frames.hex").exists(), str(directory))
+    if not (directory / "frames.hex").exists():
+        return
+    weights, words, frames = load_case(directory)
+    config = model.Config.from_words(words)
+    ties = gen_cases.count_ties(weights, config, frames)
+    check("exact ties of both signs in the 8-bit and 16-bit values", min(ties.values()) > 0, str(ties))
+    shown = gen_cases.rounding_shown(weights, config, frames)
+    for name in gen_cases.ROUNDING_FAULTS:
+        check(f"rounding fault '{name}' changes the words of the rounding case", name in shown)
+
+
 def main():
     test_tables()
     test_generated_rtl()
@@ -400,6 +416,7 @@ def main():
     test_ties()
     test_penalty_rule()
     test_penalty_cases()
+    test_rounding_case()
     print(f"{results['passed']} passed, {results['failed']} failed")
     return 1 if results["failed"] else 0
 

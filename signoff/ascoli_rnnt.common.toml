@@ -79,11 +79,20 @@ reason = "handshake payloads, held by the sender from request to acknowledge and
 # sweeps a full output FIFO across utterance starts with the frame buffer full, so that each slot release
 # shows at enc_ready and must let in exactly one frame's beats, and sweeps a frame running dry across its
 # read. The egress run drops sym_ready at every offset of a window after sym_valid rises and after each
-# handshake, and holds it long enough to stall the engine, checking the symbol stream's rules.
+# handshake, and holds it long enough to stall the engine, checking the symbol stream's rules. The rounding
+# run decodes tests/cases/rounding, whose power-of-two scales make exact requantizer ties common.
 [[extra_bench]]
 top = "stall_tb"
 files = ["tests/benches/stall_tb.sv"]
-plusargs = ["+test=release", "+test=egress"]
+plusargs = ["+test=release", "+test=egress", "+test=rounding"]
+timescale = "1ns/1ps"
+
+# Core resets against transfers that wait on the core. The run sweeps the rst_n fall across a word 7 write,
+# a read miss and a CTRL write, and checks each outcome against its effect.
+[[extra_bench]]
+top = "host_tb"
+files = ["tests/benches/host_tb.sv"]
+plusargs = ["+test=reset_race"]
 timescale = "1ns/1ps"
 
 # Coverage

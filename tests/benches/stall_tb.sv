@@ -19,7 +19,6 @@ module stall_tb;
   localparam logic [2:0] WORD   = 3'b010;
 
   // Case sizes
-  localparam string CASE = "tests/cases/stalls/";
   localparam int ROWS = 2048;
   localparam int MAX_BEATS = 1024;
   localparam int MAX_WORDS = 1024;
@@ -99,6 +98,7 @@ module stall_tb;
 
   // Reporting
   string  test_name = "release";
+  string  case_path = "tests/cases/stalls/";
   real    period_ns = 0.909;
   real    deadline_ns = 600000.0;
   int     errors = 0;
@@ -183,10 +183,10 @@ module stall_tb;
     for (int i = 0; i < 8; i++)
       config_words[i] = '1;
     weights[ROWS - 1] = '1;
-    $readmemh({CASE, "weights.hex"}, weights);
-    $readmemh({CASE, "config.hex"}, config_words);
-    $readmemh({CASE, "frames.hex"}, case_beats);
-    $readmemh({CASE, "expected.hex"}, case_words);
+    $readmemh({case_path, "weights.hex"}, weights);
+    $readmemh({case_path, "config.hex"}, config_words);
+    $readmemh({case_path, "frames.hex"}, case_beats);
+    $readmemh({case_path, "expected.hex"}, case_words);
 
     // Count what the files hold
     beats = 0;
@@ -197,7 +197,7 @@ module stall_tb;
       word_count++;
     if (weights[ROWS - 1] === '1 || config_words[7] === '1 || beats == 0 || beats % FRAME_BEATS != 0
         || word_count == 0) begin
-      fail($sformatf("case %s is incomplete: %0d beats, %0d words", CASE, beats, word_count));
+      fail($sformatf("case %s is incomplete: %0d beats, %0d words", case_path, beats, word_count));
       finish_run();
     end
     frame_count = beats / FRAME_BEATS;
@@ -221,8 +221,8 @@ module stall_tb;
       end
     end
     if (word != word_count || !case_beats[beats - 1][256])
-      fail($sformatf("case %s: the utterances do not end with their end-of-utterance words", CASE));
-    note($sformatf("case %s: %0d frames, %0d utterances, %0d words, limit %0d", CASE, frame_count,
+      fail($sformatf("case %s: the utterances do not end with their end-of-utterance words", case_path));
+    note($sformatf("case %s: %0d frames, %0d utterances, %0d words, limit %0d", case_path, frame_count,
                    utterance_count, word_count, config_words[0][3:0]));
   endtask
 
@@ -247,7 +247,7 @@ module stall_tb;
         || utterance_frames[one_limit] != 4 || utterance_frames[two_limits] != 4
         || frame_symbols(one_limit, 1) != 1 || frame_symbols(one_limit, 2) != 0
         || frame_symbols(two_limits, 1) != 1 || frame_symbols(two_limits, 2) != 1) begin
-      fail($sformatf("case %s does not have the utterances that the runs need", CASE));
+      fail($sformatf("case %s does not have the utterances that the runs need", case_path));
       finish_run();
     end
   endtask
@@ -926,13 +926,39 @@ module stall_tb;
       fail($sformatf("%0d of %0d long holds ran", long_holds, long_hold_length.size()));
   endtask
 
+  // Requantizer ties
+  // The rounding case has power-of-two scales, so that exact ties are common, and each of its utterances
+  // changes its words when ties of one sign are rounded toward zero.
+  task automatic run_rounding();
+    int total;
+    case_path = "tests/cases/rounding/";
+    read_case();
+    start_up();
+    load_case();
+    monitor_on = 1'b1;
+    engine_start("rounding");
+    total = 0;
+    for (int u = 0; u < utterance_count; u++) begin
+      send_utterance(u);
+      expect_utterance(u);
+      total += utterance_word_end[u] - utterance_word_start[u];
+    end
+    wait_words(total, "rounding");
+    settle("rounding");
+    note($sformatf("%0d utterances decoded, %0d of %0d words compared, %0d mismatched", utterance_count,
+                   words_received, total, mismatches));
+    if (words_received != total)
+      fail($sformatf("%0d words taken, not %0d", words_received, total));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     note($sformatf("clk period %0.3f ns", period_ns));
     case (test_name)
-      "release": run_release();
-      "egress":  run_egress();
-      default:   fail($sformatf("unknown test %s", test_name));
+      "release":  run_release();
+      "egress":   run_egress();
+      "rounding": run_rounding();
+      default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -33,6 +33,22 @@ cases:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
+# Runs of the benches beside the testbench, on the RTL
+# The sign-off command runs these benches in its coverage and mutant checks. It counts a failing one there as
+# a run that could not be judged, not as a catch, so its planted faults that only these runs show run them
+# through these targets (signoff/ascoli_rnnt.common.toml). The period is the 1.1 GHz grade's, as in the
+# sign-off's runs.
+.PHONY: host-bench rounding-bench
+host-bench:
+	scripts/bench_netlist --rtl --bench tests/benches/host_tb.sv --top host_tb --tests reset_race \
+		--period-ns 0.909 --cells $(CELL_MODELS) --macros $(MACRO_MODELS) --work $(BUILD)/extra_bench/host \
+		--simulator "$(RTL_SIMULATOR)"
+
+rounding-bench:
+	scripts/bench_netlist --rtl --bench tests/benches/stall_tb.sv --top stall_tb --tests rounding \
+		--period-ns 0.909 --cells $(CELL_MODELS) --macros $(MACRO_MODELS) --work $(BUILD)/extra_bench/rounding \
+		--simulator "$(RTL_SIMULATOR)"
+
 # Implementation flow (synthesis, floorplan, placement, routing)
 include tools/tools.mk
 include flow/flow.mk

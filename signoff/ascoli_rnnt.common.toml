@@ -129,3 +129,19 @@ fails = "bench"
 [[fault]]
 patch = "faults/penalty_copy_unreset.patch"
 fails = "bench"
+
+# One-line faults that only a bench beside the testbench shows: an OKAY in place of the ERROR of a transfer
+# that meets a core reset (host_tb), and requantizer ties rounded toward zero (stall_tb's rounding run). The
+# coverage and mutant checks run these benches, but a failing one there is a run that could not be judged,
+# not a catch, so each fault runs its bench on the RTL through the project's make target.
+[[fault]]
+name = "hresp_okay_on_core_reset"
+patch = "faults/hresp_okay_on_core_reset.patch"
+command = "make host-bench"
+says = "bench netlist: FAIL reset_race"
+
+[[fault]]
+name = "requant_ties_toward_zero"
+patch = "faults/requant_ties_toward_zero.patch"
+command = "make rounding-bench"
+says = "bench netlist: FAIL rounding"

@@ -982,3 +982,63 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 
      - 
      - 
+   * - signoff-bench1
+     - working tree: RTL of ``5d93d15``, benches, cases and extra benches as committed in ``176e586``
+     - ``signoff run`` of lock, design, bench, coverage, mutants and faults with host_tb and the rounding run: coverage 99.04% and 99.37%, mutants 29 of 30 and 20 of 20; faults 5 of 7 (the two new ones then named the bench check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst
+   * - signoff-faults1
+     - as signoff-bench1
+     - the faults check with the two new faults naming the coverage check: 5 of 7, each counted as a run that could not be judged
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst
+   * - signoff-faults2
+     - files of ``1da8919``
+     - the faults check: 7 of 7, the two new faults caught by ``make host-bench`` and ``make rounding-bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst
+   * - m1-bench-1
+     - metal change 1's patched sources, configuration as in ``176e586``
+     - ``signoff run`` of the change's lock, design, bench, coverage and mutants with host_tb and the rounding run: 5 of 5 passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst
+   * - ci-7
+     - ``014bf8c``, clean clone
+     - ``.ci/run`` with an empty HOME, with nothing else running after its first minute: passed in 7.3 minutes (439 s); coverage 99.04% and 99.37%, mutants 29 of 30 and 20 of 20 (437 s of it)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst
+   * - signoff-bench-1250-1
+     - ``014bf8c``, run ci-7's clean clone
+     - ``signoff run signoff/ascoli_rnnt_1250.toml`` of lock, design, bench, coverage, mutants and faults: 6 of 6 passed; coverage 99.04% and 99.37%, mutants 29 of 30 and 20 of 20, faults 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst

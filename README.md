@@ -27,11 +27,16 @@ change on it: STATUS[3] OUTPUT_STALLED and a read-only REVISION register at
 `5a2b3e0`, and it is signed off: one `make signoff` with `--release` on a
 clean checkout of it built the base and the change from the sources and
 ended **SIGNOFF PASS** with the release bars in all four configurations
-(run signoff-21, runs/signoff-21.rst). Later commits change only documents
-and run records: the README, the tools notes, a sentence of the integration
-notes on the change's keep-out, a sentence each of the specification's Cycle
-budget and the interface's Registers section, and the design review's run
-names.
+(run signoff-21, runs/signoff-21.rst). Later commits change no RTL,
+constraint, layout script or view. They change documents and run records:
+the README, the tools notes, a sentence of the integration notes on the
+change's keep-out, a sentence each of the specification's Cycle budget and
+the interface's Registers section, and the design review's run names. And
+they add tests, which release 2.1's run did not include (Tests after
+release 2.1, below): a host port bench and a rounding run of the stall
+bench, listed as extra benches in the sign-off configurations; the rounding
+case with its model check; and two planted faults with the make targets
+that run them, for which scripts/bench_netlist gains `--rtl`.
 
 Commit `4949b51`, signed off as release 2.1 before (run signoff-19), holds
 a metal change 1 whose layout has wiring of seven nets on M2 to M4 inside
@@ -66,6 +71,39 @@ uses (drawn by `make m1-picture` from run m1-layout-1's layout; run
 m1-layout-2's draws the same, pixel for pixel). The two thin
 gaps in the logic either side of the keep-out lie under the M3 feed pairs,
 where no cell is placed.
+
+### Tests after release 2.1
+
+Two one-line faults in the RTL are shown by no bench but these
+(runs/host-rounding.rst):
+
+- **A transfer that meets a core reset.** tests/benches/host_tb.sv (top
+  `host_tb`, run `reset_race`) sweeps the `rst_n` fall from 8 `hclk` cycles
+  before to 10 after the address phase, at four phases of `clk`, across a
+  word 7 write, a read miss and a CTRL write, and checks each OKAY or ERROR
+  against its effect, the interface's six-edge window, the staged words, the
+  read buffer and the AHB-Lite rules. At 0.909 ns 39 to 51 of each kind's 76
+  points end in ERROR, 16 to 28 of them after waiting on the core. With the
+  ERROR of a waiting transfer turned into OKAY
+  (faults/hresp_okay_on_core_reset.patch) it reports 62 errors.
+- **Requantizer ties.** tests/cases/rounding has power-of-two scales, so that
+  exact ties of both signs are common in the gates, the projection and the
+  logits (121 in its 22 frames); each of five tie faults of the model
+  changes its words, which model/test_model.py checks. The stall bench's run
+  `rounding` decodes it and compares all 29 words. With ties rounded toward
+  zero (faults/requant_ties_toward_zero.patch) 7 words differ.
+
+The sign-off configurations list both runs, so the coverage and mutant
+checks run them (run signoff-bench1: coverage 99.04% of lines and 99.37% of
+branches, mutants 29 of 30 and 20 of 20). The sign-off command counts a
+failing extra bench in those checks as a run that could not be judged, not
+as a catch (run signoff-faults1), so the two faults run their bench through
+`make host-bench` and `make rounding-bench` (scripts/bench_netlist `--rtl`)
+and are caught that way: planted faults 7 of 7 at both grades (run
+signoff-faults2 on the files of commit `1da8919`, and run
+signoff-bench-1250-1 on a clean clone of `014bf8c`). CI runs both benches
+within `make bench`; it passed in 7.3 minutes on a clean clone of `014bf8c`
+(run ci-7).
 
 ### The base
 
@@ -432,6 +470,32 @@ grade, so that the minimum period of `clk` is exact at each (776.4 ps at
 views, run signoff-16; the two grades' views differ nowhere else), and each
 configuration compares its own grade's views.
 
+Open in the tests after release 2.1:
+
+- The core's own refusal of a weight access (host_port's `~eng_idle`
+  branch, which sets `link_error`) is reached by no bench, and so neither
+  is the `link_error` half of the condition in ahb_slave's `S_CORE` state;
+  host_tb exercises only its core-reset half. By reading the RTL, not by a
+  proof, it cannot be reached from the ports: the fabric launches a weight
+  access only when its snapshot shows the engine disabled, which the core
+  reports only once the engine is idle; the engine leaves idle only on a
+  CTRL write, after which the fabric waits for a fresh snapshot; and a
+  stall ends within two `clk` cycles of the engine going idle, before the
+  snapshot and then the request have crossed between the clocks. The
+  coverage report lists host_port's branch as uncovered.
+- Not every check of host_tb has been seen to fail. Faults planted in
+  scratch copies and not kept (a late reset notice, a one-cycle ERROR, an
+  unknown `ahb_hresp`, a read buffer left valid, staged words cleared, and
+  the OKAY above) failed the checks that they aim at. None failed the check
+  that an ERROR word 7 write leaves no row written in part, nor the one
+  that judges a reset falling on the edge of the address phase by the
+  interface's window; the other checks were not each tried.
+- host_tb sweeps the `rst_n` fall only, not its rise against the 11- and
+  17-edge windows, and runs on the RTL only. The rounding run also runs on
+  the RTL only: `make stall-netlist` keeps the release and egress runs.
+- As extra benches, both count in the coverage and mutant checks but not at
+  a release, like the stall bench's other runs.
+
 Open in release 2.1's base:
 
 - The spares cost 5 ps of setup slack at 0.8 ns, and 153 endpoints lie
@@ -576,7 +640,9 @@ buffer and hold-by-threshold breakdowns. `make spare-count` lists the spares
 of every stage's database, `make setup-by-unit` counts the setup endpoints
 under 50 ps by unit, `make spare-picture` draws the spare groups, and `make
 check-floorplan-bad-spares` and `make check-setup-fault` show the floorplan
-check and the placement hook failing on a bad input. `CLOCK_GRADE=1100` on make's command line builds against
+check and the placement hook failing on a bad input. `make host-bench` and
+`make rounding-bench` run host_tb and the stall bench's rounding run on the
+RTL, as two planted faults of the sign-off do. `CLOCK_GRADE=1100` on make's command line builds against
 the 1.1 GHz grade instead.
 
 Metal change 1 has targets of its own: `make m1-sources` patches copies of
@@ -604,13 +670,14 @@ runs each step, and their versions, is in [tools/README.rst](tools/README.rst).
 | tb/ | the top-level testbench and the macro models |
 | model/ | the bit-exact Python reference model and the generators of tables and test cases |
 | tests/cases/ | test cases written by model/gen_cases.py |
+| tests/benches/ | benches beside the top-level testbench: the stall bench and the host port bench |
 | constraints/ | one SDC for each mode, with the core clock per speed grade |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing and view scripts and settings |
 | integration/ | the stand-in parent that reads the views |
 | views/ | the committed hand-off views and release 1.0's abstract |
 | views-m1/ | metal change 1's committed hand-off views |
 | eco/ | metal change 1: its patches, planted faults, change list, make rules and checks |
-| faults/ | deliberate faults that the sign-off plants to show that the gate and reset assertions catch them |
+| faults/ | deliberate faults that the sign-off plants to show that the assertions and benches catch them |
 | tools/ | tool-specific make include, synthesis scripts and notes |
 | scripts/ | the project's own checks and reports |
 | signoff/ | the sign-off configurations of both grades, their shared part and the locked limits |

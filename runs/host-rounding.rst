@@ -126,3 +126,6 @@ run found 7 of 29 words mismatched.
      - ``signoff run signoff/ascoli_rnnt_1250.toml --only lock,design,bench,coverage,mutants,faults``
        in run ci-7's clone, at the 1.25 GHz grade's period
      - passed, 6 of 6: coverage and mutants as above, faults 7 of 7 with the same two FAIL lines
+   * - ci-8
+     - ``.ci/run`` on a clean clone of ``4e7f235`` (this record's first commit) with an empty HOME
+     - passed in 7.1 minutes (428 s)

@@ -1042,3 +1042,13 @@ is release 1.2's rolled in, at ``cf13f7d``.
      - 
      - 
      - host-rounding.rst
+   * - ci-8
+     - ``4e7f235``, clean clone
+     - ``.ci/run`` with an empty HOME, nothing else running: passed in 7.1 minutes (428 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - host-rounding.rst
